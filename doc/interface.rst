@@ -1,0 +1,446 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, registers and behaviour seen at the block boundary
+.. ==========================================================================
+
+=====================================
+DSK Skew Aligner Interface Datasheet
+=====================================
+
+1 Overview
+==========
+
+The aligner ``dsk_top`` receives four converter tributaries (XI, XQ, YI, YQ,
+tributary index t = 0 to 3) on their own lane clocks and delivers them on
+``core_clk`` with a programmable delay each, so that the four output streams
+are time aligned. The delays are steered by a skew estimator that reads the
+equalizer's tap magnitudes, and are controlled and observed over AHB-Lite.
+Everything needed to verify the block from its ports is given here. The
+internal structure is in the specification (``doc/spec.rst``).
+
+Every value in this document is given once. A number that is a parameter of
+the RTL has its parameter name in parentheses.
+
+2 Top ports
+===========
+
+2.1 Port list
+-------------
+
+The table lists every port of ``dsk_top``. Tributary t uses ``adc<t>_data``,
+``lane_clk<t>`` and ``lane_rst_n<t>``.
+
+=========================  =====  =====  ==========  =============================================
+Port                       Dir    Width  Clock       Function
+=========================  =====  =====  ==========  =============================================
+``lane_clk0`` to ``3``     in     1      own         Lane clock of tributary t, 1.125 GHz
+``lane_rst_n0`` to ``3``   in     1      async       Lane reset of tributary t, active low
+``adc0_data`` to ``3``     in     128    lane t      Sample word, sample i in bits 8i+7 to 8i
+``adc0_valid`` to ``3``    in     1      lane t      The word on ``adc<t>_data`` is valid
+``core_clk``               in     1      own         Core clock, 1.125 GHz
+``core_rst_n``             in     1      core_clk    Core reset, active low, synchronous
+``out_data``               out    512    core_clk    Tributary t in bits 128t+127 to 128t
+``out_valid``              out    4      core_clk    Bit t: the word of tributary t is valid
+``tap_data``               in     64     core_clk    Tap magnitudes, tributary t in 16t+15 to 16t
+``tap_valid``              in     1      core_clk    A beat is offered
+``tap_last``               in     1      core_clk    The beat is the last of a snapshot
+``tap_ready``              out    1      core_clk    The aligner takes the beat
+``hclk``                   in     1      own         AHB clock, 250 MHz
+``hresetn``                in     1      hclk        AHB reset, active low, synchronous
+``hsel``                   in     1      hclk        AHB-Lite slave select
+``haddr``                  in     12     hclk        Byte address
+``htrans``                 in     2      hclk        Transfer type
+``hwrite``                 in     1      hclk        Write
+``hsize``                  in     3      hclk        Transfer size
+``hwdata``                 in     32     hclk        Write data
+``hready``                 in     1      hclk        Previous transfer has ended
+``hreadyout``              out    1      hclk        This slave's data phase ends
+``hrdata``                 out    32     hclk        Read data
+``hresp``                  out    1      hclk        0 OKAY, 1 ERROR
+``scan_en``                in     1      all         Scan shift enable, 0 in functional mode
+``test_mode``              in     1      all         Test mode, 0 in functional mode
+``scan_in``                in     20     all         Scan chain inputs
+``scan_out``               out    20     all         Scan chain outputs
+=========================  =====  =====  ==========  =============================================
+
+Samples are 8-bit two's complement. Within a word, sample 0 is the earliest
+in time and sample 15 the latest. Tap magnitudes are 16-bit unsigned.
+
+2.2 Scan chains
+---------------
+
+Chain c of lane t uses ``scan_in[4t+c]`` and ``scan_out[4t+c]``, with c = 0
+on the lane clock and c = 1 to 3 on ``core_clk``. Chains 16 and 17 are the
+top's ``core_clk`` chains, chain 18 is the ``hclk`` chain and chain 19 is a
+second top ``core_clk`` chain. In functional mode ``scan_en`` and
+``test_mode`` are held at 0 and ``scan_out`` is 0 until the chains are
+stitched in the layout.
+
+3 Data path
+===========
+
+3.1 Converter input
+-------------------
+
+A word is taken from ``adc<t>_data`` at every rising edge of ``lane_clk<t>``.
+``adc<t>_valid`` marks it. The lane writes one buffer word in every lane
+cycle once it has started, whether the word is valid or not, so that a gap in
+``adc<t>_valid`` never shifts the tributary in time. A word taken with
+``adc<t>_valid`` low is marked invalid, and the mark follows it to the output
+(section 3.4).
+
+3.2 Delay
+---------
+
+Each tributary has a delay value D of 16 bits, with 10 integer bits and 6
+fraction bits, in units of 1/64 sample. Write d = D[15:6] and mu = D[5:0].
+Let x[k] be the tributary's input samples, numbered by the lane's buffer
+write count w and sample index i as k = 16w + i. The output sample
+y[n] of the output word with read count R (n = 16R + j, j = 0 to 15) is
+the Farrow interpolation of x at position n - d - mu/64, computed exactly as
+follows with a = n - d.
+
+The sub-filter outputs v0 to v3 are integers in units of 1/64:
+
+.. math::
+
+   v_m = \sum_{k=0}^{3} C_m[k] \; x[a + 1 - k]
+
+The coefficient table C, in units of 1/64, is the following (``FARROW_TAPS``
+= 4). Every coefficient has at most two signed power-of-two terms.
+
+======  ===========  ===========  ===========  ===========
+Row     x[a+1]       x[a]         x[a-1]       x[a-2]
+======  ===========  ===========  ===========  ===========
+C0      0            64           0            0
+C1      -20          -32          64           -12
+C2      32           -64          32           0
+C3      -12          32           -32          12
+======  ===========  ===========  ===========  ===========
+
+Horner evaluation in the 6-bit fraction then gives, with floor division,
+
+.. math::
+
+   h_3 = v_3, \quad h_m = v_m + \left\lfloor \frac{h_{m+1} \cdot \mu}{64} \right\rfloor \; (m = 2, 1, 0)
+
+and the output sample is the rounded and saturated value
+
+.. math::
+
+   y[n] = \mathrm{sat}_{[-128,127]}\left( \left\lfloor \frac{h_0 + 32}{64} \right\rfloor \right)
+
+With mu = 0 the output equals x[a] exactly. The delay of one word applies to
+all its 16 samples.
+
+3.3 Delay range and update rule
+-------------------------------
+
+The integer delay d is split into a coarse part c in whole words, which
+offsets the buffer read address, and a fine part f = d - 16c in samples,
+which places the window in a four-word delay buffer. The lane accepts
+delays in the range below. A target outside it is clamped to the nearest
+end.
+
+==================  ===========================  ===========================
+Quantity            Value                        Remark
+==================  ===========================  ===========================
+Fine range          1 to 46 samples              f, for ``FARROW_TAPS`` = 4
+Coarse range        0 to 47 words                c
+Delay range D       64 to 51,072                 1.0 to 798.0 samples
+Reset delay         24,576 (0x6000)              384 samples, ``BASE_DELAY``
+==================  ===========================  ===========================
+
+The lane receives a delay target. The delay in force (the active delay)
+follows it as follows.
+
+* Slewing. In every word the active delay moves one step of 1/64 sample
+  toward the target, or stays if it equals the target. A fraction wrap
+  carries into d in the same word, so the window moves by one sample and no
+  sample is dropped or repeated.
+* Realignment. The lane realigns when ``delay_load`` is asserted, when the
+  next slew step would take f out of the fine range, when it is re-enabled,
+  and when it starts or restarts. The active delay then takes the (clamped)
+  target at once, c = min(47, max(0, floor(d/16) - 1)) and f = d - 16c.
+  Realignments are counted in status (``LANE_t``).
+
+3.4 Output
+----------
+
+Each tributary delivers one 128-bit word in every ``core_clk`` cycle while it
+runs. ``out_valid[t]`` is high for a word when all four words in the lane's
+delay buffer at the time the word was formed are valid. A word is invalid
+when it was taken with ``adc<t>_valid`` low, and when it was in the delay
+buffer before a realignment took effect. So an invalid converter word clears
+``out_valid[t]`` for exactly four consecutive output words, and a
+realignment clears it for exactly three. Before the start (section 5.1),
+while a lane is disabled (``CONTROL``), while its lane is restarting and
+while the block is in reset, ``out_valid[t]`` is low and ``out_data`` is not
+defined.
+
+The latency from the buffer read of the newest word in the delay buffer to
+the ``out_data`` register is 12 ``core_clk`` cycles, the same on every
+tributary and for every delay. The pipeline is listed in the specification.
+The delay buffer's words and the buffer occupancy are part of the delay, not
+of the latency.
+
+All four tributaries read their buffers with one common read count, so with
+equal delays a word that arrives at the four lanes within one lane cycle
+leaves on all four in the same ``core_clk`` cycle, within one word. The
+estimator removes the remaining skew.
+
+4 Tap link and skew estimator
+=============================
+
+4.1 Tap link
+------------
+
+A beat is transferred at a rising edge of ``core_clk`` where ``tap_valid``
+and ``tap_ready`` are both high. A snapshot is 128 beats, tap index 0 to
+127 in order, and ``tap_last`` is high on beat 127 alone. A ``tap_last`` on
+another beat, or a beat 127 without it, is a framing error. The snapshot is
+then discarded, the framing error counter counts, and the next beat after
+the one that carried ``tap_last`` is tap 0 of a new snapshot.
+
+After the beat that completes a snapshot, ``tap_ready`` is low in the next
+cycle. It rises again once the estimator has read the snapshot into its
+profile, which takes at most 400 cycles when no other pass is running. While
+the estimator is disabled, ``tap_ready`` stays high and snapshots are
+counted and discarded.
+
+4.2 Lag sign
+------------
+
+The equalizer compensates a tributary that arrives late by using earlier
+taps. A tributary whose output lags XI's by e samples therefore shows a
+tap-magnitude profile displaced by e taps toward lower tap index,
+P_t[i] = P_0[i + e]. The correlation lag that matches it is L = -e, and the
+estimator corrects the tributary's delay by +L samples.
+
+4.3 Estimator
+-------------
+
+Each complete snapshot S (S_t[i] for tributary t and tap i) is processed by
+one pass. The pass works on a running profile P of the same shape. The
+arithmetic is exact as follows.
+
+* Profile update. P_t[i] = P_t[i] + floor((S_t[i] - P_t[i] + 2^(k-1)) / 2^k)
+  for k from 1 to 15, and P_t[i] = S_t[i] for k = 0 or in a reload pass.
+* Acquisition. For each lag L from -span to +span, and t = 1 to 3,
+  R_t(L) = sum over i of P_0[i] P_t[i+L], for the i where both indices lie in
+  0 to 127. L*_t is the first maximum in order of rising L. Each tributary
+  whose L*_t is not 0 takes a step: its correction C_t grows by 64 L*_t.
+* Tracking. D_t = sum over i of P_0[i] (P_t[i+1] - P_t[i-1]), with terms
+  outside 0 to 127 taken as 0, and E = sum over i of P_0[i]^2. The error is
+  eps_t = floor(4096 D_t / E), limited to -4096 to 4095, and 0 where E is 0.
+  The integrator takes I_t = I_t + floor(ki eps_t / 256) and the
+  proportional term is p_t = floor(kp eps_t / 256). C_t = I_t + p_t.
+* Acquisition steps add to I_t. C_t and I_t are 18-bit two's complement and
+  saturate.
+
+The target of tributary t is T_0 + C_t, where T_0 is XI's delay
+(``BASE_DELAY``, or ``OVERRIDE_0`` where enabled), clamped to the delay
+range. C_0 is always 0.
+
+4.4 Estimator sequence
+----------------------
+
+After a core reset, after ``ESTIMATOR.acquire`` is committed, and after any
+lane restart, the estimator is in acquisition. A step is an acquisition
+step, a change of T_0, an override that is set, changed or released, or a
+realignment that a lane made of its own accord. After each step, and after
+the core reset, the estimator waits: it discards ``wait`` complete snapshots
+that began after the step. The next snapshot after the wait is a reload
+pass (P = S), and the estimator then acts on it in the same pass. Each later
+pass updates the profile and acts. An acquisition pass that takes any step
+is followed by tracking; one that finds every lag 0 goes straight to
+tracking. A tributary under override keeps its correction unchanged while
+the override is on; on release, I_t is set to the override value minus T_0
+and p_t to 0.
+
+5 Start, resets and clocks
+==========================
+
+5.1 Start
+---------
+
+After the core reset ends, the lanes' write sides wait. Once every enabled
+lane has seen ``adc<t>_valid`` high, one common start event is sent to all
+four lanes through equal pipelines, and every lane starts writing at buffer
+address 0 on the edge at which the event arrives in its lane clock domain.
+When every enabled lane's write count, as seen on ``core_clk``, has reached
+the start depth of 8 words, the common read count starts, and the lanes
+realign to their targets. The first valid output words follow within 40
+``core_clk`` cycles.
+
+5.2 Resets
+----------
+
+``core_rst_n`` is synchronous to ``core_clk`` and is sampled at its rising
+edge. The block is in core reset from the edge at which ``core_rst_n`` is
+sampled low until the edge at which it is sampled high. ``hresetn`` is
+synchronous to ``hclk`` in the same way. ``lane_rst_n<t>`` is asynchronous.
+A reset of each domain alone does the following.
+
+=====================  =====================================================
+Reset                  Effect
+=====================  =====================================================
+Core reset             Every ``core_clk`` register and every lane's buffer
+                       restart. ``tap_ready`` and ``out_valid`` are low from
+                       the first sampled low edge until the start. The
+                       snapshot in progress is discarded. The settings in
+                       the core take their reset values, and when the reset
+                       ends exactly one transfer of the AHB shadows follows,
+                       so that the core runs on the values that AHB reads
+                       back. Status counters clear. The start of section 5.1
+                       follows.
+Lane reset of lane t   Lane t's write side stops and its read side stops
+                       within three ``core_clk`` cycles, with
+                       ``out_valid[t]`` low from then on. The common read
+                       count keeps running. When ``lane_rst_n<t>`` rises,
+                       the write side restarts with its write count set from
+                       the read count it sees, so that arrival time maps to
+                       the same buffer address as in the other lanes within
+                       two words. The lane then realigns, and the estimator
+                       goes into acquisition. Other lanes are not affected.
+AHB reset              The AHB shadows and the ``hclk`` status copies take
+                       their reset values, and when the reset ends exactly
+                       one transfer of the shadows to the core follows. The
+                       core keeps running on its values until then.
+=====================  =====================================================
+
+A port accepts no transfer while the logic behind it is in reset. A beat
+offered on the edge at which ``core_rst_n`` is first sampled low is taken
+and discarded with the snapshot. The first AHB transfer whose address phase
+is sampled on the first edge after ``hresetn`` is sampled high is served.
+
+5.3 Clocks
+----------
+
+All clocks are mutually asynchronous. ``core_clk`` and ``lane_clk0`` to
+``lane_clk3`` run at 1.125 GHz (0.889 ns), and ``hclk`` at 250 MHz. The lane
+clocks may drift in phase against ``core_clk``. The elastic margin is plus
+and minus 4 words of the occupancy taken at the start; a lane whose
+occupancy leaves it sets its slip flag.
+
+6 AHB-Lite slave
+================
+
+6.1 Transfers
+-------------
+
+The slave serves 32-bit (``hsize`` = 2) aligned transfers. A transfer is
+taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an edge. Reads
+have no wait state. Writes have no wait state, except a write to a settings
+register while a settings transfer is in flight, whose data phase is
+extended until the transfer has ended, so that the shadows are stable while
+they cross. An ERROR response (two cycles, ``hreadyout`` low in the first)
+is given for an address that is not in the map, a write to a read-only
+register, a size other than 32 bits, and an address that is not word
+aligned. A transfer that gets ERROR changes nothing.
+
+6.2 Settings transfer
+---------------------
+
+Settings registers are written to shadows on ``hclk``. A write of 1 to
+``COMMIT`` bit 0 starts a transfer. The core then takes every shadow in one
+``core_clk`` cycle, and ``COMMIT`` bit 0 reads 1 until the core's
+acknowledge has returned. A second ``COMMIT`` while a transfer is in flight
+waits like any settings write. Status registers are copies on ``hclk`` that
+the core refreshes continuously through a second handshake, each a set of
+values from one ``core_clk`` cycle.
+
+6.3 Register map
+----------------
+
+The table lists the registers. Offsets are byte offsets on ``haddr``.
+Settings registers (S) cross at a commit. Read-only registers (RO) show
+core status.
+
+======  ================  ====  ============  ==========================================================
+Offset  Name              Type  Reset         Fields
+======  ================  ====  ============  ==========================================================
+0x000   ``ID``            RO    0x44534B01    Block identifier
+0x004   ``CONTROL``       S     0x000000F1    [0] enable, [7:4] lane_enable (bit 4 + t)
+0x008   ``COMMIT``        RW    0x00000000    [0] write 1: transfer, read: in flight; [31:16] transfers
+                                              completed since the AHB reset
+0x00C   ``CLEAR``         S     0x00000000    [3:0] clear slip flag t, [4] clear counters. Applied once,
+                                              then cleared by the transfer
+0x010   ``BASE_DELAY``    S     0x00006000    [15:0] XI's delay
+0x014   ``LOOP_GAIN``     S     0x00001000    [7:0] kp, [15:8] ki
+0x018   ``ESTIMATOR``     S     0x00300241    [0] enable, [1] acquire (applied once, then cleared),
+                                              [7:4] k, [11:8] wait, [21:16] span (40 to 63)
+0x020   ``OVERRIDE_0``    S     0x00000000    [15:0] delay, [31] enable; 0x024, 0x028, 0x02C for t = 1 to 3
+0x040   ``STATUS``        RO    0x00000000    [3:0] lane t running, [7:4] slip flag t (sticky), [8] read
+                                              count running, [10:9] estimator state
+0x044   ``SNAPSHOTS``     RO    0x00000000    [15:0] snapshots taken, [23:16] framing errors
+0x050   ``LANE_0``        RO    0x00000000    [15:0] target in force, [23:16] realignments, [29:24]
+                                              occupancy; 0x054, 0x058, 0x05C for t = 1 to 3
+0x060   ``CORRECTION_0``  RO    0x00000000    [17:0] C_t; 0x064, 0x068, 0x06C for t = 1 to 3
+0x070   ``LAG_0``         RO    0x00000000    [7:0] last L*_t, [28:16] last eps_t; 0x074 to 0x07C
+======  ================  ====  ============  ==========================================================
+
+The estimator state reads 0 disabled, 1 acquisition, 2 waiting and 3
+tracking. A span below 40 acts as 40. Counters saturate. Reading a
+settings register returns its shadow. ``CONTROL.enable`` low stops the read
+count and clears every ``out_valid`` bit; setting it again starts the block
+as in section 5.1.
+
+6.4 Where requests meet
+-----------------------
+
+The table gives the outcome wherever two requests can meet on one resource.
+
+=========================================  ==================================================
+Case                                       Outcome
+=========================================  ==================================================
+Settings write during a transfer           The write waits until the transfer ends
+COMMIT during a transfer                   Waits, then starts a second transfer
+AHB reset during a transfer                The transfer completes in the core or not at all;
+                                           the transfer after the reset brings both sides level
+Core reset during a transfer               The core takes its reset values, then the transfer
+                                           of section 5.2
+Override set while the loop acts           The override wins from the transfer on; the step is
+                                           applied as a realignment
+Delay load and slewing in one word         The realignment wins
+Fine range left while slewing              Realignment to the target
+Snapshot RAM, link and pass                Never in one cycle: the link is stopped while the
+                                           pass reads the snapshot
+Profile RAM                                Used by the pass alone
+Two lanes' status in one cycle             Both are taken; counters count each
+=========================================  ==================================================
+
+7 Lane partition ports
+======================
+
+The lane partition ``dsk_lane`` is placed four times (``u_lane_xi``,
+``u_lane_xq``, ``u_lane_yi``, ``u_lane_yq``). Its ports are the following.
+
+=====================  =====  =====  ==========  ====================================================
+Port                   Dir    Width  Clock       Function
+=====================  =====  =====  ==========  ====================================================
+``lane_clk``           in     1      own         Lane clock
+``lane_rst_n``         in     1      async       Lane reset, active low
+``adc_data``           in     128    lane_clk    Sample word
+``adc_valid``          in     1      lane_clk    Word valid
+``core_clk``           in     1      own         Core clock
+``core_rst_n``         in     1      core_clk    Core reset from the top, registered there
+``wr_start``           in     1      core_clk    Common start event, a level held until reset
+``rd_count``           in     7      core_clk    Common read count (6 address bits and a wrap bit)
+``rd_run``             in     1      core_clk    The read count is running
+``delay_target``       in     16     core_clk    Target delay
+``delay_load``         in     1      core_clk    Realign to the target in this word
+``lane_enable``        in     1      core_clk    Lane output enabled
+``out_data``           out    128    core_clk    Output word
+``out_valid``          out    1      core_clk    Output word valid
+``lane_status``        out    16     core_clk    [0] seen, [1] depth reached, [2] slip, [3] realign,
+                                                 [4] running, [5] restarting, [15:8] occupancy
+``scan_en``            in     1      all         Scan enable
+``test_mode``          in     1      all         Test mode
+``scan_in``            in     4      all         Chain 0 on the lane clock, 1 to 3 on the core clock
+``scan_out``           out    4      all         Chain outputs
+=====================  =====  =====  ==========  ====================================================
+
+``lane_status[3]`` is high for one cycle when a realignment takes effect.
+``lane_status[2]`` is high while the occupancy is outside the elastic
+margin. The other bits are levels.
