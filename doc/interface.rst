@@ -229,12 +229,14 @@ arithmetic is exact as follows.
 * Acquisition. For each lag L from -span to +span, and t = 1 to 3,
   R_t(L) = sum over i of P_0[i] P_t[i+L], for the i where both indices lie in
   0 to 127. L*_t is the first maximum in order of rising L. Each tributary
-  whose L*_t is not 0 takes a step: its correction C_t grows by 64 L*_t.
+  whose L*_t is not 0 takes a step: I_t, and so C_t, grows by 64 L*_t. Where
+  E is 0 (no XI profile) no step is taken.
 * Tracking. D_t = sum over i of P_0[i] (P_t[i+1] - P_t[i-1]), with terms
   outside 0 to 127 taken as 0, and E = sum over i of P_0[i]^2. The error is
   eps_t = floor(4096 D_t / E), limited to -4096 to 4095, and 0 where E is 0.
-  The integrator takes I_t = I_t + floor(ki eps_t / 256) and the
-  proportional term is p_t = floor(kp eps_t / 256). C_t = I_t + p_t.
+  The integrator takes I_t = I_t + floor((ki eps_t + 128) / 256) and the
+  proportional term is p_t = floor((kp eps_t + 128) / 256), both rounded to
+  nearest so that the loop settles on either side alike. C_t = I_t + p_t.
 * Acquisition steps add to I_t. C_t and I_t are 18-bit two's complement and
   saturate.
 
@@ -245,8 +247,10 @@ range. C_0 is always 0.
 4.4 Estimator sequence
 ----------------------
 
-After a core reset, after ``ESTIMATOR.acquire`` is committed, and after any
-lane restart, the estimator is in acquisition. A step is an acquisition
+After a core reset, after any lane restart and when the estimator is
+enabled, the estimator is in acquisition and waits as after a step. A
+committed ``ESTIMATOR.acquire`` makes the next pass an acquisition pass,
+without a wait. A step is an acquisition
 step, a change of T_0, an override that is set, changed or released, or a
 realignment that a lane made of its own accord. After each step, and after
 the core reset, the estimator waits: it discards ``wait`` complete snapshots
@@ -367,8 +371,8 @@ Offset  Name              Type  Reset         Fields
 0x00C   ``CLEAR``         S     0x00000000    [3:0] clear slip flag t, [4] clear counters. Applied once,
                                               then cleared by the transfer
 0x010   ``BASE_DELAY``    S     0x00006000    [15:0] XI's delay
-0x014   ``LOOP_GAIN``     S     0x00001000    [7:0] kp, [15:8] ki
-0x018   ``ESTIMATOR``     S     0x00300241    [0] enable, [1] acquire (applied once, then cleared),
+0x014   ``LOOP_GAIN``     S     0x00000408    [7:0] kp, [15:8] ki
+0x018   ``ESTIMATOR``     S     0x00300211    [0] enable, [1] acquire (applied once, then cleared),
                                               [7:4] k, [11:8] wait, [21:16] span (40 to 63)
 0x020   ``OVERRIDE_0``    S     0x00000000    [15:0] delay, [31] enable; 0x024, 0x028, 0x02C for t = 1 to 3
 0x040   ``STATUS``        RO    0x00000000    [3:0] lane t running, [7:4] slip flag t (sticky), [8] read
@@ -380,8 +384,8 @@ Offset  Name              Type  Reset         Fields
 0x070   ``LAG_0``         RO    0x00000000    [7:0] last L*_t, [28:16] last eps_t; 0x074 to 0x07C
 ======  ================  ====  ============  ==========================================================
 
-The estimator state reads 0 disabled, 1 acquisition, 2 waiting and 3
-tracking. A span below 40 acts as 40. Counters saturate. Reading a
+The estimator state reads 0 disabled, 1 acquisition, 2 waiting (while
+snapshots are discarded) and 3 tracking. A span below 40 acts as 40. Counters saturate. Reading a
 settings register returns its shadow. ``CONTROL.enable`` low stops the read
 count and clears every ``out_valid`` bit; setting it again starts the block
 as in section 5.1.

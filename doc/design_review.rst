@@ -1,0 +1,93 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings against the plan and their fixes
+.. ==========================================================================
+
+=====================
+Design Review Record
+=====================
+
+1 Scope
+=======
+
+The plan of the aligner was reviewed twice against its requirements, by
+working concrete cases through it: ordinary operation, limits with errors
+and mode changes, and the budgets of area, pins, timing, clocks and power.
+Each finding below names its failing case, its severity, the change made,
+and the test or run that covers it. Serious findings each have a testbench
+run or a layout run.
+
+2 First round
+=============
+
+The first round found the following faults.
+
+====  ========  ====================================================  ====================================================  ==============================
+ID    Severity  Failing case                                          Fix                                                   Covered by
+====  ========  ====================================================  ====================================================  ==============================
+O1    serious   The estimator took a residual skew as absolute:       Every estimator output is a correction to the delay   bench ``test=estimator``
+                after acquisition moved XQ by 10 samples, tracking    in force. After a reset and every step the profile    (skew step after lock,
+                still looked near lag 10 and walked it back. The      is reloaded from a fresh snapshot after a settable    reset from power-up)
+                profile also kept most of its pre-step shape.         wait (interface 4.4).
+O2    serious   Lanes started reading on their own, so a late         One common read count, started when every lane        bench ``test=start``
+                synchronizer put XQ two words behind XI.              reports the start depth, broadcast through equal
+                                                                      pipelines.
+O3    serious   A one-word lookahead made the latency 10 or 9         The read address advances one word per cycle; the     bench ``test=delay``
+                cycles depending on its state.                        integer delay is a coarse word offset plus a fine
+                                                                      offset in a four-word delay buffer; the latency is a
+                                                                      fixed pipeline of 12 cycles.
+O4    minor     The tracking error scaled with the square of the      The error is normalized by the XI profile energy.     bench ``test=estimator``
+                tap magnitudes.
+O5    minor     A snapshot waiting for its pass could be              ``tap_ready`` falls after the last beat and rises     bench ``test=taplink``
+                overwritten during a long acquisition pass.           once the pass has read the snapshot.
+O6    minor     The profile update truncated, so P stopped short of   Round to nearest.                                     model self-test, bench
+                a constant S.                                                                                               ``test=estimator``
+L1    serious   A lane reset alone, or a core reset alone, left       Both halves of a lane buffer take the AND of the      bench ``test=resets``
+                the buffer's pointers inconsistent until the next     lane and core resets; a lane restarted alone loads
+                core reset.                                           its write pointer from the read count it sees.
+L2    serious   Clock gates shut during reset left gated state        Every functional gate is forced open while its        four-state reset simulation
+                unknown after reset.                                  domain is in reset.
+L3    serious   ``tap_ready`` and ``out_valid`` with a late           Both are gated by the registered reset from the       bench ``test=resets``
+                synchronous reset accepted a beat in reset.           first edge at which the reset is sampled.
+L4    serious   The first AHB access after ``hresetn`` was lost in    ``hresetn`` is a synchronous input of ``hclk``.       bench ``test=resets``
+                a two-flop release.
+L5    serious   After an even number of commits a reset of one        Each reset's end starts exactly one full transfer     bench ``test=ahb``
+                side left the core and AHB on different settings.     from stable shadows.
+B1    serious   Lanes flush with the west edge left no room for the   A top-level column about 4 um wide on the west edge   floorplan check
+                top's west port buffers.                              and 2 um margins north and south of the lane stack.
+B2    minor     The latency count varied with the lookahead.          Fixed with O3.                                        bench ``test=delay``
+B3    minor     The IR-drop split put the margin at the wrong level.  0.5% inside a lane, 2.5% at the top.                  IR check at both levels
+B4    minor     Mirrored top RAMs faced their pins onto the die       R0 or MX, pins toward the estimator.                  floorplan check
+                edge.
+====  ========  ====================================================  ====================================================  ==============================
+
+3 Second round
+==============
+
+The second round worked five further cases through the plan. Each held for
+the plan as it then stood, and each was fixed in the specification before
+the RTL was written.
+
+====  ========  ====================================================  ====================================================  ==============================
+ID    Severity  Failing case                                          Fix                                                   Covered by
+====  ========  ====================================================  ====================================================  ==============================
+R1    serious   ``lane_rst_n2`` falling just before a ``core_clk``    The lane reset reaches core logic only through a      bench ``test=resets``,
+                edge cleared core-side registers and ``out_valid``    synchronizer. ``core_rst_n`` is a synchronous input   crossing check
+                between edges, while the top and the equalizer ran    of ``core_clk`` with a timed budget, registered once
+                on.                                                   at the top.
+R2    serious   YQ's converter started 30 words after the others,     The top sends one common start event once every       bench ``test=start``
+                and each lane wrote its own first valid word at       enabled lane has seen input; every lane starts
+                address 0, so YQ paired with XI data 480 samples      writing at address 0 when the event arrives.
+                older.
+R3    serious   A lane restarted alone loaded an old read pointer     The read count's Gray register survives a lane        bench ``test=resets``
+                plus the start depth and came back 8 words off.       reset; the write pointer loads the synchronized read
+                                                                      count plus the occupancy reference plus the crossing
+                                                                      allowance of 5 words.
+R4    serious   The profile was reloaded before the equalizer had     The wait runs first; the first snapshot that begins   bench ``test=estimator``,
+                re-adapted, so a 10-sample correction was applied     after it reloads the profile, and only then does the  model
+                twice.                                                estimator act.
+R5    serious   A one-word gap in ``adc_valid`` held the write        The write pointer advances in every lane cycle once   bench ``test=start``
+                pointer and shifted the tributary by 16 samples       started; a word taken with ``adc_valid`` low is
+                without a flag.                                       marked invalid and clears ``out_valid`` for the
+                                                                      words that use it.
+====  ========  ====================================================  ====================================================  ==============================
