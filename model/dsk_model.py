@@ -216,7 +216,7 @@ class Lane:
 # --------------------------------------------------------------------------
 
 class Settings:
-    def __init__(self, kp=0, ki=16, k=4, wait=2, span=48):
+    def __init__(self, kp=8, ki=4, k=1, wait=2, span=48):
         self.kp = kp
         self.ki = ki
         self.k = k
@@ -224,7 +224,7 @@ class Settings:
         self.span = span
 
     @classmethod
-    def from_registers(cls, loop_gain=0x00001000, estimator=0x00300241):
+    def from_registers(cls, loop_gain=0x00000408, estimator=0x00300211):
         return cls(kp=loop_gain & 0xFF,
                    ki=(loop_gain >> 8) & 0xFF,
                    k=(estimator >> 4) & 0xF,
@@ -374,7 +374,11 @@ class Estimator:
 
         if self.mode == STATE_ACQUISITION:
             stepped = False
+            energy = int(np.dot(self.profile[0], self.profile[0]))
             for t in range(1, TRIBUTARIES):
+                if energy == 0:
+                    self.lag[t] = 0
+                    continue
                 self.lag[t] = acquisition_lag(self.profile, t, settings.span)
                 if self.lag[t] != 0 and self.overrides[t] is None:
                     self.integral[t] = saturate(self.integral[t] + SCALE * self.lag[t], CORRECTION_BITS)
@@ -390,8 +394,8 @@ class Estimator:
             self.error[t] = tracking_error(self.profile, t)
             if self.overrides[t] is not None:
                 continue
-            self.integral[t] = saturate(self.integral[t] + (settings.ki * self.error[t]) // 256, CORRECTION_BITS)
-            self.proportional[t] = (settings.kp * self.error[t]) // 256
+            self.integral[t] = saturate(self.integral[t] + (settings.ki * self.error[t] + 128) // 256, CORRECTION_BITS)
+            self.proportional[t] = (settings.kp * self.error[t] + 128) // 256
             self.correction[t] = saturate(self.integral[t] + self.proportional[t], CORRECTION_BITS)
         return kind + "tracking"
 
@@ -518,7 +522,8 @@ def settling(records, tributary, start, tolerance):
 
 DEFAULT_SKEWS = (0.0, 10.3, -4.7, 2.2)
 RESET = Settings.from_registers()
-PROPOSED = Settings(kp=8, ki=4, k=1, wait=2, span=48)
+PLANNED = Settings(kp=0, ki=16, k=4, wait=2, span=48)
+PROPOSED = RESET
 NAMES = ("XI", "XQ", "YI", "YQ")
 SETTLE_TOLERANCE = 0.1
 
@@ -603,22 +608,22 @@ def report_loop(stream):
           file=stream)
     print("", file=stream)
 
-    for title, settings in (("Reset settings", RESET), ("Proposed settings", PROPOSED)):
+    for title, settings in (("First planned settings", PLANNED), ("Reset settings", RESET)):
         print(f"{title} ({settings})", file=stream)
         records = closed_loop(DEFAULT_SKEWS, settings, snapshots=80)
         print_trace(records, stream, rows=set(range(12)) | {20, 40, 79})
         print_figures("acquisition and tracking", loop_figures(records, tracking_start(records)), stream)
         print("", file=stream)
 
-    print(f"Proposed settings, skew step at snapshot 40: XQ +1.5, YQ -0.8 samples", file=stream)
+    print(f"Reset settings, skew step at snapshot 40: XQ +1.5, YQ -0.8 samples", file=stream)
     records = closed_loop(DEFAULT_SKEWS, PROPOSED, snapshots=80, skew_step=(40, 1, 1.5),
                           extra_steps=((40, 3, -0.8),))
     print_trace(records, stream, rows=set(range(38, 50)) | {60, 79})
     print_figures("step", loop_figures(records, 40, tributaries=(1, 3)), stream)
     print("", file=stream)
 
-    for title, wait in (("Proposed settings, equalizer lag 4 > wait 2", 2),
-                        ("Proposed settings, equalizer lag 4, wait 4", 4)):
+    for title, wait in (("Reset settings, equalizer lag 4 > wait 2", 2),
+                        ("Reset settings, equalizer lag 4, wait 4", 4)):
         settings = Settings(PROPOSED.kp, PROPOSED.ki, PROPOSED.k, wait, PROPOSED.span)
         print(f"{title} ({settings})", file=stream)
         records = closed_loop(DEFAULT_SKEWS, settings, snapshots=80, equalizer_lag=4)
@@ -633,7 +638,7 @@ def report_loop(stream):
     print("    settings  width  lag    A passes  overshoot  final    B passes  overshoot  final",
           file=stream)
     skews_below = (0.0, 10.7, -4.3, 2.8)
-    for label, settings in (("reset", RESET), ("proposed", PROPOSED)):
+    for label, settings in (("planned", PLANNED), ("reset", RESET)):
         for width in (1.5, 2.0, 3.0):
             for lag in (0, 1, 2):
                 cells = []

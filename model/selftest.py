@@ -197,7 +197,7 @@ def check_signs():
 
 def check_sequence():
     settings = dsk_model.Settings.from_registers()
-    assert (settings.kp, settings.ki, settings.k, settings.wait, settings.span) == (0, 16, 4, 2, 48)
+    assert (settings.kp, settings.ki, settings.k, settings.wait, settings.span) == (8, 4, 1, 2, 48)
     equalizer = dsk_model.EqualizerProfile(dsk_model.DEFAULT_SKEWS, noise=0.0)
     estimator = dsk_model.Estimator(settings)
     delays = [0x6000] * 4
