@@ -120,16 +120,7 @@ uncertainty, derates and register overhead. The latency of 12 is within the
 limit of 16. The delay value, the valid mark and mu travel with each word.
 mu is registered once for every four samples to bound its fan-out.
 
-4.2 Word widths
----------------
-
-Samples are 8 bits. With the coefficients in units of 1/64, the largest
-sum of coefficient magnitudes is 128/64 (row C1), so each v_m lies within
-+-128 x 128 = +-16,384 and needs 16 bits. Horner keeps h_m within
-|v_m| + |h_m+1|, which bounds it by 2^16, so h is 18 bits with margin. The
-output takes bits 13 to 6 of h0 + 32 and saturates.
-
-4.3 Elastic buffer
+4.2 Elastic buffer
 ------------------
 
 Each lane has two regfiles, samples 0 to 7 in regfile A and 8 to 15 in
@@ -165,13 +156,142 @@ the write pointer's age at the core side, about 2.5 cycles each. The write
 count then maps arrival time to the buffer address as before the reset,
 within two words.
 
-4.4 Delay control
+4.3 Delay control
 -----------------
 
 The active delay is a 16-bit register that changes once per word. The coarse
 part c is held in a register that changes only at a realignment, so the
 read address advances exactly one word per cycle. At a realignment the
 delay buffer's three older words are marked invalid.
+
+4.4 Farrow coefficients
+-----------------------
+
+The fractional delay is a Farrow filter ("Measure and Calibration of Time
+Error in Parallel ADC", section 3). Each coefficient of the delay filter is
+approximated by a cubic polynomial in the fraction mu/64, so the filter
+becomes four fixed sub-filters C0 to C3 whose outputs are combined by Horner
+evaluation in mu. Every coefficient is a sum of at most two signed powers of
+two in units of 1/64, as in the two-term CSD filters of "A New Timing Skew
+Calibration Technology for Multi-channel Parallel Sampling Systems",
+section 3, so each sub-filter is a small adder tree.
+
+Tap k of an N-tap sub-filter reads x[a + o - k] with o = ceil(N/2) - 1 and
+k = 0 to N - 1. Every table meets three exact conditions:
+
+* C0 is the identity on x[a], so the output equals x[a] at mu = 0.
+* The row sums are 64, 0, 0 and 0, so the gain at DC is one for every mu.
+* The column sums equal 64 on x[a-1] and 0 elsewhere, so the filter would
+  give x[a-1] at mu = 64. The output is then continuous when a fraction wrap
+  carries into d.
+
+The window position and the fine range follow from the tap offset o. The
+table gives them for the three lengths that ``FARROW_TAPS`` may take.
+
+=====  ==========  ===========  ==========  ===================
+Taps   Offset o    Fine range   Reads       Delay range D
+=====  ==========  ===========  ==========  ===================
+4      1           1 to 46      x[a+1] to   64 to 51,072
+                                x[a-2]
+5      2           2 to 46      x[a+2] to   128 to 51,072
+                                x[a-2]
+6      2           2 to 45      x[a+2] to   128 to 51,008
+                                x[a-3]
+=====  ==========  ===========  ==========  ===================
+
+The fine range is ceil(N/2) - 1 to 48 - floor(N/2), so that the window stays
+inside the four-word delay buffer for every output sample of a word.
+
+With 4 taps the table is the cubic Lagrange interpolator through x[a+1] to
+x[a-2]. Its exact coefficients are multiples of 1/6. The values 1/6 and 1/3
+are rounded jointly to 12/64 and 20/64 so that the conditions above hold
+exactly. The table is given in ``doc/interface.rst``.
+
+With 5 and 6 taps the sub-filters are designed by least squares over
+mu = 0 to 63 and the band up to 0.8 pi (0.4 fs, the signal band at 1.25
+samples per symbol), under the three conditions. A small penalty on the
+coefficient energy (5e-5) keeps every sub-filter output within 16 bits. The
+coefficients are then rounded to two-term values by a search. Each
+coefficient of C1 and C2 takes one of its four nearest two-term values, with
+zero row sum. C3 follows from the column sums and must itself be two-term.
+The candidate with the least mean-square error is kept. The tables are the
+following, in units of 1/64.
+
+======  ======  ======  ======  ======  ======
+5 taps  x[a+2]  x[a+1]  x[a]    x[a-1]  x[a-2]
+======  ======  ======  ======  ======  ======
+C0      0       0       64      0       0
+C1      20      -56     -4      64      -24
+C2      -14     62      -96     40      8
+C3      -6      -6      36      -40     16
+======  ======  ======  ======  ======  ======
+
+======  ======  ======  ======  ======  ======  ======
+6 taps  x[a+2]  x[a+1]  x[a]    x[a-1]  x[a-2]  x[a-3]
+======  ======  ======  ======  ======  ======  ======
+C0      0       0       64      0       0       0
+C1      14      -48     -16     72      -40     18
+C2      -10     60      -96     40      24      -18
+C3      -4      -12     48      -48     16      0
+======  ======  ======  ======  ======  ======  ======
+
+``rtl/dsk_farrow_coef_pkg.sv`` holds all three tables, the tap offset and
+the fine range as constant functions. It is generated by
+``model/farrow_design.py``.
+
+4.5 Interpolation error
+-----------------------
+
+The error is the magnitude of the difference between the filter's response
+and the ideal delay of mu/64 sample, taken over mu = 0 to 63 and 161
+frequencies from 0 to 0.8 pi. The table gives its peak and rms for the
+unquantized design and for the two-term table.
+
+=====  ============  ===============  ===============  ===============  ===============
+Taps   Design        Peak, exact      rms, exact       Peak, two-term   rms, two-term
+=====  ============  ===============  ===============  ===============  ===============
+4      Lagrange      0.551 (-5.2 dB)  0.147 (-16.6)    0.551 (-5.2)     0.147 (-16.6)
+5      Least sq.     0.277 (-11.1)    0.056 (-25.1)    0.290 (-10.8)    0.056 (-25.0)
+6      Least sq.     0.211 (-13.5)    0.038 (-28.3)    0.212 (-13.5)    0.041 (-27.8)
+=====  ============  ===============  ===============  ===============  ===============
+
+The peak lies at the band edge near mu = 32. A 6-tap filter designed by
+least squares for each mu alone still has a peak error of 0.19, so the cubic
+form costs little and the tap count sets the error.
+
+The bit-exact data path was run on a random signal of 24 tones spread over
+0 to 0.4 fs, 30 LSB rms, at random mu. The table compares its output with
+the ideal delayed signal, and with the same table evaluated exactly, which
+isolates the fixed-point arithmetic.
+
+=====  ==================  ================  ========================
+Taps   Error, LSB rms      Below signal      Arithmetic alone, LSB
+=====  ==================  ================  ========================
+4      3.77                18.0 dB           0.29 rms, 0.52 peak
+5      1.71                24.9 dB           0.29 rms, 0.51 peak
+6      1.29                27.3 dB           0.29 rms, 0.52 peak
+=====  ==================  ================  ========================
+
+The arithmetic adds about 0.02 LSB rms to the final rounding, so a 6-bit
+fraction in the Horner steps is enough.
+
+4.6 Word widths
+---------------
+
+The ranges below are reached by full-scale inputs whose signs follow the
+effective weights at each mu, so they are exact bounds, not estimates.
+
+=====  ==================  =======  ==================  =======  ====================
+Taps   v range             v bits   h range             h bits   y before saturation
+=====  ==================  =======  ==================  =======  ====================
+4      -16,320 to 16,320   15       -18,360 to 18,360   16       -159.9 to 158.9
+5      -28,050 to 28,050   16       -28,050 to 28,050   16       -212.8 to 211.7
+6      -31,620 to 31,620   16       -31,620 to 31,620   16       -217.7 to 216.6
+=====  ==================  =======  ==================  =======  ====================
+
+The widths of the lane (16-bit v, 18-bit h) therefore hold for every tap
+count. The output saturates for full-scale inputs of alternating sign, which
+the vectors in ``tests/cases/farrow_vectors.txt`` include.
 
 5 Top
 =====
@@ -212,6 +332,85 @@ cycle in which every enabled lane reports ``depth reached``, and drives
 
 Each lane's ``out_data`` and ``out_valid`` pass two top registers, the last
 at the east pins, at the lane's height.
+
+5.5 Loop gain
+-------------
+
+For a tap-magnitude profile of Gaussian shape with a width of sigma taps,
+the tracking error is close to eps = -G e for a residual skew of e samples,
+with
+
+.. math::
+
+   G = \frac{4096}{\sigma^2} \, e^{-1/(4\sigma^2)}
+
+per sample (961 at sigma = 2, 443 at sigma = 3). Its magnitude keeps rising
+up to a residual of about 1.4 sigma and falls off beyond. Each tracking pass
+corrects ki G / 16384 of the residual through the integrator and
+kp G / 16384 through the proportional term. Both increments are rounded to
+nearest, so the integrator stops once |eps| is below 128 / ki, and a
+residual of up to 128 / (ki G) samples can remain on either side (0.033
+sample at ki = 4 and sigma = 2).
+
+The profile average (k) and the equalizer's own lag both delay the error
+seen by the loop. The equalizer lag L is counted in snapshots: a snapshot
+shows the delays that were in force L snapshots earlier. The reload pass
+after a step sees a settled equalizer only when wait is at least L.
+
+5.6 Loop settings
+-----------------
+
+The reset values of the loop registers are the following. They converge
+without overshoot beyond the residual noise for profile widths of 1.5 to 3
+taps and an equalizer lag of up to 2 snapshots.
+
+==============  ==========  ============================================
+Register        Reset       Fields
+==============  ==========  ============================================
+``LOOP_GAIN``   0x00000408  kp 8, ki 4
+``ESTIMATOR``   0x00300211  enable 1, k 1, wait 2, span 48
+==============  ==========  ============================================
+
+The first planned values (ki 16, k 4) do not settle. The integrator then
+corrects 0.94 of the residual per pass (width 2 taps) while the profile
+average follows over about 16 passes, so the loop rings with an amplitude
+of about one sample for any equalizer lag of one snapshot or more. Span 48
+covers the acquisition range of plus and minus 40 taps.
+
+5.7 Settling
+------------
+
+The model ran the closed loop with skews of +10.3 (XQ), -4.7 (YI) and +2.2
+(YQ) samples, a profile width of 2 taps, 1 % noise on every tap and the
+lanes reaching their targets within one snapshot. Acquisition leaves
+residuals of +0.3, +0.3 and +0.2 samples. The table counts tracking passes,
+from the reload pass on, until every residual stays within 0.1 sample.
+
+========================================  =========  =====  ==========  ==============
+Case                                      Settings   Lag    Passes      Overshoot
+========================================  =========  =====  ==========  ==============
+Acquisition, then tracking                planned    1      never       1.17 sample
+Acquisition, then tracking                reset      1      1           0.01 sample
+Step of XQ +1.5 and YQ -0.8 after lock    reset      1      10          0.00 sample
+Equalizer lag above wait (wait 2)         reset      4      33          0.59 sample
+Equalizer lag equal to wait (wait 4)      reset      4      16          0.22 sample
+========================================  =========  =====  ==========  ==============
+
+With the reset settings the residual stays within about 0.05 sample
+(2.8 ps at 18 GS/s per tributary) once settled. Over widths of 1.5 to 3 taps and lags
+of 0 to 2 snapshots the loop settles within 8 passes, except at a width of
+1.5 taps with a lag of 2 (14 passes, 0.19 sample overshoot).
+
+An acquisition step is taken once and is never repeated by a later
+acquisition pass. When the equalizer lags by more than wait snapshots,
+however, the first tracking passes after the step still see the old
+profile, and they apply part of the step a second time. The discriminator
+limits this to about 1.4 samples for the skews above (YI and YQ), and the
+loop recovers in 40 passes. XQ, whose old lag of 10 samples lies outside
+the discriminator's reach, is not affected. Wait must therefore be at least
+the equalizer's lag in snapshots.
+
+The figures are reproduced by ``python3 -m model.dsk_model --report``.
 
 6 Sizing
 ========
