@@ -259,8 +259,9 @@ pass (P = S), and the estimator then acts on it in the same pass. Each later
 pass updates the profile and acts. An acquisition pass that takes any step
 is followed by tracking; one that finds every lag 0 goes straight to
 tracking. A tributary under override keeps its correction unchanged while
-the override is on; on release, I_t is set to the override value minus T_0
-and p_t to 0.
+the override is on. On release, I_t is set to the override delay that was
+in force until then, minus T_0, and p_t to 0, so that the target does not
+move.
 
 5 Start, resets and clocks
 ==========================
