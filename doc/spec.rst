@@ -107,7 +107,7 @@ Cycle  Stage         Clock     Function
 2      window        core      Four-word delay buffer shifted, 16 + ``FARROW_TAPS`` - 1
                                samples selected at the fine part f and registered
 3      sub-filters   core      v0 to v3 for 16 samples, coefficients of at most two terms
-4, 5   Horner 1      core      h2 = v2 + floor(v3 mu / 64), product then sum
+4, 5   Horner 1      core      h2 = v2 + floor(v3 mu / 64), carry-save rows then one add
 6, 7   Horner 2      core      h1
 8, 9   Horner 3      core      h0
 10     output        core      Round, saturate, registered at the east pins
@@ -116,9 +116,20 @@ Cycle  Stage         Clock     Function
 
 Each Horner step takes two stages because a 18 x 6 multiply-add is about
 765 ps in LVT at the slow corner against a budget of about 740 ps after
-uncertainty, derates and register overhead. The latency of 12 is within the
-limit of 16. The delay value, the valid mark and mu travel with each word.
-mu is registered once for every four samples to bound its fan-out.
+uncertainty, derates and register overhead. The first stage reduces the six
+partial products and 64 v to two carry-save rows, and the second adds them
+(about 520 ps and 300 ps of logic at the slow corner before placement). A
+plain product-then-sum split left 758 ps in the first stage. The latency of
+12 is within the limit of 16. The delay value, the valid mark and mu travel
+with each word. mu is registered once for every four samples to bound its
+fan-out.
+
+``delay_target`` and ``delay_load`` are registered once in the lane for the
+clamp, so a value at the lane port in cycle k applies to the word read at
+edge k + 2. ``lane_status[3]`` is high in the cycle before the first
+realigned word is read. Disabling a lane clears ``out_valid`` from the next
+cycle, and the first valid word follows 13 cycles after ``lane_enable``
+rises again.
 
 4.2 Elastic buffer
 ------------------
@@ -143,8 +154,11 @@ Elastic margin       4            Phase wander, plus and minus
 ===================  ===========  ============================================================
 
 The core side measures the occupancy as the synchronized write pointer minus
-the read count, and takes its value in the first running cycle as the
-reference. The slip flag is set while the occupancy differs from the
+the read count, and takes its value at each rise of ``rd_run`` as the
+reference. The read side starts one cycle later. The slip flag is raised
+only while the read side runs, so a lane that waits to rejoin after a
+restart does not set it. The depth report is held until a read-side reset,
+because the write count wraps at 128. The slip flag is set while the occupancy differs from the
 reference by more than 4 words. The reference is held in a register that
 only the core reset clears.
 
@@ -316,8 +330,23 @@ the tracking error is a serial divider of 13 steps.
 Settings are held in shadows on ``hclk`` and taken by the core in one cycle
 at a toggle handshake. Status returns by a second toggle handshake. Both
 toggles cross through ``dsk_sync``. After either reset ends, one transfer
-from the shadows follows. The core side requests it by toggling its
-acknowledge path, so neither side depends on the toggle's parity.
+from the shadows follows, so neither side depends on the toggle's parity.
+
+* Core reset. While the core is in reset it acknowledges requests without
+  taking them. When the reset ends it raises a request level, which travels
+  beside the acknowledge toggle in the same synchronizer, and the ``hclk``
+  side answers with one transfer.
+* AHB reset. A reset flag, held four cycles past the reset, travels with
+  the request toggle. While it is high the core follows the toggle without
+  taking the shadows. The ``hclk`` side starts one transfer 15 cycles after
+  its reset, and a ``COMMIT`` in that window merges into it.
+
+Status registers read 0 while the core is in reset. A status change reaches
+the ``hclk`` copies within about 8 ``hclk`` cycles. ``CONTROL.enable`` low
+holds every lane's ``core_rst_n`` low, so that setting it again restarts
+the lanes as after a core reset. A lane realignment within 7 cycles after a
+``delay_load`` to that lane is taken as the answer to the load, not as a
+step of the lane's own.
 
 5.3 Start and read count
 ------------------------
