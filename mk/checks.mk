@@ -1,0 +1,132 @@
+# ==========================================================================
+# checks.mk
+# Project checks beyond sign-off, and their bad inputs
+# ==========================================================================
+
+# Included by the Makefile, or run alone with make -f mk/checks.mk. The
+# databases and netlists can be given on the command line, for example
+# CHECK_LANE_ODB=.../6_final.odb CHECK_LANE_SPEF=.../6_final.spef.
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CHECKS_BUILD       := $(CURDIR)/build/checks
+CHECK_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base
+CHECK_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base
+CHECK_LANE_ODB     ?= $(CHECK_LANE_RESULTS)/3_place.odb
+CHECK_TOP_ODB      ?= $(CHECK_TOP_RESULTS)/3_place.odb
+CHECK_LANE_SPEF    ?=
+
+# Flat timing reads netlists and SPEF. Until the routed levels bring their
+# own, both are written from the placed databases.
+CHECK_FLAT            := $(CHECKS_BUILD)/flat
+CHECK_TOP_NETLIST     ?= $(CHECK_FLAT)/dsk_top.v
+CHECK_LANE_NETLIST    ?= $(CHECK_FLAT)/dsk_lane.v
+CHECK_TOP_PARASITICS  ?= $(CHECK_FLAT)/parasitics/dsk_top.spef
+CHECK_LANE_PARASITICS ?= $(CHECK_FLAT)/parasitics/dsk_lane.spef
+CHECK_MODES           ?= func shift
+
+CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# Library warnings that every session repeats
+CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenROAD|OpenSTA|Features|License|This |under |Components)'
+
+.PHONY: checks check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
+.PHONY: check-cases
+
+checks: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+check-gray-bus:
+	@mkdir -p $(CHECKS_BUILD)
+	@DSK_ODB=$(CHECK_LANE_ODB) DSK_SPEF=$(CHECK_LANE_SPEF) \
+	    openroad -exit -no_init scripts/check_gray_bus.tcl > $(CHECKS_BUILD)/gray_bus.log 2>&1; \
+	    status=$$?; $(CHECK_QUIET) $(CHECKS_BUILD)/gray_bus.log; exit $$status
+
+check-latency:
+	python3 scripts/check_latency.py --work $(CHECKS_BUILD)/latency/rtl
+
+check-slvt:
+	python3 scripts/check_slvt.py --top $(CHECK_TOP_ODB) --lane $(CHECK_LANE_ODB)
+
+check-channels:
+	@mkdir -p $(CHECKS_BUILD)
+	@DSK_LEVEL=dsk_lane DSK_DB=$(CHECK_LANE_ODB) \
+	    openroad -exit -no_init scripts/check_channels.tcl > $(CHECKS_BUILD)/channels_lane.log 2>&1; \
+	    lane=$$?; $(CHECK_QUIET) $(CHECKS_BUILD)/channels_lane.log; \
+	DSK_LEVEL=dsk_top DSK_DB=$(CHECK_TOP_ODB) \
+	    openroad -exit -no_init scripts/check_channels.tcl > $(CHECKS_BUILD)/channels_top.log 2>&1; \
+	    top=$$?; $(CHECK_QUIET) $(CHECKS_BUILD)/channels_top.log; \
+	    test $$lane -eq 0 -a $$top -eq 0
+
+check-reset-x:
+	DSK_WORK=$(CHECKS_BUILD)/reset_x/rtl scripts/check_reset_x.sh
+
+# Every mode runs, and the target fails if any of them does
+check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	    DSK_MODE=$$mode DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
+	        sta -exit -no_init scripts/check_flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$mode.log 2>&1 \
+	        || failed=1; \
+	    $(CHECK_QUIET) $(CHECKS_BUILD)/flat_timing_$$mode.log; \
+	done; \
+	exit $$failed
+
+$(CHECK_FLAT)/dsk_lane.v: $(CHECK_LANE_ODB)
+	@mkdir -p $(CHECK_FLAT)
+	DSK_ODB=$< DSK_OUT=$(CHECK_FLAT) \
+	    openroad -exit -no_init scripts/check_flat_parasitics.tcl > $(CHECK_FLAT)/dsk_lane.log 2>&1
+
+$(CHECK_FLAT)/dsk_top.v: $(CHECK_TOP_ODB)
+	@mkdir -p $(CHECK_FLAT)
+	DSK_ODB=$< DSK_OUT=$(CHECK_FLAT) \
+	    openroad -exit -no_init scripts/check_flat_parasitics.tcl > $(CHECK_FLAT)/dsk_top.log 2>&1
+
+# ==========================================================================
+# Bad inputs
+# ==========================================================================
+
+# Each check must fail on its bad input, and on the limit that the input
+# breaks: a check that cannot run does not count.
+#   $(call expect_fail,NAME,PATTERN,COMMAND)
+define expect_fail
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@if $(3) > $(CHECKS_BUILD)/cases/$(1).log 2>&1; then \
+	    echo "FAIL  $(1): passed its bad input"; exit 1; \
+	fi; \
+	if grep -q 'cannot run' $(CHECKS_BUILD)/cases/$(1).log || ! grep -q -E '$(2)' $(CHECKS_BUILD)/cases/$(1).log; then \
+	    echo "FAIL  $(1): failed, but not on '$(2)', see $(CHECKS_BUILD)/cases/$(1).log"; exit 1; \
+	fi; \
+	echo "PASS  $(1): $$(grep -m 1 -E '$(2)' $(CHECKS_BUILD)/cases/$(1).log)"
+endef
+
+check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	$(call expect_fail,gray_bus,^FAIL  spread u_pointer/u_write_sync,\
+	    DSK_CASE=tests/cases/check_gray_bus/far_register.tcl DSK_ODB=$(CHECK_LANE_ODB) \
+	    openroad -exit -no_init scripts/check_gray_bus.tcl)
+	$(call expect_fail,latency,^FAIL  latency XI,\
+	    python3 scripts/check_latency.py --override tests/cases/check_latency --work $(CHECKS_BUILD)/latency/case)
+	$(call expect_fail,slvt,^FAIL  SLVT share dsk_lane,\
+	    python3 scripts/check_slvt.py --top tests/cases/check_slvt/dsk_top.v --lane tests/cases/check_slvt/dsk_lane.v)
+	$(call expect_fail,channels_lane,^FAIL  utilization,\
+	    DSK_LEVEL=dsk_lane DSK_DB=tests/cases/check_channels/dsk_lane.def \
+	    DSK_LEFS="$(CHECK_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
+	    openroad -exit -no_init scripts/check_channels.tcl)
+	$(call expect_fail,channels_top,^FAIL  channel u_lane_xq u_lane_yi,\
+	    DSK_LEVEL=dsk_top DSK_DB=tests/cases/check_channels/dsk_top.def \
+	    DSK_LEFS="$(CHECK_LEFS) tests/cases/check_channels/dsk_lane_outline.lef" \
+	    openroad -exit -no_init scripts/check_channels.tcl)
+	$(call expect_fail,reset_x,^FAIL  u_lane_xi.out_valid unknown,\
+	    DSK_WORK=$(CHECKS_BUILD)/reset_x/case \
+	    scripts/check_reset_x.sh tests/cases/check_reset_x/dsk_lane.sv tests/cases/check_reset_x/dsk_top.sv)
+	$(call expect_fail,flat_timing,^FAIL  top  to lane,\
+	    DSK_CASE=tests/cases/check_flat_timing/late_lane_clock.tcl DSK_MODE=func \
+	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
+	    sta -exit -no_init scripts/check_flat_timing.tcl)

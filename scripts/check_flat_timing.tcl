@@ -1,0 +1,193 @@
+# ==========================================================================
+# check_flat_timing.tcl
+# Flat timing of the top with its four lanes
+# ==========================================================================
+
+# Run as: sta -exit -no_init scripts/check_flat_timing.tcl, from the
+# project's root, with DSK_MODE (func or shift), DSK_TOP_NETLIST and
+# DSK_LANE_NETLIST set. DSK_TOP_PARASITICS and DSK_LANE_PARASITICS name a
+# SPEF for every corner, or a folder holding slow.spef and fast.spef; a
+# level without one is timed without wires, and a note says so. DSK_CASE
+# names a Tcl file that is sourced after the SDC, to show a fault.
+
+set lanes {u_lane_xi u_lane_xq u_lane_yi u_lane_yq}
+set failures 0
+
+proc give_up {message} {
+    puts "FAIL  check_flat_timing cannot run: $message"
+    exit 1
+}
+
+foreach name {DSK_MODE DSK_TOP_NETLIST DSK_LANE_NETLIST} {
+    if {![info exists ::env($name)]} {
+        give_up "$name is not set"
+    }
+}
+set mode $::env(DSK_MODE)
+set sdc  constraints/dsk_top_$mode.sdc
+foreach path [list $::env(DSK_TOP_NETLIST) $::env(DSK_LANE_NETLIST) $sdc] {
+    if {![file exists $path]} {
+        give_up "no file $path"
+    }
+}
+
+# ---- Libraries and netlists ------------------------------------------------
+
+set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+if {[catch {
+    foreach {corner tag} {slow SS fast FF} {
+        foreach flavour {LVT RVT SLVT} {
+            read_liberty -corner $corner $libs/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $libs/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+        }
+        # The memories have a typical view only, which serves both corners
+        read_liberty -corner $corner $libs/fakeregfile_64x64.lib
+        read_liberty -corner $corner $libs/fakeram7_128x64.lib
+    }
+    read_verilog $::env(DSK_LANE_NETLIST)
+    read_verilog $::env(DSK_TOP_NETLIST)
+    link_design dsk_top
+} message]} {
+    give_up $message
+}
+foreach lane $lanes {
+    set cell [get_cells -quiet $lane]
+    if {![llength $cell] || [get_property $cell ref_name] ne "dsk_lane"} {
+        give_up "$lane is not linked to the lane's netlist"
+    }
+}
+
+# ---- Parasitics ------------------------------------------------------------
+
+proc spef_for {variable corner} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        return ""
+    }
+    set path $::env($variable)
+    if {[file isdirectory $path]} {
+        set path $path/$corner.spef
+    }
+    if {![file exists $path]} {
+        give_up "no parasitics $path"
+    }
+    return $path
+}
+
+foreach corner {slow fast} {
+    set spef [spef_for DSK_TOP_PARASITICS $corner]
+    if {$spef eq ""} {
+        puts "NOTE  $corner: no parasitics for dsk_top, its wires are not timed"
+    } elseif {[catch {read_spef -corner $corner $spef} message]} {
+        give_up "$spef: $message"
+    }
+    set spef [spef_for DSK_LANE_PARASITICS $corner]
+    foreach lane $lanes {
+        if {$spef eq ""} {
+            puts "NOTE  $corner: no parasitics for $lane, its wires are not timed"
+        } elseif {[catch {read_spef -corner $corner -path $lane $spef} message]} {
+            give_up "$spef on $lane: $message"
+        }
+    }
+}
+
+# ---- Constraints -----------------------------------------------------------
+
+# Before CTS the clock ports drive every sink, and clocks stay ideal. With
+# a tree, the SDC is read as after CTS, so its port budgets count from the
+# mean clock arrival.
+set loads [llength [get_pins -quiet -of_objects [get_nets core_clk]]]
+set ::clock_tree_built [expr {$loads <= 16}]
+if {[catch {read_sdc $sdc} message]} {
+    give_up "$sdc: $message"
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    puts "INFO  mode $mode, clocks propagated"
+} else {
+    puts "INFO  mode $mode, clocks ideal ($loads sinks on core_clk, no tree yet)"
+}
+
+# The top's SDC leaves the crossings inside the lanes to the lane's view.
+# Flat, they take the lane SDC's bound on each lane clock.
+for {set t 0} {$t < 4} {incr t} {
+    set_max_delay 800 -ignore_clock_latency -from [get_clocks lane_clk$t] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks lane_clk$t] -to [get_clocks core_clk]
+    set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$t]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$t]
+}
+
+if {[info exists ::env(DSK_CASE)]} {
+    source $::env(DSK_CASE)
+}
+
+# ---- Slack by class --------------------------------------------------------
+
+# A class is where a path starts and ends (a port, the top or a lane) and
+# its two clocks. Every endpoint's worst path is sorted into its class.
+proc region {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^(u_lane_(xi|xq|yi|yq))/} $name -> lane]} {
+        return lane
+    }
+    if {[llength [get_ports -quiet $name]] && [string first / $name] < 0} {
+        return port
+    }
+    return top
+}
+
+proc clock_name {clock} {
+    if {$clock eq "" || $clock eq "NULL"} {
+        return unclocked
+    }
+    return [get_name $clock]
+}
+
+proc classes {delay corner} {
+    set worst {}
+    set paths [find_timing_paths -path_delay $delay -scenes $corner \
+        -group_path_count 10000000 -endpoint_path_count 1]
+    foreach path $paths {
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        set key [format "%-4s to %-4s %s to %s" [region $start] [region $end] \
+            [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $slack [get_full_name $start] [get_full_name $end]]
+        }
+    }
+    return [list [llength $paths] $worst]
+}
+
+set analyses {{setup max slow} {hold min slow} {hold min fast}}
+foreach analysis $analyses {
+    lassign $analysis check delay corner
+    lassign [classes $delay $corner] count worst
+    puts ""
+    puts "$check, $corner corner, mode $mode: $count endpoints"
+    puts [format "      %-36s %10s  %s" Class "Slack ps" "Worst path"]
+    if {!$count} {
+        puts "FAIL  $check $corner: no timed path"
+        incr failures
+        continue
+    }
+    foreach key [lsort [dict keys $worst]] {
+        lassign [dict get $worst $key] slack start end
+        set mark [expr {$slack < 0 ? "FAIL" : "    "}]
+        puts [format "%s  %-36s %10.1f  %s -> %s" $mark $key $slack $start $end]
+        if {$slack < 0} {
+            incr failures
+        }
+    }
+}
+
+puts ""
+if {$failures} {
+    puts "check_flat_timing: mode $mode, $failures failed"
+    exit 1
+}
+puts "check_flat_timing: mode $mode, every class met"
