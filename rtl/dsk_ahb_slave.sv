@@ -71,6 +71,17 @@ module dsk_ahb_slave
     logic        status_clk;
     status_t     status;
 
+    logic [LANES-1:0]                          override_enable;
+    logic [LANES-1:0][DELAY_WIDTH-1:0]         override_delay;
+    logic [LANES-1:0]                          override_enable_next;
+    logic [LANES-1:0][DELAY_WIDTH-1:0]         override_delay_next;
+    logic [LANES-1:0][DELAY_WIDTH-1:0]         target;
+    logic [LANES-1:0][7:0]                     realignments;
+    logic [LANES-1:0][5:0]                     occupancy;
+    logic [TRACKED-1:0][CORRECTION_WIDTH-1:0]  correction;
+    logic [TRACKED-1:0][LAG_WIDTH-1:0]         lag;
+    logic [TRACKED-1:0][ERROR_WIDTH-1:0]       error;
+
     // ----------------------------------------------------------------------
     // Reset and settling after it
     // ----------------------------------------------------------------------
@@ -220,6 +231,14 @@ module dsk_ahb_slave
 
     assign shadow_enable = settings_write || completed || ahb_reset;
 
+    // Override fields with the addressed tributary written
+    always_comb begin
+        override_enable_next                  = override_enable;
+        override_delay_next                   = override_delay;
+        override_enable_next[data_index[1:0]] = hwdata[31];
+        override_delay_next[data_index[1:0]]  = hwdata[15:0];
+    end
+
     dsk_clock_gate u_shadow_gate (
         .clk       (hclk),
         .enable    (shadow_enable),
@@ -262,8 +281,8 @@ module dsk_ahb_slave
                         shadow.span             <= hwdata[21:16];
                     end
                     default: begin
-                        shadow.override_enable[data_index[1:0]] <= hwdata[31];
-                        shadow.override_delay[data_index[1:0]]  <= hwdata[15:0];
+                        shadow.override_enable <= override_enable_next;
+                        shadow.override_delay  <= override_delay_next;
                     end
                 endcase
             end
@@ -305,6 +324,18 @@ module dsk_ahb_slave
     // ----------------------------------------------------------------------
 
     assign tributary = data_index[1:0];
+
+    // The per-tributary fields are taken out of the structs before they are
+    // indexed, because Icarus Verilog cannot select a struct member with a
+    // variable index.
+    assign override_enable = shadow.override_enable;
+    assign override_delay  = shadow.override_delay;
+    assign target          = status.target;
+    assign realignments    = status.realignments;
+    assign occupancy       = status.occupancy;
+    assign correction      = status.correction;
+    assign lag             = status.lag;
+    assign error           = status.error;
 
     always_comb begin
         hrdata = '0;
@@ -356,23 +387,23 @@ module dsk_ahb_slave
         // correction and no lag of its own and reads 0 there.
         case (data_index[4:2])
             REG_OVERRIDE[4:2]: begin
-                hrdata[15:0] = shadow.override_delay[tributary];
-                hrdata[31]   = shadow.override_enable[tributary];
+                hrdata[15:0] = override_delay[tributary];
+                hrdata[31]   = override_enable[tributary];
             end
             REG_LANE[4:2]: begin
-                hrdata[15:0]  = status.target[tributary];
-                hrdata[23:16] = status.realignments[tributary];
-                hrdata[29:24] = status.occupancy[tributary];
+                hrdata[15:0]  = target[tributary];
+                hrdata[23:16] = realignments[tributary];
+                hrdata[29:24] = occupancy[tributary];
             end
             REG_CORRECTION[4:2]: begin
                 if (tributary != '0) begin
-                    hrdata[17:0] = status.correction[tributary - 2'd1];
+                    hrdata[17:0] = correction[tributary - 2'd1];
                 end
             end
             REG_LAG[4:2]: begin
                 if (tributary != '0) begin
-                    hrdata[7:0]   = 8'(signed'(status.lag[tributary - 2'd1]));
-                    hrdata[28:16] = status.error[tributary - 2'd1];
+                    hrdata[7:0]   = 8'(signed'(lag[tributary - 2'd1]));
+                    hrdata[28:16] = error[tributary - 2'd1];
                 end
             end
             default: begin

@@ -83,7 +83,11 @@ module dsk_divider
             case (phase)
                 IDLE: begin
                     if (start) begin
-                        phase <= dividend[SUM_WIDTH-1] ? NEGATE_LOW : TRIAL_LOW;
+                        if (dividend[SUM_WIDTH-1]) begin
+                            phase <= NEGATE_LOW;
+                        end else begin
+                            phase <= TRIAL_LOW;
+                        end
                     end
                 end
                 NEGATE_LOW: begin

@@ -288,7 +288,11 @@ module dsk_estimator
                     phase <= SELECT;
                 end
                 SELECT: begin
-                    phase <= lag_now == span_end ? APPLY : ISSUE;
+                    if (lag_now == span_end) begin
+                        phase <= APPLY;
+                    end else begin
+                        phase <= ISSUE;
+                    end
                 end
                 ENERGY: begin
                     phase <= ISSUE;
@@ -302,7 +306,11 @@ module dsk_estimator
                     phase <= DRAIN;
                 end
                 GAIN_STORE: begin
-                    phase <= gain_integral ? APPLY : GAIN_LOAD;
+                    if (gain_integral) begin
+                        phase <= APPLY;
+                    end else begin
+                        phase <= GAIN_LOAD;
+                    end
                 end
                 default: begin
                     phase <= IDLE;
@@ -459,7 +467,7 @@ module dsk_estimator
         for (int t = 0; t < TRACKED; t++) begin
             if (gain_load) begin
                 mac_b[t]        = magnitude(error[t]);
-                mac_subtract[t] = error[t][ERROR_WIDTH-1];
+                mac_subtract[t] = signed'(error[t]) < 0;
             end else if (sweep == SWEEP_ENERGY) begin
                 mac_b[t]        = profile_word[TAP_WIDTH-1:0];
                 mac_subtract[t] = tag_subtract;
@@ -499,8 +507,8 @@ module dsk_estimator
     // Acquisition: first maximum over rising L, compared in two halves
     // ----------------------------------------------------------------------
 
-    always_ff @(posedge pass_clk) begin
-        for (int t = 0; t < TRACKED; t++) begin
+    for (genvar t = 0; t < TRACKED; t++) begin : g_compare
+        always_ff @(posedge pass_clk) begin
             above_high[t] <= sum[t][SUM_WIDTH-1:20] > best[t][SUM_WIDTH-1:20];
             equal_high[t] <= sum[t][SUM_WIDTH-1:20] == best[t][SUM_WIDTH-1:20];
             above_low[t]  <= sum[t][19:0] > best[t][19:0];
@@ -570,9 +578,9 @@ module dsk_estimator
         if (phase == GAIN_STORE) begin
             for (int t = 0; t < TRACKED; t++) begin
                 if (gain_integral) begin
-                    integral_delta[t] <= sum[t][ERROR_WIDTH+7:8];
+                    integral_delta[t] <= ERROR_WIDTH'(sum[t] >> 8);
                 end else begin
-                    proportional_next[t] <= sum[t][ERROR_WIDTH+7:8];
+                    proportional_next[t] <= ERROR_WIDTH'(sum[t] >> 8);
                 end
             end
         end

@@ -42,8 +42,11 @@ module dsk_profile_update
     always_comb begin
         for (int t = 0; t < LANES; t++) begin
             profile_used[t] = reload ? '0 : profile_held[t];
-            round_up[t]     = shift != '0 && difference[t][5'(shift) - 5'd1];
         end
+    end
+
+    for (genvar t = 0; t < LANES; t++) begin : g_round
+        assign round_up[t] = shift != '0 && difference[t][5'(shift) - 5'd1];
     end
 
     always_ff @(posedge clk) begin

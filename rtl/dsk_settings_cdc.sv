@@ -30,6 +30,7 @@ module dsk_settings_cdc
     logic                   reset_last;
     logic [DELAY_WIDTH-1:0] base_now;
     logic [DELAY_WIDTH-1:0] base_next;
+    logic [LANES-1:0]       override_differs;
 
     dsk_sync #(
         .WIDTH (2)
@@ -100,13 +101,14 @@ module dsk_settings_cdc
     assign base_now  = settings.override_enable[0] ? settings.override_delay[0] : settings.base_delay;
     assign base_next = shadow.override_enable[0] ? shadow.override_delay[0] : shadow.base_delay;
 
+    for (genvar t = 0; t < LANES; t++) begin : g_override
+        assign override_differs[t] = shadow.override_delay[t] != settings.override_delay[t];
+    end
+
     always_ff @(posedge clk) begin
         if (take) begin
-            base_changed <= base_next != base_now;
-            for (int t = 0; t < LANES; t++) begin
-                override_changed[t] <= shadow.override_enable[t] && settings.override_enable[t]
-                                    && shadow.override_delay[t] != settings.override_delay[t];
-            end
+            base_changed     <= base_next != base_now;
+            override_changed <= shadow.override_enable & settings.override_enable & override_differs;
         end
     end
 

@@ -26,6 +26,10 @@ module dsk_status_cdc
     input  logic [TRACKED-1:0][ERROR_WIDTH-1:0]       error
 );
 
+    logic [LANES-1:0]      slipped;
+    logic [LANES-1:0]      realigned;
+    logic [LANES-1:0]      running;
+    logic [LANES-1:0][5:0] occupancy;
     logic [LANES-1:0]      slip_flag;
     logic [LANES-1:0][7:0] realignments;
     logic                  acknowledge_seen;
@@ -38,13 +42,21 @@ module dsk_status_cdc
     // Slip flags and realignment counters
     // ----------------------------------------------------------------------
 
+    // Lane status bits
+    for (genvar t = 0; t < LANES; t++) begin : g_lane_status
+        assign slipped[t]   = lane_status[t][2];
+        assign realigned[t] = lane_status[t][3];
+        assign running[t]   = lane_status[t][4];
+        assign occupancy[t] = lane_status[t][13:8];
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             slip_flag    <= '0;
             realignments <= '0;
         end else begin
             for (int t = 0; t < LANES; t++) begin
-                if (lane_status[t][2]) begin
+                if (slipped[t]) begin
                     slip_flag[t] <= 1'b1;
                 end else if (clear_slip[t]) begin
                     slip_flag[t] <= 1'b0;
@@ -52,7 +64,7 @@ module dsk_status_cdc
 
                 if (clear_counters) begin
                     realignments[t] <= '0;
-                end else if (lane_status[t][3] && !(&realignments[t])) begin
+                end else if (realigned[t] && !(&realignments[t])) begin
                     realignments[t] <= realignments[t] + 1'b1;
                 end
             end
@@ -74,10 +86,8 @@ module dsk_status_cdc
         status_now.correction      = correction;
         status_now.lag             = lag;
         status_now.error           = error;
-        for (int t = 0; t < LANES; t++) begin
-            status_now.running[t]   = lane_status[t][4];
-            status_now.occupancy[t] = lane_status[t][13:8];
-        end
+        status_now.running         = running;
+        status_now.occupancy       = occupancy;
     end
 
     // ----------------------------------------------------------------------

@@ -141,7 +141,7 @@ module dsk_target_ctrl
             end else if (signed'(raw_held[t]) > RAW'(DELAY_MAX)) begin
                 delay_target[t] <= DELAY_WIDTH'(DELAY_MAX);
             end else begin
-                delay_target[t] <= raw_held[t][DELAY_WIDTH-1:0];
+                delay_target[t] <= DELAY_WIDTH'(raw_held[t]);
             end
         end
     end

@@ -225,13 +225,11 @@ module dsk_top
         .scan_out     (lane_scan_out[3])
     );
 
-    always_comb begin
-        for (int t = 0; t < LANES; t++) begin
-            seen[t]          = lane_status[t][0];
-            depth_reached[t] = lane_status[t][1];
-            realigned[t]     = lane_status[t][3];
-            restarting[t]    = lane_status[t][5];
-        end
+    for (genvar t = 0; t < LANES; t++) begin : g_lane_status
+        assign seen[t]          = lane_status[t][0];
+        assign depth_reached[t] = lane_status[t][1];
+        assign realigned[t]     = lane_status[t][3];
+        assign restarting[t]    = lane_status[t][5];
     end
 
     // Chains 16 to 19 are stitched after synthesis

@@ -79,21 +79,23 @@ package dsk_top_pkg;
         logic [LANES-1:0][DELAY_WIDTH-1:0]  override_delay;
     } settings_t;
 
+    // Given by position in member order, because Icarus Verilog reads no
+    // named assignment pattern
     localparam settings_t SETTINGS_RESET = '{
-        enable:           CONTROL_RESET[0],
-        lane_enable:      CONTROL_RESET[7:4],
-        clear_slip:       '0,
-        clear_counters:   1'b0,
-        base_delay:       BASE_RESET[15:0],
-        ki:               LOOP_GAIN_RESET[15:8],
-        kp:               LOOP_GAIN_RESET[7:0],
-        estimator_enable: ESTIMATOR_RESET[0],
-        acquire:          1'b0,
-        profile_shift:    ESTIMATOR_RESET[7:4],
-        snapshot_wait:    ESTIMATOR_RESET[11:8],
-        span:             ESTIMATOR_RESET[21:16],
-        override_enable:  '0,
-        override_delay:   '0
+        CONTROL_RESET[0],           // enable
+        CONTROL_RESET[7:4],         // lane_enable
+        '0,                         // clear_slip
+        1'b0,                       // clear_counters
+        BASE_RESET[15:0],           // base_delay
+        LOOP_GAIN_RESET[15:8],      // ki
+        LOOP_GAIN_RESET[7:0],       // kp
+        ESTIMATOR_RESET[0],         // estimator_enable
+        1'b0,                       // acquire
+        ESTIMATOR_RESET[7:4],       // profile_shift
+        ESTIMATOR_RESET[11:8],      // snapshot_wait
+        ESTIMATOR_RESET[21:16],     // span
+        '0,                         // override_enable
+        '0                          // override_delay
     };
 
     // ----------------------------------------------------------------------
