@@ -73,8 +73,22 @@ Chain c of lane t uses ``scan_in[4t+c]`` and ``scan_out[4t+c]``, with c = 0
 on the lane clock and c = 1 to 3 on ``core_clk``. Chains 16 and 17 are the
 top's ``core_clk`` chains, chain 18 is the ``hclk`` chain and chain 19 is a
 second top ``core_clk`` chain. In functional mode ``scan_en`` and
-``test_mode`` are held at 0 and ``scan_out`` is 0 until the chains are
-stitched in the layout.
+``test_mode`` are held at 0. Each chain is stitched in the layout, in order
+of location, and every stage inverts (the scan flop has only an inverted
+output), so the bit shifted in at ``scan_in`` leaves ``scan_out`` after n
+shifts as its complement when the chain length n is odd. The table lists
+the chains.
+
+=========================  ==========  ===========
+Chain                      Clock       Flops
+=========================  ==========  ===========
+4t (lane t)                lane t      212
+4t+1 to 4t+3 (lane t)      core_clk    1,910 to 1,911 each
+16, 17, 19                 core_clk    1,125 each
+18                         hclk        434
+=========================  ==========  ===========
+
+The lengths are those of the placed layout and follow each stitch.
 
 3 Data path
 ===========
