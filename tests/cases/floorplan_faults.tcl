@@ -11,7 +11,9 @@ set block [ord::get_db_block]
 # Regfile turned back to R0, its pins facing the west edge
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        $inst setPlacementStatus PLACED
         $inst setOrient R0
+        $inst setPlacementStatus FIRM
         break
     }
 }

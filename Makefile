@@ -1,0 +1,149 @@
+# ==========================================================================
+# Makefile
+# Flow, views and checks of the skew aligner
+# ==========================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES        ?= 4
+BUILD            := $(CURDIR)/build
+PLATFORM_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# whole list goes on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_lane/config.mk WORK_HOME=$(BUILD)/dsk_lane
+TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_top/config.mk WORK_HOME=$(BUILD)/dsk_top
+
+LANE_RESULTS = $(BUILD)/dsk_lane/results/asap7/dsk_lane/base
+TOP_RESULTS  = $(BUILD)/dsk_top/results/asap7/dsk_top/base
+CI_RESULTS   = $(BUILD)/dsk_lane/results/asap7/dsk_lane/ci
+TOP_CI_SYNTH = $(BUILD)/dsk_top/results/asap7/dsk_top/ci/1_2_yosys.v
+LANE_VIEWS   = $(BUILD)/dsk_lane/views
+
+# Early sign-off takes the most advanced database or netlist at hand
+LANE_EARLY = $(firstword $(wildcard $(LANE_RESULTS)/3_place.odb $(CI_RESULTS)/3_3_place_gp.odb))
+TOP_EARLY  = $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/1_2_yosys.v) $(TOP_CI_SYNTH))
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane top-synth top-floorplan top-place top
+.PHONY: ci-flow ci-top-synth check-floorplan check-floorplan-case early-lane early-top images
+.PHONY: clean-lane clean-top
+
+# ==========================================================================
+# Lane partition
+# ==========================================================================
+
+lane-synth:
+	$(LANE) synth
+
+lane-floorplan:
+	$(LANE) floorplan
+
+lane-place:
+	$(LANE) place
+
+lane-views: lane-place
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow typical fast; do \
+	    DSK_VIEW_CORNER=$$corner DSK_RESULTS=$(LANE_RESULTS) DSK_VIEWS_DIR=$(LANE_VIEWS) \
+	    openroad -exit -no_init flow/scripts/lane_views.tcl \
+	        > $(LANE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+lane: lane-views
+
+clean-lane:
+	rm -rf $(BUILD)/dsk_lane
+
+# ==========================================================================
+# Top
+# ==========================================================================
+
+top-synth: lane-views
+	$(TOP) synth
+
+top-floorplan: top-synth
+	$(TOP) floorplan
+
+top-place: top-floorplan
+	$(TOP) place
+
+top: top-place
+
+clean-top:
+	rm -rf $(BUILD)/dsk_top
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# Lane through global placement only, without timing-driven or routability
+# passes, so that it fits in CI's time. The faulty floorplan must fail the
+# floorplan check.
+ci-flow:
+	$(LANE) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+	    REMOVE_ABC_BUFFERS=1 3_3_place_gp
+	DSK_LEVEL=dsk_lane DSK_ODB=$(CI_RESULTS)/3_3_place_gp.odb \
+	    DSK_MACRO_LIBS=$(PLATFORM_LIBS)/fakeregfile_64x64.lib \
+	    openroad -exit -no_init flow/scripts/ci_checks.tcl
+	DSK_LEVEL=dsk_lane DSK_ODB=$(CI_RESULTS)/3_3_place_gp.odb \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+	@echo "Faulty floorplan from tests/cases/floorplan_faults.tcl, which must fail:"
+	! DSK_LEVEL=dsk_lane DSK_ODB=$(CI_RESULTS)/3_3_place_gp.odb \
+	    DSK_CASE=tests/cases/floorplan_faults.tcl \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The top's netlist without the lane's views, for early sign-off in CI
+ci-top-synth:
+	$(TOP) FLOW_VARIANT=ci $(TOP_CI_SYNTH)
+
+check-floorplan:
+	DSK_LEVEL=dsk_lane DSK_ODB=$(LANE_RESULTS)/3_place.odb \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+	DSK_LEVEL=dsk_top DSK_ODB=$(TOP_RESULTS)/3_place.odb \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The faulty floorplan must fail the check
+check-floorplan-case:
+	@echo "Faulty floorplan from tests/cases/floorplan_faults.tcl, which must fail:"
+	! DSK_LEVEL=dsk_lane DSK_ODB=$(LANE_RESULTS)/3_place.odb \
+	    DSK_CASE=tests/cases/floorplan_faults.tcl \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+
+early-lane:
+	signoff run signoff/dsk_lane.toml --early $(LANE_EARLY)
+
+early-top:
+	$(if $(wildcard $(TOP_EARLY)),,$(MAKE) ci-top-synth)
+	signoff run signoff/dsk_top.toml --early $(TOP_EARLY)
+
+images:
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen DSK_ODB=$(LANE_RESULTS)/3_place.odb DSK_IMAGE=runs/place_dsk_lane.png \
+	    openroad -exit -no_init flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DSK_ODB=$(TOP_RESULTS)/3_place.odb DSK_IMAGE=runs/place_dsk_top.png \
+	    openroad -exit -no_init flow/scripts/save_image.tcl
+
+# ==========================================================================
+# Project checks
+# ==========================================================================
+
+include mk/checks.mk
+include mk/scan.mk
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+# Function checks of both levels, the model's self-test, the lane through
+# global placement and early sign-off of both levels
+ci:
+	signoff run signoff/dsk_lane.toml --only lock,design,bench
+	signoff run signoff/dsk_top.toml --only lock,design,bench,mutants
+	python3 -m model.selftest
+	$(MAKE) ci-flow
+	signoff run signoff/dsk_lane.toml --early $(CI_RESULTS)/3_3_place_gp.odb
+	$(MAKE) ci-top-synth
+	signoff run signoff/dsk_top.toml --early $(TOP_CI_SYNTH)

@@ -1,0 +1,54 @@
+# ==========================================================================
+# top_pins.tcl
+# Top pins by edge and lane height
+# ==========================================================================
+
+source $::env(DSK_FLOW_SCRIPTS)/pins.tcl
+source $::env(DSK_FLOW_SCRIPTS)/top_geometry.tcl
+
+set ram_top    [expr {[lindex $ram_y 0] + $ram_height}]
+set ram_bottom [lindex $ram_y 1]
+
+# ---- West: converter ports at their lane's height --------------------------
+
+for {set t 0} {$t < 4} {incr t} {
+    set bottom [expr {[lindex $lane_y $t] + 1.0}]
+    set top    [expr {[lindex $lane_y $t] + $lane_height - 1.0}]
+    set centre [expr {[lindex $lane_y $t] + $lane_height / 2}]
+    spread_pins [concat [bus_bits adc${t}_data 0 63] lane_rst_n$t] west M6 $bottom [expr {$centre - 0.5}]
+    spread_pins lane_clk$t west M6 [expr {$centre - 0.5}] [expr {$centre + 0.5}]
+    spread_pins [concat adc${t}_valid [bus_bits adc${t}_data 64 127]] west M6 [expr {$centre + 0.5}] $top
+}
+
+# ---- East: outputs at their lane's height ----------------------------------
+
+# XQ and YI face the RAMs over part of their height. Their outputs keep to
+# the rest, and the tap link takes 6 um beside each RAM.
+for {set t 0} {$t < 4} {incr t} {
+    set bottom [expr {[lindex $lane_y $t] + 1.0}]
+    set top    [expr {[lindex $lane_y $t] + $lane_height - 1.0}]
+    if {$t == 1} {
+        set bottom [expr {$ram_top + 6.0}]
+    } elseif {$t == 2} {
+        set top [expr {$ram_bottom - 6.0}]
+    }
+    set first [expr {128 * $t}]
+    spread_pins [concat [bus_bits out_data $first [expr {$first + 127}]] "out_valid\[$t\]"] \
+        east M6 $bottom $top
+}
+
+# ---- East: tap link beside the RAMs, core clock between them ---------------
+
+spread_pins [concat [bus_bits tap_data 0 31] tap_valid] east M6 [expr {$ram_bottom - 6.0}] $ram_bottom
+spread_pins [concat [bus_bits tap_data 32 63] tap_last tap_ready] east M6 $ram_top [expr {$ram_top + 6.0}]
+spread_pins {core_rst_n core_clk} east M6 [expr {[lindex $ram_y 1] + $ram_height}] [lindex $ram_y 0]
+
+# ---- North: AHB and scan ---------------------------------------------------
+
+set ahb [concat hclk hresetn hsel [bus_bits haddr 0 11] [bus_bits htrans 0 1] hwrite \
+    [bus_bits hsize 0 2] [bus_bits hwdata 0 31] hready hreadyout [bus_bits hrdata 0 31] hresp]
+set scan [concat scan_en test_mode [bus_bits scan_in 0 19] [bus_bits scan_out 0 19]]
+spread_pins $ahb north M5 [expr {$die_width - 90.0}] [expr {$die_width - 20.0}]
+spread_pins $scan north M5 [expr {$die_width / 2 - 60.0}] [expr {$die_width / 2 - 30.0}]
+
+hold_pins
