@@ -193,8 +193,10 @@ while the block is in reset, ``out_valid[t]`` is low and ``out_data`` is not
 defined.
 
 The latency from the buffer read of the newest word in the delay buffer to
-the ``out_data`` register is 12 ``core_clk`` cycles, the same on every
-tributary and for every delay. The pipeline is listed in the specification.
+the ``out_data`` register is 12 ``core_clk`` cycles, counting the cycle that
+begins at the read edge as the first, so the ``out_data`` register is loaded
+at the 11th edge after the read edge. It is the same on every tributary and
+for every delay. The pipeline is listed in the specification.
 The delay buffer's words and the buffer occupancy are part of the delay, not
 of the latency.
 

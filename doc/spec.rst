@@ -441,14 +441,130 @@ the equalizer's lag in snapshots.
 
 The figures are reproduced by ``python3 -m model.dsk_model --report``.
 
-6 Sizing
+6 Port budgets
+==============
+
+6.1 Top
+-------
+
+Every budget counts from the mean arrival of its clock at the port
+registers. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 4 fF. The table gives
+the top's budgets.
+
+==========================  ======  ===================  ===================
+Ports                       Mode    Input delay          Output delay
+==========================  ======  ===================  ===================
+``adc*``                    func    0 to 400 ps          none
+``out_*``                   func    none                 0 to 355 ps
+``tap_*``                   func    0 to 490 ps          0 to 490 ps
+``h*``                      func    0 to 2.0 ns          0 to 2.0 ns
+``core_rst_n``              func    0 to 50%             none
+``scan_*``                  both    0 to 50%             0 to 50%
+all others                  shift   0 to 50% of 10 ns    0 to 50% of 10 ns
+==========================  ======  ===================  ===================
+
+``core_rst_n`` has no budget in the limits, so it takes half the period as
+a synchronous input of ``core_clk``. ``lane_rst_n<t>`` is asynchronous and is
+bounded by ``set_max_delay -ignore_clock_latency`` of 0.8 ns with no hold
+check, like every crossing between clocks.
+
+6.2 Lane partition
+------------------
+
+The lane partition is timed alone against port budgets that follow from the
+top's budgets and from the top's wiring. Each budget counts from the mean
+arrival of the port's clock at the lane's own registers, in the same way as
+the top's budgets count from the mean arrival at its port registers. The
+figures are for SS with the 5% derate.
+
+On the west side the top allows the converter word 400 ps after the mean
+arrival of ``lane_clk<t>`` at the capture registers, which lie inside the
+lane. The word then passes the top's port buffer (BUFx4, 48 ps) and the wire
+across the west column (about 5 ps). The lane clock passes an equal buffer,
+whose delay cancels. On the east side the core-side inputs come from top
+registers at the lane's east edge, and the outputs go to the first of the
+top's two output stages. Both sit on a ``core_clk`` tree that is balanced to
+the lane's mean arrival within 30 ps.
+
+The table gives the budgets and what they cover.
+
+==========================================  ======  ==========  ==========================================
+Ports                                       Clock   Delay (ps)  Covers
+==========================================  ======  ==========  ==========================================
+``adc_data``, ``adc_valid``                 lane    0 to 460    400 + port buffer 48 + wire 5
+``core_rst_n``, ``wr_start``, ``rd_count``  core    0 to 250    SDFHx1 clock to output 60, repeater 48,
+``rd_run``, ``delay_target``,                                   wire 20 and tree mismatch 30 (158 ps),
+``delay_load``, ``lane_enable``                                 with 92 ps left to the top
+``out_data``, ``out_valid``,                core    0 to 250    wire and repeater 70, SDFHx1 setup 28
+``lane_status``                                                 and tree mismatch 30 (128 ps)
+``scan_in``, ``scan_out``                   own     0 to 50%    Chain 0 on ``lane_clk``, 1 to 3 on
+                                                                ``core_clk``
+``scan_en``, ``test_mode``                  core    0 to 50%    Held by case analysis in both modes
+``lane_rst_n``                              async   max 800     Bounded alone, with no hold check
+==========================================  ======  ==========  ==========================================
+
+In shift mode every port takes 0 to 50% of the 10 ns period. The lane's
+drivers are BUFx4_ASAP7_75t_R and its loads 4 fF, as at the top. Its timing
+views are written without the driver, which the top's own buffers replace.
+
+7 Floorplan
+===========
+
+The lane's outline follows from its synthesized area at the partition
+utilization of 54%. The flops are counted at the size of SDFHx1, which
+replaces them after the floorplan, and the taps are counted too. The height
+is held at 241 rows so that four lanes stack in the top's die.
+
+===================================  ============  ==========================================
+Quantity                             Value         Derivation
+===================================  ============  ==========================================
+Lane cell area                       6,942 um2     Synthesized netlist
+Scan growth                          443 um2       5,944 flops from DFFHQNx1 to SDFHx1
+Regfiles                             468 um2       2 x 8.36 x 28 um
+Taps                                 77 um2        237 rows, one tap per 25 um and two ends
+Lane core                            229.5 x 64.0  (6,942 + 443 + 468 + 77) / 0.54, 237 rows
+Lane outline                         230.58 x      Core and a 0.54 um margin on each side
+                                     65.07 um
+Top width                            264.762 um    West column 4.104 + lane 230.58 + east
+                                                   strip 30.024
+Top height                           288.9 um      2 x 2.16 margin + 4 x 65.07 lane + 3 x 8.1
+                                                   channel
+===================================  ============  ==========================================
+
+The regfiles are stacked at the lane's west edge with 4.32 um between them,
+mirrored so that their pins face east. The top's RAMs sit at mid-height
+against the core's east edge with 2.16 um between them, where ``core_clk``
+and ``core_rst_n`` enter.
+
+The IR-drop limit of 3% per rail is shared between the levels: 0.5% inside a
+lane, measured from its M6 supply pins, and 2.5% at the top, where the
+supply is fed at pad footprints on the M9 straps. Each regfile is counted at
+3 mW and each single-port RAM at 4 mW.
+
+8 Sizing
 ========
 
-The sub-filter length ``FARROW_TAPS`` may be 4, 5 or 6. It is set from the
+The sub-filter length ``FARROW_TAPS`` may be 4, 5 or 6. It was set from the
 first synthesis so that a lane comes nearest its planned 22,000 cells.
-Throughput does not depend on it.
+Throughput does not depend on it. The table gives the counts.
 
-7 Verification
+=============  ===============  ===============================================
+Taps           Lane cells       Source
+=============  ===============  ===============================================
+4              41,933           Yosys and ABC, LVT, before scan and buffering
+5              49,254           Same
+6              51,712           Same
+4 (chosen)     51,244           Flow synthesis (``synth_cells``), 2,489 buffers
+=============  ===============  ===============================================
+
+``FARROW_TAPS`` is 4, the smallest. Even so a lane is about twice the
+planned 22,000 cells, so the planned size is corrected to about 51,000
+cells per lane and 21,000 at the top, about 226,000 in all. Most of the lane
+is the three Horner steps (about 31,000 cells at 16 samples per word) and
+the sub-filters (about 12,000). The limits' ceiling of 44,000 cells, with
+the size check's factor of 1.5, still holds.
+
+9 Verification
 ==============
 
 The reference model (``model/``) computes the Farrow coefficients and their
