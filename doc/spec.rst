@@ -377,7 +377,7 @@ per sample (961 at sigma = 2, 443 at sigma = 3). Its magnitude keeps rising
 up to a residual of about 1.4 sigma and falls off beyond. Each tracking pass
 corrects ki G / 16384 of the residual through the integrator and
 kp G / 16384 through the proportional term. Both increments are rounded to
-nearest, so the integrator stops once |eps| is below 128 / ki, and a
+nearest, so the integrator stops once the magnitude of eps is below 128 / ki, and a
 residual of up to 128 / (ki G) samples can remain on either side (0.033
 sample at ki = 4 and sigma = 2).
 
