@@ -32,7 +32,7 @@ O1    serious   The estimator took a residual skew as absolute:       Every esti
 O2    serious   Lanes started reading on their own, so a late         One common read count, started when every lane        bench ``test=start``
                 synchronizer put XQ two words behind XI.              reports the start depth, broadcast through equal
                                                                       pipelines.
-O3    serious   A one-word lookahead made the latency 10 or 9         The read address advances one word per cycle; the     bench ``test=delay``
+O3    serious   A one-word lookahead made the latency 10 or 9         The read address advances one word per cycle; the     bench ``test=delays``
                 cycles depending on its state.                        integer delay is a coarse word offset plus a fine
                                                                       offset in a four-word delay buffer; the latency is a
                                                                       fixed pipeline of 12 cycles.
@@ -55,7 +55,7 @@ L5    serious   After an even number of commits a reset of one        Each reset
                 side left the core and AHB on different settings.     from stable shadows.
 B1    serious   Lanes flush with the west edge left no room for the   A top-level column about 4 um wide on the west edge   floorplan check
                 top's west port buffers.                              and 2 um margins north and south of the lane stack.
-B2    minor     The latency count varied with the lookahead.          Fixed with O3.                                        bench ``test=delay``
+B2    minor     The latency count varied with the lookahead.          Fixed with O3.                                        bench ``test=delays``
 B3    minor     The IR-drop split put the margin at the wrong level.  0.5% inside a lane, 2.5% at the top.                  IR check at both levels
 B4    minor     Mirrored top RAMs faced their pins onto the die       R0 or MX, pins toward the estimator.                  floorplan check
                 edge.
