@@ -44,7 +44,22 @@ lane-floorplan:
 lane-place:
 	$(LANE) place
 
-lane-views: lane-place
+.PHONY: lane-cts lane-grt lane-route lane-final lane-signoff
+
+lane-cts:
+	$(LANE) cts
+
+lane-grt:
+	$(LANE) grt
+
+lane-route:
+	$(LANE) route
+
+# Routed, filled, reported and streamed
+lane-final:
+	$(LANE) finish
+
+lane-views: lane-final
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	    DSK_VIEW_CORNER=$$corner DSK_RESULTS=$(LANE_RESULTS) DSK_VIEWS_DIR=$(LANE_VIEWS) \
@@ -70,7 +85,23 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP) place
 
-top: top-place
+.PHONY: top-cts top-route top-final top-signoff
+
+top-cts: top-place
+	$(TOP) cts
+
+top-route: top-cts
+	$(TOP) route
+
+# Routed, filled, reported and streamed with the lane's GDS
+top-final: top-route
+	$(TOP) finish
+
+top: top-final
+
+# The levels check reads the lane's own sign-off run
+top-signoff: lane-signoff top-final
+	signoff run signoff/dsk_top.toml
 
 clean-top:
 	rm -rf $(BUILD)/dsk_top
@@ -140,7 +171,7 @@ include mk/scan.mk
 # Function checks of both levels, the model's self-test, the lane through
 # global placement and early sign-off of both levels
 ci:
-	signoff run signoff/dsk_lane.toml --only lock,design,bench
+	signoff run signoff/dsk_lane.toml --only lock,design,bench,mutants
 	signoff run signoff/dsk_top.toml --only lock,design,bench,mutants
 	python3 -m model.selftest
 	$(MAKE) ci-flow
