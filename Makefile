@@ -170,9 +170,11 @@ include mk/scan.mk
 
 # Function checks of both levels, the model's self-test, the lane through
 # global placement and early sign-off of both levels
+SIGNOFF_FLAGS ?=
+
 ci:
-	signoff run signoff/dsk_lane.toml --only lock,design,bench,mutants
-	signoff run signoff/dsk_top.toml --only lock,design,bench,mutants
+	signoff run signoff/dsk_lane.toml --only lock,design,bench,mutants $(SIGNOFF_FLAGS)
+	signoff run signoff/dsk_top.toml --only lock,design,bench,mutants $(SIGNOFF_FLAGS)
 	python3 -m model.selftest
 	$(MAKE) ci-flow
 	signoff run signoff/dsk_lane.toml --early $(CI_RESULTS)/3_3_place_gp.odb
