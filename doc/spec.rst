@@ -567,7 +567,59 @@ the size check's factor of 1.5, still holds.
 9 Verification
 ==============
 
+9.1 Model and testbench
+-----------------------
+
 The reference model (``model/``) computes the Farrow coefficients and their
 interpolation error, the data path bit for bit, the delay update rule and
-the estimator. The testbench (``tb/``) is written from ``doc/interface.rst``
-and checks every output sample against its own computation of section 3.2.
+the estimator with its loop settings. Its self-test (``python3 -m
+model.selftest``) holds the generated coefficient package and the vectors in
+``tests/cases/`` to the design.
+
+The testbench (``tb/``) is written from ``doc/interface.rst``. It checks every
+sample of every valid output word against its own computation of section
+3.2, follows the delay update rule and the valid marks word by word, and
+compares the estimator's corrections, lags and state after every pass with
+an exact model of section 4. The lane partition is tested where it stands.
+The runs are the following.
+
+===============  ================================================================
+Run              Covers
+===============  ================================================================
+``workload``     Sustained traffic on all four tributaries with saturation bursts;
+                 throughput and latency figures; activity for power
+``resets``       Each lane reset alone, the core reset and the AHB reset in
+                 mid-traffic, each followed by an access in the first cycle after
+``delays``       Override steps across word boundaries, slewing in both
+                 directions, range clamps, realignments, lane disable
+``estimator``    Acquisition and tracking, a skew step after lock, equalizer lag
+                 longer and shorter than the wait, a lane restart
+``taplink``      Back-pressure, back-to-back snapshots, framing errors, ties,
+                 error saturation, an empty XI profile
+``ahb``          Register map, ERROR cases, wait states, commit counts, each reset
+                 after odd and even commit counts
+``drift``        Lane clock phases wandering against ``core_clk``, slip of one lane
+``start``        A lane starting 30 words late, ``adc_valid`` gaps, restart by
+                 ``CONTROL.enable``
+===============  ================================================================
+
+9.2 Own checks
+--------------
+
+The project's own scripts cover what the sign-off command does not measure.
+Each fails on a bad input kept in ``tests/cases/``.
+
+==================================  ==============================================
+Check                               Target
+==================================  ==============================================
+``make check-gray-bus``             Gray pointer buses: delay at most 800 ps,
+                                    bit-to-bit spread at most 250 ps
+``make check-latency``              At most 16 cycles, equal on all tributaries
+``make check-slvt``                 SLVT at most 28% of cells
+``make check-channels``             Lane utilization 54%, channels at most 12 um
+``make check-reset-x``              No control output unknown after reset (Icarus)
+``make check-flat-timing``          Setup and hold across both levels, flat
+``make check-floorplan``            Keep-outs, pin sides, macro orientation,
+                                    routing layers, scan flops
+``make scan-sim-lane``, ``-top``    A pattern flushed through every scan chain
+==================================  ==============================================
