@@ -322,8 +322,10 @@ Lane reset of lane t   Lane t's write side stops and its read side stops
                        the write side restarts with its write count set from
                        the read count it sees, so that arrival time maps to
                        the same buffer address as in the other lanes within
-                       two words. The lane then realigns, and the estimator
-                       goes into acquisition. Other lanes are not affected.
+                       two words. The first word written is the one taken
+                       at the 7th lane clock edge after the release. The
+                       lane then realigns, and the estimator goes into
+                       acquisition. Other lanes are not affected.
 AHB reset              The AHB shadows and the ``hclk`` status copies take
                        their reset values, and when the reset ends exactly
                        one transfer of the shadows to the core follows. The

@@ -16,10 +16,20 @@ module dsk_tb_adc #(
 
     import dsk_tb_pkg::*;
 
+    // The write side leaves reset on the second lane clock edge after the
+    // release, waits four lane cycles and then writes from the word taken
+    // at the seventh edge on. Words taken before it are never written; one
+    // word on either side is left open for the bench's counting.
+    localparam int FIRST_WRITTEN = 7;
+    localparam real CLOSE_NS     = 0.02;
+
     real     edge_base;
     longint  edge_index;
-    int      since_release;
     bit      was_in_reset;
+    realtime rise_time;
+    realtime release_time;
+    int      release_edges;
+    bit      release_close;
 
     // Rising edge q of the lane clock, with its phase and slow drift. The
     // base moves one period and the creep per edge, so that both may change
@@ -58,6 +68,8 @@ module dsk_tb_adc #(
         int     slot;
         bit     valid;
         byte    mark;
+        int     after;
+        int     open;
         index = word_next[LANE];
         slot  = int'(index % HISTORY);
         valid = (index >= valid_from[LANE]) && (index != valid_gap[LANE]);
@@ -72,14 +84,19 @@ module dsk_tb_adc #(
             end
         end
 
+        // Edge that takes this word, counted from the release. Where the
+        // release falls on an edge, the count may be one off either way.
+        after = release_edges + 1;
+        open = release_close ? 2 : 1;
+
         if (!lane_rst_n) begin
             mark = WORD_INVALID;
-            since_release = 0;
             was_in_reset = 1'b1;
         end else begin
             was_in_reset = 1'b0;
-            if (since_release < 12) begin
-                since_release++;
+            if (after < FIRST_WRITTEN - open) begin
+                mark = WORD_INVALID;
+            end else if (after <= FIRST_WRITTEN + open) begin
                 mark = WORD_UNKNOWN;
             end else if (mark_mode[LANE] == MARK_UNKNOWN) begin
                 mark = WORD_UNKNOWN;
@@ -103,13 +120,23 @@ module dsk_tb_adc #(
         adc_data = '0;
         adc_valid = 1'b0;
         edge_index = 0;
-        since_release = 12;
         was_in_reset = 1'b0;
+        rise_time = -1.0;
+        release_time = -1.0;
+        release_edges = 64;
+        release_close = 1'b0;
         edge_base = 0.0;
         wait (clocks_run);
         edge_base = $realtime;
         forever begin
             #(edge_time(edge_index) - $realtime);
+            rise_time = $realtime;
+            if (lane_rst_n === 1'b1 && release_edges < 64) begin
+                if (release_edges == 0 && rise_time - release_time < CLOSE_NS) begin
+                    release_close = 1'b1;
+                end
+                release_edges++;
+            end
             lane_clk = 1'b1;
             #(lane_period_ns[LANE] / 2.0);
             lane_clk = 1'b0;
@@ -117,6 +144,13 @@ module dsk_tb_adc #(
             edge_base = edge_base + lane_period_ns[LANE] + creep_ns[LANE];
             edge_index++;
         end
+    end
+
+    // Release of the lane reset
+    always @(posedge lane_rst_n) begin
+        release_time = $realtime;
+        release_edges = 0;
+        release_close = (release_time - rise_time < CLOSE_NS);
     end
 
 endmodule

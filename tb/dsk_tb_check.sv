@@ -495,8 +495,14 @@ module dsk_tb_check (
             end
         end
 
+        // Where the word offset is known to within two words, after a lane
+        // restart or a lane enabled again, the first valid word must fit.
         if (next_count == 0) begin
             seek_misses++;
+            if (seek_misses == 1 && seek_reference[trib] != NEVER && seek_tolerance[trib] <= 2) begin
+                fail($sformatf("tributary %0d word %0d: the first valid word after it rejoined matches no word offset at delay 0x%04h",
+                               trib, cycle, change_target(trib)));
+            end
             if (seek_misses == 8) begin
                 fail($sformatf("tributary %0d: eight valid words match no word offset at delay 0x%04h (first at cycle %0d)",
                                trib, change_target(trib), cycle));

@@ -1220,6 +1220,7 @@ module dsk_top_tb;
         logic [31:0] lane_after;
         int          kind;
         int          own_before [4];
+        int          target_before [4];
         int          overrides [6];
         real         lag [4];
         overrides[0] = 32'h6420;
@@ -1351,6 +1352,36 @@ module dsk_top_tb;
         wait_pass(kind);
         check_estimator("tracking pass after the release of YQ");
         wait_settled(4'hF, 6000, "tracking pass after the release of YQ");
+
+        // Slewing down toward targets below 0x4000, where bit 14 is 0 in
+        // every target, unlike the steps above
+        reg_write(REG_BASE_DELAY, 32'h0000_2000);
+        commit();
+        wait_settled(4'hF, 6000, "BASE_DELAY 0x2000");
+        for (int t = 0; t < tributaries; t++) begin
+            own_before[t] = realign_own[t];
+            target_before[t] = core_target(t);
+        end
+        lag[1] = 1.5;
+        lag[2] = 2.0;
+        lag[3] = 1.0;
+        profiles_for(lag);
+        snapshot(1'b0, kind);
+        wait_pass(kind);
+        check_estimator("tracking pass below 0x4000");
+        for (int t = 1; t < tributaries; t++) begin
+            if (core_target(t) >= target_before[t] || core_target(t) >= 32'h4000) begin
+                fail($sformatf("tributary %0d target moved from 0x%04h to 0x%04h, a step down below 0x4000 is needed",
+                               t, target_before[t], core_target(t)));
+            end
+        end
+        wait_settled(4'hF, 6000, "slewing down below 0x4000");
+        for (int t = 1; t < tributaries; t++) begin
+            if (realign_own[t] != own_before[t]) begin
+                note($sformatf("tributary %0d left the fine range and realigned", t));
+                u_estimator.step();
+            end
+        end
         cycles(300);
     endtask
 
@@ -1558,6 +1589,23 @@ module dsk_top_tb;
         end
         check_estimator("wait after the acquisition step");
 
+        // Lags beyond both ends of the span: XQ's first maximum lies on the
+        // last lag of the sweep, +span, and YI's on the first, -span
+        reg_write(REG_ESTIMATOR, 32'h0028_0203);
+        commit();
+        lag[1] = -44.0;
+        lag[2] = 44.0;
+        lag[3] = 0.0;
+        profiles_for(lag);
+        snapshot(1'b0, kind);
+        wait_pass(kind);
+        check_estimator("acquisition with lags beyond both ends of the span");
+        for (int n = 0; n < 2; n++) begin
+            snapshot(1'b0, kind);
+            wait_pass(kind);
+        end
+        check_estimator("wait after the steps to both ends of the span");
+
         // Tracking errors beyond both limits: XQ's and YI's profiles five
         // times as high
         lag[1] = 1.0;
@@ -1616,8 +1664,8 @@ module dsk_top_tb;
         begin
             logic [31:0] counts;
             reg_read(REG_SNAPSHOTS, counts);
-            if (counts[15:0] !== 16'd17) begin
-                fail($sformatf("SNAPSHOTS counts %0d snapshots, expected 17", counts[15:0]));
+            if (counts[15:0] !== 16'd20) begin
+                fail($sformatf("SNAPSHOTS counts %0d snapshots, expected 20", counts[15:0]));
             end
         end
 
@@ -1885,6 +1933,49 @@ module dsk_top_tb;
         if (data[7:4] !== 4'h8) begin
             fail($sformatf("slip flags 0x%h after YQ moved 8 ns, expected YQ's alone", data[7:4]));
         end
+
+        // The other lanes slip the same way, then every lane moves back
+        // into the margin. The flags are sticky until their own CLEAR bit.
+        for (int t = 0; t < tributaries - 1; t++) begin
+            check_mode[t] = CHECK_IDLE;
+            creep_ns[t] = -0.008;
+        end
+        cycles(900);
+        for (int t = 0; t < tributaries; t++) begin
+            creep_ns[t] = 0.008;
+        end
+        cycles(900);
+        for (int t = 0; t < tributaries; t++) begin
+            creep_ns[t] = 0.0;
+        end
+        cycles(STATUS_CYCLES);
+        for (int t = 0; t < tributaries; t++) begin
+            reg_read(REG_LANE + 12'(4 * t), lane_status[t]);
+            occupancy = int'(lane_status[t][29:24]);
+            if (occupancy > reference[t] + 4 || occupancy < reference[t] - 4) begin
+                fail($sformatf("lane %0d occupancy %0d after it moved back, started at %0d", t, occupancy, reference[t]));
+            end
+        end
+        reg_read(REG_STATUS, data);
+        if (data[7:4] !== 4'hF) begin
+            fail($sformatf("slip flags 0x%h after every lane moved 8 ns and back, expected all four", data[7:4]));
+        end
+        for (int t = 0; t < tributaries; t++) begin
+            reg_write(REG_CLEAR, 32'h1 << t);
+            commit();
+            cycles(STATUS_CYCLES);
+            reg_read(REG_STATUS, data);
+            if (data[7:4] !== 4'(4'hE << t)) begin
+                fail($sformatf("slip flags 0x%h after CLEAR bit %0d, expected 0x%h", data[7:4], t, 4'(4'hE << t)));
+            end
+        end
+
+        // Every lane is back at its word offset
+        for (int t = 0; t < tributaries; t++) begin
+            check_seek(t, core_cycle + 400, lock_offset[t], 0);
+        end
+        wait_locked(4'hF, 600, "lanes moved back into the margin");
+        cycles(300);
     endtask
 
     // Lanes that start apart, gaps in adc_valid and a restart by CONTROL
