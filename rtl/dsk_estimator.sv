@@ -89,7 +89,7 @@ module dsk_estimator
     sweep_t                              sweep;
     logic                                pass_acquisition;
     logic                                pass_reload;
-    logic [3:0]                          pass_shift;
+    logic [LANES-1:0][15:0]              shift_select;
     logic signed [LAG_WIDTH-1:0]         span_end;
     logic [8:0]                          count;
     logic signed [LAG_WIDTH-1:0]         lag_now;
@@ -324,7 +324,6 @@ module dsk_estimator
             IDLE: begin
                 pass_acquisition <= acquisition_mode;
                 pass_reload      <= reload_pending;
-                pass_shift       <= profile_shift;
                 span_end         <= span < 6'(SPAN_MIN) ? LAG_WIDTH'(SPAN_MIN) : LAG_WIDTH'(span);
                 count            <= '0;
                 tributary        <= '0;
@@ -428,11 +427,23 @@ module dsk_estimator
         capture <= snapshot_read;
     end
 
+    // k one-hot, and k = 0 in a reload pass, taken with the other pass
+    // settings. Each tributary has its own copy to bound the fan-out, and
+    // the copies are kept apart from synthesis, which would merge them.
+    (* keep *)
+    always_ff @(posedge pass_clk) begin
+        if (phase == IDLE) begin
+            for (int t = 0; t < LANES; t++) begin
+                shift_select[t] <= reload_pending ? 16'd1 : 16'd1 << profile_shift;
+            end
+        end
+    end
+
     dsk_profile_update u_update (
         .clk           (pass_clk),
         .capture       (capture),
         .reload        (pass_reload),
-        .profile_shift (pass_shift),
+        .shift_select  (shift_select),
         .snapshot_word (snapshot_word),
         .profile_word  (profile_word),
         .updated       (updated)

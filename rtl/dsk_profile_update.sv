@@ -9,7 +9,7 @@ module dsk_profile_update
     input  logic                       clk,
     input  logic                       capture,
     input  logic                       reload,
-    input  logic [3:0]                 profile_shift,
+    input  logic [LANES-1:0][15:0]     shift_select,
     input  logic [LANES*TAP_WIDTH-1:0] snapshot_word,
     input  logic [LANES*TAP_WIDTH-1:0] profile_word,
     output logic [LANES*TAP_WIDTH-1:0] updated
@@ -18,16 +18,18 @@ module dsk_profile_update
     // P + floor((S - P + 2^(k-1)) / 2^k) after the RAM words are registered:
     // d = S - P first, then P + floor(d / 2^k) with bit k-1 of d as the
     // carry in, which is the same rounding. A reload pass runs the same
-    // stages with P = 0 and k = 0.
+    // stages with P = 0 and k = 0. shift_select holds k one-hot, already
+    // 0 in a reload pass, with one copy for each tributary.
 
-    localparam int WIDE = TAP_WIDTH + 2;
+    localparam int WIDE   = TAP_WIDTH + 2;
+    localparam int SHIFTS = 16;
 
     logic [LANES-1:0][TAP_WIDTH-1:0] snapshot_held;
     logic [LANES-1:0][TAP_WIDTH-1:0] profile_held;
-    logic [3:0]                      shift;
     logic [LANES-1:0][TAP_WIDTH-1:0] profile_used;
     logic [LANES-1:0][WIDE-1:0]      difference;
     logic [LANES-1:0][TAP_WIDTH-1:0] profile_kept;
+    logic [LANES-1:0][TAP_WIDTH-1:0] shifted;
     logic [LANES-1:0]                round_up;
 
     always_ff @(posedge clk) begin
@@ -37,16 +39,10 @@ module dsk_profile_update
         end
     end
 
-    assign shift = reload ? 4'd0 : profile_shift;
-
     always_comb begin
         for (int t = 0; t < LANES; t++) begin
             profile_used[t] = reload ? '0 : profile_held[t];
         end
-    end
-
-    for (genvar t = 0; t < LANES; t++) begin : g_round
-        assign round_up[t] = shift != '0 && difference[t][5'(shift) - 5'd1];
     end
 
     always_ff @(posedge clk) begin
@@ -56,10 +52,41 @@ module dsk_profile_update
         end
     end
 
+    // ----------------------------------------------------------------------
+    // d >>> k and bit k-1 of d, selected by the one-hot k
+    // ----------------------------------------------------------------------
+
+    // The select leaves at most one candidate nonzero
+    function automatic logic [TAP_WIDTH-1:0] merge(input logic [SHIFTS-1:0][TAP_WIDTH-1:0] candidate);
+        logic [TAP_WIDTH-1:0] result;
+        result = '0;
+        for (int k = 0; k < SHIFTS; k++) begin
+            result = result | candidate[k];
+        end
+        return result;
+    endfunction
+
+    for (genvar t = 0; t < LANES; t++) begin : g_shift
+        logic [SHIFTS-1:0][TAP_WIDTH-1:0] candidate;
+        logic [SHIFTS-1:0]                carry;
+
+        for (genvar k = 0; k < SHIFTS; k++) begin : g_candidate
+            assign candidate[k] = TAP_WIDTH'(signed'(difference[t]) >>> k) & {TAP_WIDTH{shift_select[t][k]}};
+        end
+
+        assign carry[0] = 1'b0;
+
+        for (genvar k = 1; k < SHIFTS; k++) begin : g_carry
+            assign carry[k] = difference[t][k-1] & shift_select[t][k];
+        end
+
+        assign shifted[t]  = merge(candidate);
+        assign round_up[t] = |carry;
+    end
+
     always_ff @(posedge clk) begin
         for (int t = 0; t < LANES; t++) begin
-            updated[TAP_WIDTH*t +: TAP_WIDTH] <= profile_kept[t] + TAP_WIDTH'(signed'(difference[t]) >>> shift)
-                                               + TAP_WIDTH'(round_up[t]);
+            updated[TAP_WIDTH*t +: TAP_WIDTH] <= profile_kept[t] + shifted[t] + TAP_WIDTH'(round_up[t]);
         end
     end
 
