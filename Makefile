@@ -15,7 +15,13 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_lane/config.mk WORK_HOME=$(BUILD)/dsk_lane
-TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_top/config.mk WORK_HOME=$(BUILD)/dsk_top
+TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_top/config.mk WORK_HOME=$(BUILD)/dsk_top \
+       DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# The top frees the HB delay cells of the *xp* group: each converter bit
+# needs about 150 ps of hold delay ahead of its lane at SS.
+TOP_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* INVxp*_ASAP7* \
+                MAJIxp*_ASAP7* HAxp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LANE_RESULTS = $(BUILD)/dsk_lane/results/asap7/dsk_lane/base
 TOP_RESULTS  = $(BUILD)/dsk_top/results/asap7/dsk_top/base
@@ -68,6 +74,10 @@ lane-views: lane-final
 	done
 
 lane: lane-views
+
+# The routed lane and its whole sign-off run
+lane-signoff: lane-final
+	signoff run signoff/dsk_lane.toml
 
 clean-lane:
 	rm -rf $(BUILD)/dsk_lane

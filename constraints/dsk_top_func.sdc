@@ -100,6 +100,14 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# The lanes' chains on their lane clocks reach scan_out[0], [4], [8] and
+# [12] about 415 ps after the lane clock port at SS, past the half-period
+# budget before any top wire. The flow leaves them unrepaired, so that it
+# does not string buffers across the lanes for them. Sign-off times them.
+if {[info exists ::env(DSK_SCAN_FREE)]} {
+    set_false_path -setup -to [get_ports {scan_out[0] scan_out[4] scan_out[8] scan_out[12]}]
+}
+
 # scan_en and test_mode reach every domain but count from core_clk alone.
 # Other clocks would bring launch times that the crossing bounds then reject.
 set scan_controls [get_ports {scan_en test_mode}]

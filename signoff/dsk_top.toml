@@ -7,12 +7,14 @@ include = "signoff/dsk_top.limits.toml"
 design  = "designs/dsk_top.json"
 
 [vars]
-stage = "6_final"
+stage   = "6_final"
+variant = "base"
+views   = "build/dsk_lane/views"
 
 [files]
-synth = "build/dsk_top/results/asap7/dsk_top/base/1_2_yosys.v"
-odb   = "build/dsk_top/results/asap7/dsk_top/base/$stage.odb"
-gds   = "build/dsk_top/results/asap7/dsk_top/base/6_final.gds"
+synth = "build/dsk_top/results/asap7/dsk_top/$variant/1_2_yosys.v"
+odb   = "build/dsk_top/results/asap7/dsk_top/$variant/$stage.odb"
+gds   = "build/dsk_top/results/asap7/dsk_top/$variant/6_final.gds"
 
 # ---- Modes -----------------------------------------------------------------
 
@@ -46,9 +48,9 @@ model = ["rtl/model/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "dsk_lane"
-lef  = "build/dsk_lane/views/dsk_lane.lef"
+lef  = "$views/dsk_lane.lef"
 gds  = "build/dsk_lane/results/asap7/dsk_lane/base/6_final.gds"
-lib  = { slow = "build/dsk_lane/views/dsk_lane_slow.lib", typical = "build/dsk_lane/views/dsk_lane_typical.lib", fast = "build/dsk_lane/views/dsk_lane_fast.lib" }
+lib  = { slow = "$views/dsk_lane_slow.lib", typical = "$views/dsk_lane_typical.lib", fast = "$views/dsk_lane_fast.lib" }
 
 # ---- Power -----------------------------------------------------------------
 
@@ -57,58 +59,58 @@ lib  = { slow = "build/dsk_lane/views/dsk_lane_slow.lib", typical = "build/dsk_l
 
 [power]
 sources.VDD = [
-    ["M9", 28.540, 44.450],
     ["M9", 36.540, 44.450],
-    ["M9", 124.540, 44.450],
+    ["M9", 44.540, 44.450],
     ["M9", 132.540, 44.450],
-    ["M9", 228.540, 44.450],
+    ["M9", 140.540, 44.450],
     ["M9", 236.540, 44.450],
-    ["M9", 76.540, 94.450],
+    ["M9", 244.540, 44.450],
     ["M9", 84.540, 94.450],
+    ["M9", 92.540, 94.450],
     ["M9", 180.540, 94.450],
     ["M9", 188.540, 94.450],
-    ["M9", 28.540, 144.450],
     ["M9", 36.540, 144.450],
-    ["M9", 124.540, 144.450],
+    ["M9", 44.540, 144.450],
     ["M9", 132.540, 144.450],
-    ["M9", 228.540, 144.450],
+    ["M9", 140.540, 144.450],
     ["M9", 236.540, 144.450],
-    ["M9", 76.540, 194.450],
+    ["M9", 244.540, 144.450],
     ["M9", 84.540, 194.450],
+    ["M9", 92.540, 194.450],
     ["M9", 180.540, 194.450],
     ["M9", 188.540, 194.450],
-    ["M9", 28.540, 244.450],
     ["M9", 36.540, 244.450],
-    ["M9", 124.540, 244.450],
+    ["M9", 44.540, 244.450],
     ["M9", 132.540, 244.450],
-    ["M9", 228.540, 244.450],
+    ["M9", 140.540, 244.450],
     ["M9", 236.540, 244.450],
+    ["M9", 244.540, 244.450],
 ]
 sources.VSS = [
-    ["M9", 74.540, 44.450],
     ["M9", 82.540, 44.450],
-    ["M9", 178.540, 44.450],
+    ["M9", 90.540, 44.450],
     ["M9", 186.540, 44.450],
-    ["M9", 26.540, 94.450],
+    ["M9", 194.540, 44.450],
     ["M9", 34.540, 94.450],
+    ["M9", 42.540, 94.450],
     ["M9", 130.540, 94.450],
     ["M9", 138.540, 94.450],
-    ["M9", 226.540, 94.450],
     ["M9", 234.540, 94.450],
-    ["M9", 74.540, 144.450],
+    ["M9", 242.540, 94.450],
     ["M9", 82.540, 144.450],
-    ["M9", 178.540, 144.450],
+    ["M9", 90.540, 144.450],
     ["M9", 186.540, 144.450],
-    ["M9", 26.540, 194.450],
+    ["M9", 194.540, 144.450],
     ["M9", 34.540, 194.450],
+    ["M9", 42.540, 194.450],
     ["M9", 130.540, 194.450],
     ["M9", 138.540, 194.450],
-    ["M9", 226.540, 194.450],
     ["M9", 234.540, 194.450],
-    ["M9", 74.540, 244.450],
+    ["M9", 242.540, 194.450],
     ["M9", 82.540, 244.450],
-    ["M9", 178.540, 244.450],
+    ["M9", 90.540, 244.450],
     ["M9", 186.540, 244.450],
+    ["M9", 194.540, 244.450],
 ]
 
 # ---- Scan ------------------------------------------------------------------

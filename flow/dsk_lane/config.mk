@@ -74,3 +74,23 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 export DSK_FLOW_SCRIPTS       = $(FLOW_SCRIPTS)
+
+# ---- Clock tree ------------------------------------------------------------
+
+# A BUFx12 LVT tree on M5. Port budgets follow the tree, so timing is
+# repaired in the hook, after the constraints are read again.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/lane_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/lane_cts_repair.tcl
+export DSK_SDC                = $(SDC_FILE)
+export DSK_CTS_SETUP_MARGIN   = 15
+
+# ---- Routing ---------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---- Final report ----------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/lane_final_report.tcl

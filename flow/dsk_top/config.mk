@@ -76,7 +76,13 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+# The last hold repair is at global route, and extraction after detailed
+# routing took about 10 ps back, so hold is repaired with 15 ps to spare.
+export HOLD_SLACK_MARGIN      = 15
+# Scan outputs cross up to three lanes on M7 with repeaters only in the
+# channels. At the full Liberty limit their slew came out 30% over it.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 # Chains are stitched once cells have places and before repair, which then
@@ -84,3 +90,24 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 export DSK_FLOW_SCRIPTS       = $(FLOW_SCRIPTS)
+
+# ---- Clock tree ------------------------------------------------------------
+
+# Port budgets follow the tree, so the flow's repair after it is replaced by
+# the own hook, which reads the SDC again and repairs at both corners.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_clock_repair.tcl
+export DSK_TOP_SDC            = $(PROJECT_DIR)/constraints/dsk_top_func.sdc
+
+# ---- Routing ---------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_slack_report.tcl
+
+# ---- Finishing -------------------------------------------------------------
+
+LANE_GDS ?= $(PROJECT_DIR)/build/dsk_lane/results/asap7/dsk_lane/base/6_final.gds
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/top_final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
+export ADDITIONAL_GDS        = $(LANE_GDS)

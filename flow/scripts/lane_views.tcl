@@ -21,12 +21,14 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty $libs/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
 }
 read_liberty $libs/fakeregfile_64x64.lib
-read_db $results/3_place.odb
+read_db $results/6_final.odb
 
+# The port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
 set ::env(DSK_VIEWS) 1
 read_sdc constraints/dsk_lane_func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/6_final.spef
 
 write_timing_model -library_name dsk_lane_$corner -cell_name dsk_lane $views/dsk_lane_$corner.lib
 if {$corner eq "typical"} {

@@ -5,14 +5,15 @@
 
 # Sizes in um. The west column holds the top's port buffers, the margins
 # and channels are multiples of the row height and the widths multiples of
-# the site width.
+# the site width. The east strip is 40 um wide because at 30 um the
+# estimator spread into the channel between XQ and YI, away from its RAMs.
 set site_width   0.054
 set row_height   0.27
 set core_margin  0.54
 set west_column  4.104
 set edge_margin  2.16
 set channel      8.1
-set east_strip   30.024
+set east_strip   40.014
 set ram_gap      2.16
 
 set top_dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -1,0 +1,509 @@
+# ==========================================================================
+# lane_cts_repair.tcl
+# Regfile clocks, port budgets and repair after the tree
+# ==========================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ---- Constraints with the tree built ---------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers,
+# which the constraints measure once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(DSK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---- Tree queries ----------------------------------------------------------
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+proc buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+}
+
+# Nets from a clock pin up through buffers, the pin's own net first
+proc clock_chain {net} {
+    set chain [list $net]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            return $chain
+        }
+        set net [[buffer_input [$driver getInst]] getNet]
+        lappend chain $net
+    }
+}
+
+# Removes buffers left without a load, from the given net upward
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            return
+        }
+        set inst [$driver getInst]
+        set input [[buffer_input $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc arrival_ps {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets reached from a clock port through buffers alone, each with its
+# driver's place and the arrival at the slow corner
+proc ungated_nets {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            set place [centre [[lindex [$net getBTerms] 0] getBBox]]
+            set pin [sta::find_pin [[lindex [$net getBTerms] 0] getName]]
+        } else {
+            set place [centre [$driver getBBox]]
+            set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        }
+        lappend found [list $net {*}$place [get_property $pin arrival_max_rise]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Those nets that leave room for a chain to the target, nearest first. The
+# wire to the pin is counted at 0.6 ps/um, as a BUFx12 sees it on M5 over
+# 100 um, and the chain's first buffer at 20 ps.
+proc chain_sources {nets iterm target} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [centre [$iterm getBBox]] x y
+    set ranked {}
+    foreach entry $nets {
+        lassign $entry net net_x net_y arrival
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+        if {$arrival + 20 + 0.6 * $distance <= $target && $net ne [$iterm getNet]} {
+            lappend ranked [list $net $distance]
+        }
+    }
+    return [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
+}
+
+# ---- Clock pins hung by latency --------------------------------------------
+
+# A pin is fed by its own chain of buffers from the first net below the
+# clock port: a BUFx12 beside that net's driver, which drives the wire, and
+# then BUFx4f stages beside the pin until its arrival at the slow corner
+# meets the target. The chain is built once with no middle stage and once
+# with one, and the count follows from the difference.
+set ::chain_index 0
+proc hang_pin {iterm source target} {
+    upvar #0 chain_index index
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set driver [net_driver $source]
+    if {$driver eq ""} {
+        set driver [lindex [$source getBTerms] 0]
+    }
+    lassign [centre [$driver getBBox]] source_x source_y
+    lassign [centre [$iterm getBBox]] sink_x sink_y
+
+    set head [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clock_hang_${index}_0]
+    $head setLocation $source_x $source_y
+    $head setPlacementStatus PLACED
+    [$head findITerm A] connect $source
+    set net [odb::dbNet_create $block clock_hang_net_${index}_0]
+    $net setSigType CLOCK
+    [$head findITerm Y] connect $net
+    $iterm connect $net
+    estimate_parasitics -placement
+    set bare [arrival_ps $iterm]
+
+    # Stages are added one by one, the count first estimated from the
+    # first stage's step, then corrected by what the arrival shows
+    set stages  0
+    set arrival $bare
+    set wanted  1
+    set step    20.0
+    set moves   {}
+    for {set round 0} {$round < 16} {incr round} {
+        # A reversal of direction ends the search one step later
+        if {[llength $moves] > 1 && [lindex $moves end] != [lindex $moves end-1]} {
+            break
+        }
+        if {$stages < $wanted} {
+            lappend moves 1
+            set stage [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] \
+                clock_hang_${index}_[expr {$stages + 1}]]
+            $stage setLocation $sink_x $sink_y
+            $stage setPlacementStatus PLACED
+            $iterm disconnect
+            [$stage findITerm A] connect $net
+            set net [odb::dbNet_create $block clock_hang_net_${index}_[expr {$stages + 1}]]
+            $net setSigType CLOCK
+            [$stage findITerm Y] connect $net
+            $iterm connect $net
+            incr stages
+        } elseif {$stages > $wanted} {
+            lappend moves -1
+            set stage [[net_driver $net] getInst]
+            set input [[buffer_input $stage] getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $net
+            set net $input
+            $iterm connect $net
+            incr stages -1
+        } else {
+            break
+        }
+        estimate_parasitics -placement
+        set arrival [arrival_ps $iterm]
+        if {$round == 0} {
+            set step [expr {max(1.0, $arrival - $bare)}]
+            set wanted [expr {max(0, round(($target - $bare) / $step))}]
+        } elseif {$arrival > $target + $step / 2 && $stages > 0 && $stages <= $wanted} {
+            set wanted [expr {$stages - 1}]
+        } elseif {$arrival < $target - $step / 2 && $stages >= $wanted} {
+            set wanted [expr {$stages + 1}]
+        }
+    }
+    set wanted $stages
+    incr index
+    return [list $wanted $arrival]
+}
+
+# Takes a chain off again, back to its source
+proc unhang_pin {iterm} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    remove_unloaded $net
+}
+
+# Tries the nearest sources in turn until the arrival lands within 15 ps
+# of the target, and otherwise keeps the closest
+proc hang_matched {iterm root target} {
+    set sources [lrange [chain_sources [ungated_nets $root] $iterm $target] 0 2]
+    if {![llength $sources]} {
+        error "lane clocks: no source for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set best ""
+    foreach source $sources {
+        lassign [hang_pin $iterm $source $target] stages arrival
+        set error [expr {abs($arrival - $target)}]
+        if {$error <= 15} {
+            return [list $source $stages $arrival]
+        }
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $source]
+        }
+        unhang_pin $iterm
+    }
+    return [list [lindex $best 1] {*}[hang_pin $iterm [lindex $best 1] $target]]
+}
+
+# ---- Trees against the mean ------------------------------------------------
+
+# The tree builder balances each tree behind a clock gate and the ungated
+# tree through chains of delay buffers above them, and was out by up to
+# 40 ps at the slow corner. Each tree is leveled here: a delay buffer of
+# its own chain is taken out while its registers' mean arrival is late on
+# the clock's mean, and a BUFx12 is put in while it is early.
+
+proc tree_registers {top} {
+    set pins {}
+    foreach entry [ungated_nets $top] {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && \
+                    ([string match SDFH* [$master getName]] || [string match DFF* [$master getName]])} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival_ps $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+proc driver_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+}
+
+# Moves a buffer's loads to its input net and removes it
+proc bypass_buffer {inst} {
+    set input  [[buffer_input $inst] getNet]
+    set output [[driver_output $inst] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# The pin where a tree starts: the first buffer of an ungated tree, or the
+# clock pin of a gate. Above it, the delay buffers that feed this tree
+# alone, nearest first.
+proc tree_entry {top} {
+    set driver [net_driver $top]
+    if {$driver ne "" && ![is_buffer [$driver getInst]]} {
+        set entry [[$driver getInst] findITerm CLK]
+    } else {
+        # The buffer just below the ungated tree's delay chain
+        set chain [clock_chain [[lindex [tree_registers $top] 0] getNet]]
+        set entry [buffer_input [[net_driver [lindex $chain end-1]] getInst]]
+        for {set i 1} {$i < [llength $chain]} {incr i} {
+            set driver [net_driver [lindex $chain $i]]
+            if {$driver ne "" && [string match *delaybuf* [[$driver getInst] getName]]} {
+                set entry [buffer_input [[net_driver [lindex $chain [expr {$i - 1}]]] getInst]]
+                break
+            }
+        }
+    }
+    set delays {}
+    set net [$entry getNet]
+    while {[llength [$net getITerms]] == 2} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match *delaybuf* [[$driver getInst] getName]]} {
+            break
+        }
+        lappend delays [$driver getInst]
+        set net [[buffer_input [$driver getInst]] getNet]
+    }
+    return [list $entry $delays]
+}
+
+# The port net and every clock gate's output net of a clock
+proc clock_tops {root} {
+    set tops [list $root]
+    foreach entry [ungated_nets $root] {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && \
+                    [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend tops [[[$iterm getInst] findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $tops
+}
+
+# Mean late arrival at the clock's registers, the measure that every
+# comparison here uses, since the pins' arrivals are read late
+proc late_mean {root} {
+    set pins {}
+    foreach top [clock_tops $root] {
+        lappend pins {*}[tree_registers $top]
+    }
+    return [mean_arrival $pins]
+}
+
+set tree_index 0
+foreach clock {core_clk lane_clk} {
+    set root [[$block findBTerm $clock] getNet]
+    set tops [clock_tops $root]
+    for {set round 0} {$round < 16} {incr round} {
+        set mean  [late_mean $root]
+        set worst ""
+        foreach top $tops {
+            set pins [tree_registers $top]
+            if {![llength $pins]} {
+                continue
+            }
+            set offset [expr {[mean_arrival $pins] - $mean}]
+            if {$worst eq "" || abs($offset) > abs([lindex $worst 1])} {
+                set worst [list $top $offset]
+            }
+        }
+        lassign $worst top offset
+        if {abs($offset) <= 12} {
+            break
+        }
+        lassign [tree_entry $top] entry delays
+        if {$offset > 0} {
+            if {![llength $delays]} {
+                break
+            }
+            bypass_buffer [lindex $delays 0]
+        } else {
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] tree_delay_$tree_index]
+            set net    [odb::dbNet_create $block tree_delay_net_$tree_index]
+            incr tree_index
+            $net setSigType CLOCK
+            set above [$entry getNet]
+            $entry disconnect
+            [$buffer findITerm A] connect $above
+            [$buffer findITerm Y] connect $net
+            $entry connect $net
+            $buffer setLocation {*}[centre [[$entry getInst] getBBox]]
+            $buffer setPlacementStatus PLACED
+        }
+        estimate_parasitics -placement
+    }
+    foreach top $tops {
+        set pins [tree_registers $top]
+        if {[llength $pins]} {
+            utl::info FLW 204 [format "Tree %s: %d registers, %.1f ps from the %s mean" [$top getName] \
+                [llength $pins] [expr {[mean_arrival $pins] - [late_mean $root]}] $clock]
+        }
+    }
+}
+
+# ---- Regfile clock pins ----------------------------------------------------
+
+# Each regfile is clocked 30 ps ahead of the mean arrival at its clock's
+# registers. Its inputs then meet the 50 ps hold of the regfile with few
+# buffers, and its output, 218 ps after the clock, keeps the read
+# registers' hold.
+set regfile_lead 30
+foreach entry $::regfile_clock_pins {
+    lassign $entry inst_name pin_name root_name
+    set iterm  [[$block findInst $inst_name] findITerm $pin_name]
+    set root   [$block findNet $root_name]
+    set target [expr {[late_mean $root] - $regfile_lead}]
+
+    lassign [hang_matched $iterm $root $target] source stages arrival
+    utl::info FLW 202 [format "Regfile clock %s/%s from %s, %d stages, %.1f ps for %.1f ps" \
+        $inst_name $pin_name [$source getName] $stages $arrival $target]
+}
+
+# ---- Outlying leaves -------------------------------------------------------
+
+# A leaf far from the other sinks of its tree gets a long wire (the
+# ungated capture_valid sits by the converter pins, while the other ungated
+# lane_clk registers sit by the core side). A leaf net whose registers are
+# on average more than 40 ps from their clock's mean arrival, or 25 ps if
+# it clocks a register on a port path, has its buffer hung again within
+# its own tree (behind its clock gate, if any) by a matched chain.
+set inputs  [get_ports -quiet {adc_* core_rst_n wr_start rd_* delay_* lane_enable scan_in*}]
+set port_registers [dict create]
+foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+        dict set port_registers [$inst getName] 1
+    }
+}
+
+set means [dict create]
+foreach clock {lane_clk core_clk} {
+    dict set means [[[$block findBTerm $clock] getNet] getName] [late_mean [[$block findBTerm $clock] getNet]]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} {
+        continue
+    }
+    set iterm [$inst findITerm CLK]
+    dict lappend leaves [[$iterm getNet] getName] \
+        [list $iterm [arrival_ps $iterm] [dict exists $port_registers [$inst getName]]]
+}
+
+dict for {leaf_name sinks} $leaves {
+    set leaf   [$block findNet $leaf_name]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        continue
+    }
+    set chain [clock_chain $leaf]
+    set top   [lindex $chain end]
+    set gate  [net_driver $top]
+    set port_net $top
+    if {$gate ne ""} {
+        set port_net [lindex [clock_chain [[[$gate getInst] findITerm CLK] getNet]] end]
+    }
+    if {![dict exists $means [$port_net getName]]} {
+        continue
+    }
+    set mean   [dict get $means [$port_net getName]]
+    set total  0.0
+    set window 40
+    foreach sink $sinks {
+        set total [expr {$total + [lindex $sink 1]}]
+        if {[lindex $sink 2]} {
+            set window 25
+        }
+    }
+    set offset [expr {$total / [llength $sinks] - $mean}]
+    if {abs($offset) <= $window} {
+        continue
+    }
+    set input  [buffer_input [$driver getInst]]
+    set before [arrival_ps $input]
+    set target [expr {$before - $offset}]
+    if {![llength [chain_sources [ungated_nets $top] $input $target]]} {
+        continue
+    }
+    set old [$input getNet]
+    $input disconnect
+    remove_unloaded $old
+    lassign [hang_matched $input $top $target] source stages now
+    utl::info FLW 203 [format "Leaf %s (%d registers) %.1f ps from the mean, moved by %.1f ps" \
+        $leaf_name [llength $sinks] $offset [expr {$now - $before}]]
+}
+global_connect
+estimate_parasitics -placement
+
+# ---- Repair ----------------------------------------------------------------
+
+# Both corners are loaded, so setup is repaired at the slow one and hold at
+# both, with the flow's hold margin. Setup keeps a margin here for what
+# routing takes back.
+set_dont_use $::env(DONT_USE_CELLS)
+set ::env(SETUP_SLACK_MARGIN) $::env(DSK_CTS_SETUP_MARGIN)
+repair_timing_helper
+detailed_placement
+optimize_mirroring
+utl::info FLW 201 "Placement violations [check_placement -verbose]."
+global_connect
+estimate_parasitics -placement
+
+source $::env(DSK_FLOW_SCRIPTS)/lane_clock_report.tcl

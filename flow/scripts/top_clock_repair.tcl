@@ -1,0 +1,164 @@
+# ==========================================================================
+# top_clock_repair.tcl
+# RAM clocks, branch balance and repair after the top tree
+# ==========================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source $::env(DSK_FLOW_SCRIPTS)/top_clock_lib.tcl
+
+# ---- Port budgets from the tree --------------------------------------------
+
+# The SDC measures the mean clock arrival at the port registers once the
+# tree exists, so it is read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(DSK_TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# ---- RAM clocks on the register tree ---------------------------------------
+
+# Each RAM takes the net of the register tree that brings its clock pin
+# nearest the registers' mean arrival at SS. The nets of the six buffers
+# nearest the pin are tried, and the nets that feed those buffers. A
+# second pass sees the load of the other RAM.
+proc tree_nets {root} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+                if {[regexp {^(clkbuf|delaybuf)} [$driver getName]]
+                    && [string match "*${root}_regs*" [$driver getName]]} {
+                    lappend nets [list $net $driver]
+                }
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# The registers' mean barely moves with one branch, so it is measured once
+# for each branch, which saves a walk over all registers at every step.
+proc measure_means {} {
+    foreach clock {core_clk hclk} {
+        set ::dsk_mean($clock) [mean_clock_arrival $clock slow]
+    }
+}
+
+proc ram_offset {name root} {
+    estimate_parasitics -placement
+    return [expr {[pin_latency $name/clk $root slow] - $::dsk_mean($root)}]
+}
+
+measure_means
+foreach pass {1 2} {
+    foreach entry $::dsk_ram_clocks {
+        lassign $entry name root
+        set pin [[$block findInst $name] findITerm clk]
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest {}
+        foreach item [tree_nets $root] {
+            lassign $item net driver
+            lassign [$driver getLocation] bx by
+            lappend nearest [list [expr {abs($bx - $x) + abs($by - $y)}] $net $driver]
+        }
+        set candidates {}
+        foreach item [lrange [lsort -real -index 0 $nearest] 0 5] {
+            lassign $item distance net driver
+            lappend candidates $net
+            set input [$driver findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                lappend candidates [$input getNet]
+            }
+        }
+        set best ""
+        foreach net [lsort -unique $candidates] {
+            $pin connect $net
+            set offset [ram_offset $name $root]
+            $pin disconnect
+            if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+                set best [list $offset $net]
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 211 "No net of the $root register tree for $name."
+        }
+        $pin connect [lindex $best 1]
+    }
+}
+foreach entry $::dsk_ram_clocks {
+    lassign $entry name root
+    set pin [[$block findInst $name] findITerm clk]
+    utl::info FLW 212 [format "%s clock on %s, %+.1f ps from the mean at SS." $name \
+        [[$pin getNet] getName] [ram_offset $name $root]]
+}
+
+# ---- Branch balance --------------------------------------------------------
+
+# The tree builder balances a lane's pin against the top's registers with
+# the longest clock path of the lane's view, so the lanes' registers come
+# out early on their mean, and so can a clock gate's registers. A buffer is
+# put ahead of such a branch until it is within 12 ps of the mean at SS.
+proc lane_offset {lane} {
+    return [expr {[pin_latency $lane/core_clk core_clk slow] + $::dsk_lane_inside
+                  - $::dsk_mean(core_clk)}]
+}
+
+proc gate_offset {gate} {
+    set clock [expr {[string match u_ahb/* $gate] ? "hclk" : "core_clk"}]
+    return [expr {[group_latency [dict get $::dsk_gated $gate] $clock slow]
+                  - $::dsk_mean($clock)}]
+}
+
+proc balance {name pin offset_command} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+    set location [list [expr {[$box xMax] / double($dbu) + 1.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    estimate_parasitics -placement
+    set before [{*}$offset_command]
+    set offset $before
+    set added 0
+    while {$offset < -12.0 && $added < 6} {
+        insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+            -buffer_name clkbalance -net_name clkbalance
+        incr added
+        estimate_parasitics -placement
+        set offset [{*}$offset_command]
+    }
+    utl::info FLW 213 [format "%s: %+.1f ps from the mean at SS, %+.1f after %d buffers." \
+        $name $before $offset $added]
+    measure_means
+}
+
+set ::dsk_lane_inside [lane_latency [lane_view slow]]
+foreach lane {u_lane_xi u_lane_xq u_lane_yi u_lane_yq} {
+    balance $lane $lane/core_clk [list lane_offset $lane]
+}
+set ::dsk_gated [gated_registers]
+foreach gate [dict keys $::dsk_gated] {
+    balance $gate $gate/CLK [list gate_offset $gate]
+}
+estimate_parasitics -placement
+
+# ---- Repair ----------------------------------------------------------------
+
+# Each converter bit needs a delay chain for hold, as long as the lane's
+# own clock latency, so the default cap of 20% on hold buffers is too low.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+
+source $::env(DSK_FLOW_SCRIPTS)/top_clock_report.tcl
