@@ -190,3 +190,14 @@ ci:
 	signoff run signoff/dsk_lane.toml --early $(CI_RESULTS)/3_3_place_gp.odb
 	$(MAKE) ci-top-synth
 	signoff run signoff/dsk_top.toml --early $(TOP_CI_SYNTH)
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# Every level from a clean checkout to GDS with its sign-off run, then the
+# project's own checks and the scan shift simulations
+.PHONY: signoff
+signoff: top-signoff
+	$(MAKE) checks
+	$(MAKE) scan-sim-lane scan-sim-top scan-sim-cut

@@ -15,8 +15,11 @@ four times by the top `dsk_top`.
 ## Status
 
 The design is **not signed off**. Both levels are placed at 889 ps with setup
-met at the slow corner with ideal clocks. Clock trees, routing, GDS and the
-whole sign-off run are open.
+met at the slow corner with ideal clocks, and the lane is routed with its
+clock trees (run R1). The top's clock tree and routing, both GDS files and the
+whole sign-off run at each level are open. `make signoff` rebuilds every
+level and runs the command and the project's own checks; it has not yet run
+to its end.
 
 The table gives the targets against the measured figures. Each figure names
 its run (records in `runs/`) and the commit it was measured on.
@@ -25,10 +28,10 @@ its run (records in `runs/`) and the commit it was measured on.
 |---|---|---|---|
 | Throughput | 64 samples per core cycle | 64.00 | bench `test=workload`, 92c0bdb |
 | Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency`, 4322e82 |
-| Setup at SS, lane | slack at least 0 | +15.4 ps placed, ideal clocks | P1, c1a8141 |
+| Setup at SS, lane | slack at least 0 | +7.96 ps routed (flow's final report) | R1, 81c3eaf |
 | Setup at SS, top | slack at least 0 | +15.4 ps placed, ideal clocks | P2, c1a8141 |
 | Hold at SS and FF | slack at least 0 | open (no clock tree yet) | |
-| Clock insertion, skew | at most 595 ps, 100 ps | open (no clock tree yet) | |
+| Clock insertion, skew | at most 595 ps, 100 ps | lane share: core_clk 256 to 375 ps, lane_clk mean 210 ps; flat figure open | R1, 81c3eaf |
 | Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 109 ps, 34 ps (placed lane) | `make check-gray-bus`, 4322e82 |
 | Partition utilization | 54% | 53.6% | P1, c1a8141 |
 | Channels between partitions | at most 12 um | 8.08 to 8.15 um | P2, c1a8141 |
@@ -58,6 +61,8 @@ placement with its floorplan checks, and early sign-off of both levels.
 | Command | What it does |
 |---|---|
 | `make lane-place`, `make top-place` | Synthesis, floorplan, power grid and placement |
+| `make lane-final`, `make top-final` | Clock tree, routing, fill, final report and GDS |
+| `make signoff` | Every level to GDS, its sign-off run, and the project's own checks |
 | `make lane-views` | The lane's LEF and Liberty views for the top |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
 | `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, flat timing |
