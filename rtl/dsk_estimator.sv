@@ -535,9 +535,17 @@ module dsk_estimator
                     best[t]     <= sum[t];
                     best_lag[t] <= lag_now;
                 end
-                if (lag_now == span_end) begin
-                    lag[t] <= take[t] ? lag_now : best_lag[t];
-                end
+            end
+        end
+    end
+
+    // LAG reads L* as 0 from the core reset until an acquisition has ended
+    always_ff @(posedge pass_clk) begin
+        if (rst) begin
+            lag <= '0;
+        end else if (phase == SELECT && lag_now == span_end) begin
+            for (int t = 0; t < TRACKED; t++) begin
+                lag[t] <= take[t] ? lag_now : best_lag[t];
             end
         end
     end
@@ -574,9 +582,12 @@ module dsk_estimator
         .quotient (quotient)
     );
 
-    // With no XI profile E is 0, and eps is 0
+    // With no XI profile E is 0, and eps is 0. LAG reads eps as 0 from the
+    // core reset until a tracking pass has divided.
     always_ff @(posedge pass_clk) begin
-        if (phase == DIVIDE && (divide_done || !xi_present)) begin
+        if (rst) begin
+            error <= '0;
+        end else if (phase == DIVIDE && (divide_done || !xi_present)) begin
             error[tributary] <= xi_present ? quotient : '0;
         end
     end
