@@ -79,6 +79,34 @@ lane: lane-views
 lane-signoff: lane-final
 	signoff run signoff/dsk_lane.toml
 
+LANE_REPORTS = $(BUILD)/dsk_lane/reports/asap7/dsk_lane/base
+LANE_LOGS    = $(BUILD)/dsk_lane/logs/asap7/dsk_lane/base
+
+.PHONY: lane-report lane-image
+
+# Key lines of the routed lane's reports and of its last sign-off run
+lane-report:
+	{ echo "Commit $$(git rev-parse --short HEAD)"; \
+	  grep -h "^Design area" $(LANE_LOGS)/6_report.log; \
+	  grep -h -A3 "Cell type report" $(LANE_LOGS)/6_report.log | tail -1; \
+	  grep -h "^  Total " $(LANE_LOGS)/6_report.log | tail -1; \
+	  cat $(LANE_REPORTS)/6_lane_timing.txt; \
+	  sed -n '1,12p' $(LANE_REPORTS)/6_clocks.txt; \
+	  grep -h -E "^ *[0-9.]+ +[0-9.]+ latency|^ +[0-9.]+ skew" $(LANE_REPORTS)/6_clocks.txt; \
+	  grep -h "^Total " $(LANE_LOGS)/5_1_grt.log | tail -1; \
+	  grep -h "Number of violations" $(LANE_LOGS)/5_2_route.log | tail -1; \
+	  python3 -c "import json; r = json.load(open('$(BUILD)/signoff/dsk_lane/report.json')); \
+	      print('Sign-off', r['verdict'], *[n + ':' + c['status'] for n, c in r['checks'].items() \
+	      if c['status'] not in ('pass', 'n/a')])"; \
+	} > $(BUILD)/dsk_lane/report_be.txt
+	cat $(BUILD)/dsk_lane/report_be.txt
+
+# Picture of the routed lane, reduced to 64 colours
+lane-image:
+	QT_QPA_PLATFORM=offscreen DSK_ODB=$(LANE_RESULTS)/6_final.odb DSK_IMAGE=$(BUILD)/dsk_lane/route.png \
+	    openroad -exit -no_init flow/scripts/lane_image.tcl > $(BUILD)/dsk_lane/route_image.log 2>&1
+	convert $(BUILD)/dsk_lane/route.png -resize 1000x -colors 64 PNG8:runs/route_dsk_lane.png
+
 clean-lane:
 	rm -rf $(BUILD)/dsk_lane
 
@@ -183,8 +211,8 @@ include mk/scan.mk
 SIGNOFF_FLAGS ?=
 
 ci:
-	signoff run signoff/dsk_lane.toml --only lock,design,bench,mutants $(SIGNOFF_FLAGS)
-	signoff run signoff/dsk_top.toml --only lock,design,bench,mutants $(SIGNOFF_FLAGS)
+	signoff run signoff/dsk_lane.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_FLAGS)
+	signoff run signoff/dsk_top.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_FLAGS)
 	python3 -m model.selftest
 	$(MAKE) ci-flow
 	signoff run signoff/dsk_lane.toml --early $(CI_RESULTS)/3_3_place_gp.odb

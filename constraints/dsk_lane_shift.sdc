@@ -50,9 +50,16 @@ set_output_delay {*}$lane_edge -min 0 [get_ports {scan_out[0]}]
 
 # ---- Core clock ports ------------------------------------------------------
 
-set core_inputs [get_ports {core_rst_n wr_start rd_count[*] rd_run delay_target[*] delay_load lane_enable scan_in[1] scan_in[2] scan_in[3]}]
+set core_inputs [get_ports {rd_count[*] rd_run delay_target[*] delay_load lane_enable scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_edge -max $half_period $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
+
+# The core reset and the start event go straight into lane_clk
+# synchronizers under the 800 ps crossing bound, so they keep their
+# functional budget. The top drives both from registers in either mode.
+set core_crossing_inputs [get_ports {core_rst_n wr_start}]
+set_input_delay {*}$core_edge -max 250 $core_crossing_inputs
+set_input_delay {*}$core_edge -min 0 $core_crossing_inputs
 
 set core_outputs [get_ports {out_data[*] out_valid lane_status[*] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_edge -max $half_period $core_outputs

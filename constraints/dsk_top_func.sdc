@@ -100,12 +100,18 @@ for {set chain 0} {$chain < 20} {incr chain} {
     set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# The lanes' chains on their lane clocks reach scan_out[0], [4], [8] and
-# [12] about 415 ps after the lane clock port at SS, past the half-period
-# budget before any top wire. The flow leaves them unrepaired, so that it
-# does not string buffers across the lanes for them. Sign-off times them.
+# The lanes' chains leave the lanes about 400 ps after their clock pins at
+# SS, and the global router takes the nets around the lanes, not over them
+# on M7, to the north edge. Chains 0, 4, 8 and 12 are past the half-period
+# budget before any top wire, and the others miss it after the detour. The
+# flow leaves these setup paths alone rather than string buffers along
+# them, and sign-off times them.
 if {[info exists ::env(DSK_SCAN_FREE)]} {
-    set_false_path -setup -to [get_ports {scan_out[0] scan_out[4] scan_out[8] scan_out[12]}]
+    set lane_scan_outputs {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        lappend lane_scan_outputs "scan_out\[$chain\]"
+    }
+    set_false_path -setup -to [get_ports $lane_scan_outputs]
 }
 
 # scan_en and test_mode reach every domain but count from core_clk alone.

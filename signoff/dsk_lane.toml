@@ -45,12 +45,10 @@ output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "core_rst_n"
-modes = ["func"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "wr_start"
-modes = ["func"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
@@ -83,6 +81,13 @@ output_pct = [0, 50]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# ---- Structure -------------------------------------------------------------
+
+[[allow]]
+what = "constant_output"
+names = ["lane_status[6]", "lane_status[7]", "lane_status[15]"]
+reason = "lane_status[7:6] are unused and read 0, and the 7-bit occupancy leaves lane_status[15] at 0"
 
 # ---- Macros ----------------------------------------------------------------
 

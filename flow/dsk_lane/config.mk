@@ -65,8 +65,8 @@ export PLACE_DENSITY          = 0.64
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 20
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 # Chains are stitched once cells have places and before repair, which then

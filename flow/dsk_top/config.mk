@@ -102,7 +102,8 @@ export DSK_TOP_SDC            = $(PROJECT_DIR)/constraints/dsk_top_func.sdc
 
 # ---- Routing ---------------------------------------------------------------
 
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_slack_report.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_route_repair.tcl
 
 # ---- Finishing -------------------------------------------------------------
 

@@ -41,6 +41,21 @@ close $file
 
 # ---- Latency and skew ------------------------------------------------------
 
+# Without derates first, which gives the spread of the tree itself, then
+# with the constraints' 5% derates, early and late
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set file [open $clock_report a]
+puts $file "Without derates"
+close $file
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $clock_report
+}
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set file [open $clock_report a]
+puts $file "With derates"
+close $file
 foreach corner {slow fast} {
     report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $clock_report
     report_clock_skew -setup -scenes $corner -include_internal_latency -digits 1 >> $clock_report

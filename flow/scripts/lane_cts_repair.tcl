@@ -76,8 +76,8 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nets reached from a clock port through buffers alone, each with its
-# driver's place and the arrival at the slow corner
+# Nets reached from a clock port or gate through buffers alone, each with
+# its driver's place and late arrival
 proc ungated_nets {root} {
     set found {}
     set queue [list $root]
@@ -125,11 +125,11 @@ proc chain_sources {nets iterm target} {
 
 # ---- Clock pins hung by latency --------------------------------------------
 
-# A pin is fed by its own chain of buffers from the first net below the
-# clock port: a BUFx12 beside that net's driver, which drives the wire, and
-# then BUFx4f stages beside the pin until its arrival at the slow corner
-# meets the target. The chain is built once with no middle stage and once
-# with one, and the count follows from the difference.
+# A pin is fed by its own chain of buffers from a source net of its tree: a
+# BUFx12 beside the net's driver, which drives the wire, and then BUFx4f
+# stages beside the pin until its late arrival meets the target. The first
+# stage gives the step, from which the count is estimated and then
+# corrected by what the arrival shows.
 set ::chain_index 0
 proc hang_pin {iterm source target} {
     upvar #0 chain_index index
@@ -153,8 +153,6 @@ proc hang_pin {iterm source target} {
     estimate_parasitics -placement
     set bare [arrival_ps $iterm]
 
-    # Stages are added one by one, the count first estimated from the
-    # first stage's step, then corrected by what the arrival shows
     set stages  0
     set arrival $bare
     set wanted  1
@@ -476,18 +474,27 @@ dict for {leaf_name sinks} $leaves {
     if {abs($offset) <= $window} {
         continue
     }
-    set input  [buffer_input [$driver getInst]]
-    set before [arrival_ps $input]
-    set target [expr {$before - $offset}]
-    if {![llength [chain_sources [ungated_nets $top] $input $target]]} {
-        continue
+    # A leaf of one or two registers is usually a repeater on a long
+    # wire, so its registers are hung themselves
+    if {[llength $sinks] <= 2} {
+        set pins [lmap sink $sinks {lindex $sink 0}]
+        set targets [lmap sink $sinks {expr {$mean}}]
+    } else {
+        set pins [list [buffer_input [$driver getInst]]]
+        set targets [list [expr {[arrival_ps [lindex $pins 0]] - $offset}]]
     }
-    set old [$input getNet]
-    $input disconnect
-    remove_unloaded $old
-    lassign [hang_matched $input $top $target] source stages now
-    utl::info FLW 203 [format "Leaf %s (%d registers) %.1f ps from the mean, moved by %.1f ps" \
-        $leaf_name [llength $sinks] $offset [expr {$now - $before}]]
+    foreach pin $pins target $targets {
+        set before [arrival_ps $pin]
+        if {![llength [chain_sources [ungated_nets $top] $pin $target]]} {
+            continue
+        }
+        set old [$pin getNet]
+        $pin disconnect
+        remove_unloaded $old
+        lassign [hang_matched $pin $top $target] source stages now
+        utl::info FLW 203 [format "Leaf %s (%d registers) %.1f ps from the mean, %s moved by %.1f ps" \
+            $leaf_name [llength $sinks] $offset [[$pin getInst] getName] [expr {$now - $before}]]
+    }
 }
 global_connect
 estimate_parasitics -placement

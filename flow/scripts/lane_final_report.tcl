@@ -11,21 +11,19 @@ foreach corner {slow fast} {
 }
 
 set report [open $::env(REPORTS_DIR)/6_lane_timing.txt w]
-puts $report [format "%-8s %-6s %10s %12s  %s" Check Corner "Slack ps" "TNS ps" "Worst endpoint"]
+puts $report [format "%-8s %-6s %10s  %s" Check Corner "Slack ps" "Worst endpoint"]
 foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-        set path  [lindex $paths 0]
-        set total 0.0
-        foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max 0] {
-            set total [expr {$total + [get_property $end slack]}]
-        }
-        puts $report [format "%-8s %-6s %10.1f %12.1f  %s" $check $corner [get_property $path slack] \
-            $total [get_full_name [get_property $path endpoint]]]
+        set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+            -sort_by_slack] 0]
+        puts $report [format "%-8s %-6s %10.1f  %s" $check $corner [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
     }
 }
+puts $report ""
 close $report
+report_tns -digits 1 >> $::env(REPORTS_DIR)/6_lane_timing.txt
+report_tns -min -digits 1 >> $::env(REPORTS_DIR)/6_lane_timing.txt
 
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded \

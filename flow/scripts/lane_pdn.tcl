@@ -23,7 +23,12 @@ add_pdn_connect -grid lane -layers {M5 M6}
 
 # ---- Regfiles --------------------------------------------------------------
 
-# The regfiles' supply pins run on M4, and the M5 straps above reach them.
+# The regfiles' supply pins run on M4. With only the lane's M5 straps
+# above them, each regfile dropped 10 mV (1.4%) at its centre, and 3.6 mV
+# with straps at 1.08 um, so the regfile grid has M5 straps of its own at
+# a tenth of the lane's pitch (2.4 mV).
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 \
     -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}

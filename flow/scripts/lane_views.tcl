@@ -21,14 +21,23 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty $libs/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
 }
 read_liberty $libs/fakeregfile_64x64.lib
-read_db $results/6_final.odb
+# An early view for trial top runs may come from the clock tree stage, with
+# parasitics estimated from placement; the hand-off views are the routed
+# lane's with its extracted parasitics.
+set stage [expr {[info exists ::env(DSK_VIEW_STAGE)] ? $::env(DSK_VIEW_STAGE) : "6_final"}]
+read_db $results/$stage.odb
 
 # The port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 set ::env(DSK_VIEWS) 1
 read_sdc constraints/dsk_lane_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+if {$stage eq "6_final"} {
+    read_spef $results/6_final.spef
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name dsk_lane_$corner -cell_name dsk_lane $views/dsk_lane_$corner.lib
 if {$corner eq "typical"} {

@@ -34,6 +34,32 @@ proc group_latency {pins clock corner} {
     return [expr {$count ? [sta::time_sta_ui [expr {$sum / $count}]] : ""}]
 }
 
+# Earliest and latest register of a clock against its mean, and how many
+# registers lie further from it than a limit, all in ps
+proc register_spread {clock corner limit} {
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival $clock $corner]
+    set low 0.0
+    set high 0.0
+    set beyond 0
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times $clock $corner]} {
+            continue
+        }
+        set offset [expr {[sta::time_sta_ui [dict get $times $clock $corner]] - $mean}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+        if {abs($offset) > $limit} {
+            incr beyond
+        }
+    }
+    return [list $low $high $beyond]
+}
+
 # The lane's own latency to its registers, midway between the clock tree
 # paths of core_clk in its view
 proc lane_latency {view} {

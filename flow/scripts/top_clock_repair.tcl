@@ -17,10 +17,12 @@ set_propagated_clock [all_clocks]
 
 # ---- RAM clocks on the register tree ---------------------------------------
 
-# Each RAM takes the net of the register tree that brings its clock pin
-# nearest the registers' mean arrival at SS. The nets of the six buffers
-# nearest the pin are tried, and the nets that feed those buffers. A
-# second pass sees the load of the other RAM.
+# Each RAM clock pin (25 fF) gets a buffer of its own, so that its load
+# does not slow the branch it hangs on; unbuffered on a third-level net it
+# made 160 registers 74 ps late. The buffer takes the net of the register
+# tree that brings the pin nearest the registers' mean arrival at SS: the
+# nets of the six buffers nearest the pin are tried, and the two levels of
+# nets above them.
 proc tree_nets {root} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -55,51 +57,64 @@ proc ram_offset {name root} {
 }
 
 measure_means
-foreach pass {1 2} {
-    foreach entry $::dsk_ram_clocks {
-        lassign $entry name root
-        set pin [[$block findInst $name] findITerm clk]
-        if {[$pin getNet] ne "NULL"} {
-            $pin disconnect
-        }
-        set box [$pin getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest {}
-        foreach item [tree_nets $root] {
-            lassign $item net driver
-            lassign [$driver getLocation] bx by
-            lappend nearest [list [expr {abs($bx - $x) + abs($by - $y)}] $net $driver]
-        }
-        set candidates {}
-        foreach item [lrange [lsort -real -index 0 $nearest] 0 5] {
-            lassign $item distance net driver
-            lappend candidates $net
-            set input [$driver findITerm A]
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                lappend candidates [$input getNet]
-            }
-        }
-        set best ""
-        foreach net [lsort -unique $candidates] {
-            $pin connect $net
-            set offset [ram_offset $name $root]
-            $pin disconnect
-            if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
-                set best [list $offset $net]
-            }
-        }
-        if {$best eq ""} {
-            utl::error FLW 211 "No net of the $root register tree for $name."
-        }
-        $pin connect [lindex $best 1]
-    }
-}
 foreach entry $::dsk_ram_clocks {
     lassign $entry name root
     set pin [[$block findInst $name] findITerm clk]
-    utl::info FLW 212 [format "%s clock on %s, %+.1f ps from the mean at SS." $name \
-        [[$pin getNet] getName] [ram_offset $name $root]]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach item [tree_nets $root] {
+        lassign $item net driver
+        lassign [$driver getLocation] bx by
+        lappend nearest [list [expr {abs($bx - $x) + abs($by - $y)}] $net $driver]
+    }
+    set candidates {}
+    foreach item [lrange [lsort -real -index 0 $nearest] 0 5] {
+        lassign $item distance net driver
+        for {set level 0} {$level < 3 && $driver ne ""} {incr level} {
+            lappend candidates $net
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+        }
+    }
+    set candidates [lsort -unique $candidates]
+    if {![llength $candidates]} {
+        utl::error FLW 211 "No net of the $root register tree for $name."
+    }
+
+    $pin connect [lindex $candidates 0]
+    estimate_parasitics -placement
+    insert_buffer -load_pins [list $name/clk] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {$x / double($dbu) - 1.5}] [expr {$y / double($dbu)}]] \
+        -buffer_name ram_clock_buf -net_name ram_clock_net
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+        }
+    }
+    set best ""
+    foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        set offset [ram_offset $name $root]
+        if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+            set best [list $offset $net]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 1]
+    utl::info FLW 212 [format "%s clock buffered from %s, %+.1f ps from the mean at SS." $name \
+        [[lindex $best 1] getName] [ram_offset $name $root]]
 }
 
 # ---- Branch balance --------------------------------------------------------
@@ -130,7 +145,7 @@ proc balance {name pin offset_command} {
     set added 0
     while {$offset < -12.0 && $added < 6} {
         insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-            -buffer_name clkbalance -net_name clkbalance
+            -buffer_name clkbalance_buf -net_name clkbalance_net
         incr added
         estimate_parasitics -placement
         set offset [{*}$offset_command]
@@ -147,6 +162,80 @@ foreach lane {u_lane_xi u_lane_xq u_lane_yi u_lane_yq} {
 set ::dsk_gated [gated_registers]
 foreach gate [dict keys $::dsk_gated] {
     balance $gate $gate/CLK [list gate_offset $gate]
+}
+estimate_parasitics -placement
+
+# ---- Late leaves -----------------------------------------------------------
+
+# Leaves far from the trunk come out late (up to 60 ps at SS), which puts
+# port registers outside the port skew limit of 44 ps. A leaf whose
+# registers average more than 25 ps after the mean is fed instead from
+# the net of the register tree that brings it nearest, among the eight
+# within 40 um of it.
+proc leaf_groups {} {
+    set groups {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set clock_pin [$inst findITerm CLK]
+        if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$clock_pin getNet]
+        if {[string match clknet_*core_clk_regs [$net getName]]} {
+            dict lappend groups [$net getName] $pin
+        }
+    }
+    return $groups
+}
+
+proc leaf_offset {pins} {
+    estimate_parasitics -placement
+    return [expr {[group_latency $pins core_clk slow] - $::dsk_mean(core_clk)}]
+}
+
+estimate_parasitics -placement
+set late {}
+dict for {leaf pins} [leaf_groups] {
+    set offset [expr {[group_latency $pins core_clk slow] - $::dsk_mean(core_clk)}]
+    if {$offset > 25.0} {
+        lappend late $leaf $pins $offset
+    }
+}
+
+set reach [expr {40 * $dbu}]
+foreach {leaf pins before} $late {
+    set net [$block findNet $leaf]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    set input [$buffer findITerm A]
+    set parent [$input getNet]
+    lassign [$buffer getLocation] x y
+    set nearby {}
+    foreach item [tree_nets core_clk] {
+        lassign $item candidate driver
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$candidate ne $net && $candidate ne $parent && $distance <= $reach} {
+            lappend nearby [list $distance $candidate]
+        }
+    }
+    set best [list $before $parent]
+    foreach item [lrange [lsort -real -index 0 $nearby] 0 7] {
+        set candidate [lindex $item 1]
+        $input disconnect
+        $input connect $candidate
+        set offset [leaf_offset $pins]
+        if {abs($offset) < abs([lindex $best 0])} {
+            set best [list $offset $candidate]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 1]
+    utl::info FLW 214 [format "%s: %+.1f ps from the mean at SS, %+.1f fed from %s." $leaf $before \
+        [lindex $best 0] [[lindex $best 1] getName]]
 }
 estimate_parasitics -placement
 

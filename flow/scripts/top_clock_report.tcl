@@ -29,6 +29,10 @@ foreach corner {slow fast} {
     set mean [mean_clock_arrival core_clk $corner]
     set inside [lane_latency [lane_view $corner]]
     puts $file [format "%-8s %-34s %12.1f %12s" $corner "core_clk top registers" $mean ""]
+    lassign [register_spread core_clk $corner 44.45] low high beyond
+    puts $file [format "%-8s %-34s %12s %12s" $corner "  earliest, latest" "" \
+        [format "%+.1f, %+.1f" $low $high]]
+    puts $file [format "%-8s %-34s %12d" $corner "  over 5% of the period away" $beyond]
     puts $file [format "%-8s %-34s %12.1f %12s" $corner "lane's own latency" $inside ""]
     foreach lane $lanes {
         set total [expr {[pin_latency $lane/core_clk core_clk $corner] + $inside}]

@@ -6,14 +6,14 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Clock wires are estimated on M5, which the tree's routes mostly take. The
-# platform's default for clocks is nearly three times M5's resistance.
+# Clock wires are estimated on M5, as in the lane. The platform's default
+# for clocks has nearly three times M5's resistance.
 set_wire_rc -clock -layer M5
 
 # ---- Lane clocks -----------------------------------------------------------
 
 # Each lane clock passes one port buffer beside the lane's pin, as the
-# converter word does. The lane's clock pin loads it with about 23 fF, so
+# converter word does. The lane's clock pin loads it with about 20 fF, so
 # the buffer is a strong one, which keeps the clock's delay near the
 # word's. The lane's own tree lies inside the lane, and the tree builder
 # is kept off these nets.

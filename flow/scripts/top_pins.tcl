@@ -47,8 +47,18 @@ spread_pins {core_rst_n core_clk} east M6 [expr {[lindex $ram_y 1] + $ram_height
 
 set ahb [concat hclk hresetn hsel [bus_bits haddr 0 11] [bus_bits htrans 0 1] hwrite \
     [bus_bits hsize 0 2] [bus_bits hwdata 0 31] hready hreadyout [bus_bits hrdata 0 31] hresp]
-set scan [concat scan_en test_mode [bus_bits scan_in 0 19] [bus_bits scan_out 0 19]]
 spread_pins $ahb north M5 [expr {$die_width - 90.0}] [expr {$die_width - 20.0}]
-spread_pins $scan north M5 [expr {$die_width / 2 - 60.0}] [expr {$die_width / 2 - 30.0}]
+
+# The global router finds no track over the lanes, so a scan net to a
+# lane's edge in a channel runs down the west column and along the
+# channel. Those ports sit at the column, XI's inputs above its own scan
+# pins, and the top's chains near the east strip.
+set lane_scan_pins [concat [bus_bits scan_out 0 15] [bus_bits scan_in 4 15]]
+set lane_scan_x [expr {$lane_x + $lane_width / 2}]
+spread_pins $lane_scan_pins north M5 1.0 35.0
+spread_pins [concat [bus_bits scan_in 0 3] scan_en test_mode] north M5 \
+    [expr {$lane_scan_x - 14.0}] [expr {$lane_scan_x - 2.0}]
+spread_pins [concat [bus_bits scan_in 16 19] [bus_bits scan_out 16 19]] north M5 \
+    [expr {$die_width - 130.0}] [expr {$die_width - 100.0}]
 
 hold_pins
