@@ -101,11 +101,9 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 
 # The lanes' chains leave the lanes about 400 ps after their clock pins at
-# SS, and the global router takes the nets around the lanes, not over them
-# on M7, to the north edge. Chains 0, 4, 8 and 12 are past the half-period
-# budget before any top wire, and the others miss it after the detour. The
-# flow leaves these setup paths alone rather than string buffers along
-# them, and sign-off times them.
+# SS, at or past the half-period budget before any top wire. The flow
+# leaves these setup paths alone rather than string buffers along them, and
+# sign-off times them.
 if {[info exists ::env(DSK_SCAN_FREE)]} {
     set lane_scan_outputs {}
     for {set chain 0} {$chain < 16} {incr chain} {

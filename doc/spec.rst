@@ -525,11 +525,26 @@ Taps                                 77 um2        237 rows, one tap per 25 um a
 Lane core                            229.5 x 64.0  (6,942 + 443 + 468 + 77) / 0.54, 237 rows
 Lane outline                         230.58 x      Core and a 0.54 um margin on each side
                                      65.07 um
-Top width                            264.762 um    West column 4.104 + lane 230.58 + east
-                                                   strip 30.024
+Lane area                            15,003.8 um2  230.58 x 65.07
+Top width                            274.698 um    West column 4.104 + lane 230.58 + east
+                                                   strip 40.014
 Top height                           288.9 um      2 x 2.16 margin + 4 x 65.07 lane + 3 x 8.1
                                                    channel
+Top area                             79,360.3 um2  274.698 x 288.9
 ===================================  ============  ==========================================
+
+The east strip is 40 um wide, not the planned 30 um: at 30 um the placer
+spread the estimator into the channel between XQ and YI, away from its
+RAMs.
+
+The top's scan ports keep to the north edge where they can. The global
+router counts M7 over the lanes as full, so no top net crosses a lane, and
+a lane's scan net from the north edge ran down the west column and missed
+the half-period budget by up to 394 ps. The channel above lane t therefore
+takes, from the west edge on M6, the scan inputs of lane t and the scan
+outputs of the lane above it, and YQ's scan outputs leave by the south
+edge below its pins. ``scan_en`` and ``test_mode`` reach XQ, YI and YQ
+through one buffer each in the west column at the height of their channel.
 
 The regfiles are stacked at the lane's west edge with 4.32 um between them,
 mirrored so that their pins face east. The top's RAMs sit at mid-height
@@ -540,6 +555,12 @@ The IR-drop limit of 3% per rail is shared between the levels: 0.5% inside a
 lane, measured from its M6 supply pins, and 2.5% at the top, where the
 supply is fed at pad footprints on the M9 straps. Each regfile is counted at
 3 mW and each single-port RAM at 4 mW.
+
+The RTL is frozen at commit 8d7de65, and this outline is the frozen one: a
+die of 274.698 x 288.9 um (79,360.3 um2) at the top and 230.58 x 65.07 um
+(15,003.8 um2) for each lane. These areas are the goals on
+``die_area_um2`` for the two levels. A later RTL change needs a reason from
+a report, a review finding or a failing test, given in its commit.
 
 8 Sizing
 ========

@@ -18,6 +18,11 @@ SCAN_LANE_ODB ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base/3_place.od
 SCAN_TOP_ODB  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base/3_place.odb
 SCAN_VIEWS    ?= $(CURDIR)/build/dsk_lane/views
 
+# The shift simulations run on the flow's final netlists, whose chains were
+# stitched in the flow and then met the tree, hold repair and routing
+SCAN_LANE_FINAL ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base/6_final.v
+SCAN_TOP_FINAL  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base/6_final.v
+
 SCAN_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(SCAN_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 SCAN_LANE_LIBS := $(SCAN_CELL_LIBS) $(SCAN_NLDM)/fakeregfile_64x64.lib
 SCAN_TOP_LIBS  := $(SCAN_CELL_LIBS) $(SCAN_NLDM)/fakeram7_128x64.lib $(SCAN_BUILD)/top/input/dsk_lane_slow.lib
@@ -60,14 +65,14 @@ $(SCAN_TOP)/dsk_top.v: $(SCAN_TOP_ODB) $(SCAN_VIEWS)/dsk_lane_slow.lib flow/scri
 # Shift simulation
 # ==========================================================================
 
-scan-sim-lane: $(SCAN_LANE)/dsk_lane.v
-	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_LANE)/dsk_lane.v --top dsk_lane \
+scan-sim-lane: $(SCAN_LANE_FINAL)
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_LANE_FINAL) --top dsk_lane \
 	    --out $(SCAN_BUILD)/sim_lane
 
-# The top's chains 0 to 15 run through the lanes' own stitched netlist
-scan-sim-top: $(SCAN_TOP)/dsk_top.v $(SCAN_LANE)/dsk_lane.v
-	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_TOP)/dsk_top.v --top dsk_top \
-	    --block $(SCAN_LANE)/dsk_lane.v --out $(SCAN_BUILD)/sim_top
+# The top's chains 0 to 15 run through the lane's final netlist
+scan-sim-top: $(SCAN_TOP_FINAL) $(SCAN_LANE_FINAL)
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_TOP_FINAL) --top dsk_top \
+	    --block $(SCAN_LANE_FINAL) --out $(SCAN_BUILD)/sim_top
 
 # The cut chain must fail, and on chain 2
 scan-sim-cut: $(SCAN_LANE)/dsk_lane.v

@@ -257,7 +257,36 @@ if {$level eq "dsk_lane"} {
     check_pins "tap link" [ports_matching tap_*] east M6
     check_pins "core clock and reset" {core_clk core_rst_n} east M6
     check_pins AHB [ports_matching h*] north M5
-    check_pins scan [concat [ports_matching scan_*] test_mode] north M5
+    # Lane t's scan inputs and lane t-1's scan outputs enter the channel
+    # above lane t from the west, and YQ's outputs leave by the south edge
+    set bus {}
+    foreach port {scan_in scan_out} {
+        for {set bit 0} {$bit < 20} {incr bit} {
+            dict set bus $port $bit "$port\[$bit\]"
+        }
+    }
+    set north [list scan_en test_mode]
+    for {set bit 0} {$bit < 4} {incr bit} {
+        lappend north [dict get $bus scan_in $bit]
+    }
+    for {set bit 16} {$bit < 20} {incr bit} {
+        lappend north [dict get $bus scan_in $bit] [dict get $bus scan_out $bit]
+    }
+    check_pins "scan, north" $north north M5
+    foreach t {1 2 3} above {u_lane_xi u_lane_xq u_lane_yi} below {u_lane_xq u_lane_yi u_lane_yq} {
+        set names {}
+        for {set bit 0} {$bit < 4} {incr bit} {
+            lappend names [dict get $bus scan_in [expr {4 * $t + $bit}]] \
+                [dict get $bus scan_out [expr {4 * ($t - 1) + $bit}]]
+        }
+        check_pins "scan, channel $t" $names west M6 \
+            [um [[[$block findInst $below] getBBox] yMax]] [um [[[$block findInst $above] getBBox] yMin]]
+    }
+    set south {}
+    for {set bit 12} {$bit < 16} {incr bit} {
+        lappend south [dict get $bus scan_out $bit]
+    }
+    check_pins "scan, south" $south south M5
 }
 
 # ---- Routing layers --------------------------------------------------------

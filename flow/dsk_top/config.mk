@@ -102,7 +102,14 @@ export DSK_TOP_SDC            = $(PROJECT_DIR)/constraints/dsk_top_func.sdc
 
 # ---- Routing ---------------------------------------------------------------
 
+# The router's grid counts M7 over the lanes as full, so a net whose pins
+# lie on either side of a lane must go round it by the west column or the
+# east strip, up to 250 um. With 30 rounds of rip-up (the flow's default)
+# one or two such nets kept 114 overflows each on the lane; a trial route
+# of the same database with 50 rounds ended with none.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 100 -congestion_report_iter_step 25 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/top_lane_feeds.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_route_repair.tcl
 
 # ---- Finishing -------------------------------------------------------------

@@ -49,16 +49,29 @@ set ahb [concat hclk hresetn hsel [bus_bits haddr 0 11] [bus_bits htrans 0 1] hw
     [bus_bits hsize 0 2] [bus_bits hwdata 0 31] hready hreadyout [bus_bits hrdata 0 31] hresp]
 spread_pins $ahb north M5 [expr {$die_width - 90.0}] [expr {$die_width - 20.0}]
 
-# The global router finds no track over the lanes, so a scan net to a
-# lane's edge in a channel runs down the west column and along the
-# channel. Those ports sit at the column, XI's inputs above its own scan
-# pins, and the top's chains near the east strip.
-set lane_scan_pins [concat [bus_bits scan_out 0 15] [bus_bits scan_in 4 15]]
+# XI's scan inputs, scan_en and test_mode sit above XI's own scan pins, and
+# the top's chains near the east strip
 set lane_scan_x [expr {$lane_x + $lane_width / 2}]
-spread_pins $lane_scan_pins north M5 1.0 35.0
 spread_pins [concat [bus_bits scan_in 0 3] scan_en test_mode] north M5 \
     [expr {$lane_scan_x - 14.0}] [expr {$lane_scan_x - 2.0}]
 spread_pins [concat [bus_bits scan_in 16 19] [bus_bits scan_out 16 19]] north M5 \
     [expr {$die_width - 130.0}] [expr {$die_width - 100.0}]
+
+# ---- West and south: the lanes' other scan ports ----------------------------
+
+# The router has no track over the lanes, and a lane's scan pins lie mid-way
+# along its north and south edges. Each channel therefore takes, on the west
+# edge, the scan inputs of the lane below it and the scan outputs of the lane
+# above it, and YQ's outputs leave by the south edge below its pins. From
+# the north edge these nets ran down the column and missed setup at the
+# half-period budget by up to 394 ps.
+for {set t 1} {$t < 4} {incr t} {
+    set bottom [expr {[lindex $lane_y $t] + $lane_height + 1.0}]
+    set top    [expr {[lindex $lane_y $t] + $lane_height + $channel - 1.0}]
+    set above  [expr {$t - 1}]
+    spread_pins [concat [bus_bits scan_in [expr {4 * $t}] [expr {4 * $t + 3}]] \
+        [bus_bits scan_out [expr {4 * $above}] [expr {4 * $above + 3}]]] west M6 $bottom $top
+}
+spread_pins [bus_bits scan_out 12 15] south M5 [expr {$lane_scan_x - 10.0}] [expr {$lane_scan_x + 10.0}]
 
 hold_pins

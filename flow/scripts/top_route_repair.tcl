@@ -9,7 +9,7 @@
 # then tried those nets straight over a lane and stopped on the overflow
 # (GRT-0232). Routing once more with congestion allowed lets the repairs
 # finish, and the full route after them must end without overflow.
-global_route -allow_congestion -congestion_iterations 30
+global_route -allow_congestion -congestion_iterations 100
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design_helper
@@ -17,7 +17,7 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 
