@@ -24,6 +24,7 @@ TOP_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* INVxp*_ASAP7
                 MAJIxp*_ASAP7* HAxp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LANE_RESULTS = $(BUILD)/dsk_lane/results/asap7/dsk_lane/base
+LANE_ECO     = $(BUILD)/dsk_lane/results/asap7/dsk_lane/eco
 TOP_RESULTS  = $(BUILD)/dsk_top/results/asap7/dsk_top/base
 CI_RESULTS   = $(BUILD)/dsk_lane/results/asap7/dsk_lane/ci
 TOP_CI_SYNTH = $(BUILD)/dsk_top/results/asap7/dsk_top/ci/1_2_yosys.v
@@ -50,7 +51,7 @@ lane-floorplan:
 lane-place:
 	$(LANE) place
 
-.PHONY: lane-cts lane-grt lane-route lane-final lane-signoff
+.PHONY: lane-cts lane-grt lane-route lane-final lane-eco lane-signoff
 
 lane-cts:
 	$(LANE) cts
@@ -75,14 +76,27 @@ lane-views: lane-final
 
 lane: lane-views
 
+# Slew repair on the routed lane, then the flow's final report and GDS of
+# the repaired database as the variant eco. Its detailed routing did not
+# converge in its first trial, so the hand-off is still the flow's result.
+
+lane-eco: lane-final
+	mkdir -p $(LANE_ECO) $(BUILD)/dsk_lane/logs/asap7/dsk_lane/eco
+	DSK_ECO_IN=$(LANE_RESULTS) DSK_ECO_OUT=$(LANE_ECO) DSK_THREADS=$(NUM_CORES) \
+	    openroad -exit -no_init flow/scripts/lane_eco.tcl \
+	    > $(BUILD)/dsk_lane/logs/asap7/dsk_lane/eco/6_0_eco.log 2>&1
+	cp $(LANE_ECO)/6_1_fill.sdc $(LANE_ECO)/6_final.sdc
+	$(LANE) FLOW_VARIANT=eco do-6_report do-gds
+
 # The routed lane and its whole sign-off run
-lane-signoff: lane-final
+lane-signoff: lane-views
 	signoff run signoff/dsk_lane.toml
 
 LANE_REPORTS = $(BUILD)/dsk_lane/reports/asap7/dsk_lane/base
 LANE_LOGS    = $(BUILD)/dsk_lane/logs/asap7/dsk_lane/base
+LANE_ROUTE   = $(LANE_LOGS)
 
-.PHONY: lane-report lane-image
+.PHONY: lane-report lane-image top-image
 
 # Key lines of the routed lane's reports and of its last sign-off run
 lane-report:
@@ -93,19 +107,24 @@ lane-report:
 	  cat $(LANE_REPORTS)/6_lane_timing.txt; \
 	  sed -n '1,12p' $(LANE_REPORTS)/6_clocks.txt; \
 	  grep -h -E "^ *[0-9.]+ +[0-9.]+ latency|^ +[0-9.]+ skew" $(LANE_REPORTS)/6_clocks.txt; \
-	  grep -h "^Total " $(LANE_LOGS)/5_1_grt.log | tail -1; \
-	  grep -h "Number of violations" $(LANE_LOGS)/5_2_route.log | tail -1; \
+	  grep -h "^Total " $(LANE_ROUTE)/5_1_grt.log | tail -1; \
+	  grep -h "Number of violations" $(LANE_ROUTE)/5_2_route.log | tail -1; \
 	  python3 -c "import json; r = json.load(open('$(BUILD)/signoff/dsk_lane/report.json')); \
 	      print('Sign-off', r['verdict'], *[n + ':' + c['status'] for n, c in r['checks'].items() \
 	      if c['status'] not in ('pass', 'n/a')])"; \
 	} > $(BUILD)/dsk_lane/report_be.txt
 	cat $(BUILD)/dsk_lane/report_be.txt
 
-# Picture of the routed lane, reduced to 64 colours
+# Pictures of the routed levels, reduced to 64 colours
 lane-image:
 	QT_QPA_PLATFORM=offscreen DSK_ODB=$(LANE_RESULTS)/6_final.odb DSK_IMAGE=$(BUILD)/dsk_lane/route.png \
-	    openroad -exit -no_init flow/scripts/lane_image.tcl > $(BUILD)/dsk_lane/route_image.log 2>&1
+	    openroad -exit -no_init flow/scripts/route_image.tcl > $(BUILD)/dsk_lane/route_image.log 2>&1
 	convert $(BUILD)/dsk_lane/route.png -resize 1000x -colors 64 PNG8:runs/route_dsk_lane.png
+
+top-image:
+	QT_QPA_PLATFORM=offscreen DSK_ODB=$(TOP_RESULTS)/6_final.odb DSK_IMAGE=$(BUILD)/dsk_top/route.png \
+	    openroad -exit -no_init flow/scripts/route_image.tcl > $(BUILD)/dsk_top/route_image.log 2>&1
+	convert $(BUILD)/dsk_top/route.png -resize 1000x -colors 64 PNG8:runs/route_dsk_top.png
 
 clean-lane:
 	rm -rf $(BUILD)/dsk_lane

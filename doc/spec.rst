@@ -640,6 +640,9 @@ Check                               Target
 ``make check-channels``             Lane utilization 54%, channels at most 12 um
 ``make check-reset-x``              No control output unknown after reset (Icarus)
 ``make check-flat-timing``          Setup and hold across both levels, flat
+``make check-flat-clocks``          Insertion at most 595 ps and skew at most
+                                    100 ps in each clock, flat, with every
+                                    register and macro clock pin
 ``make check-floorplan``            Keep-outs, pin sides, macro orientation,
                                     routing layers, scan flops
 ``make scan-sim-lane``, ``-top``    A pattern flushed through every scan chain

@@ -13,17 +13,18 @@ export FLOW_HOME
 CHECKS_BUILD       := $(CURDIR)/build/checks
 CHECK_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base
 CHECK_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base
-CHECK_LANE_ODB     ?= $(CHECK_LANE_RESULTS)/3_place.odb
-CHECK_TOP_ODB      ?= $(CHECK_TOP_RESULTS)/3_place.odb
-CHECK_LANE_SPEF    ?=
+CHECK_LANE_ODB     ?= $(CHECK_LANE_RESULTS)/6_final.odb
+CHECK_TOP_ODB      ?= $(CHECK_TOP_RESULTS)/6_final.odb
+CHECK_LANE_SPEF    ?= $(CHECK_LANE_RESULTS)/6_final.spef
 
-# Flat timing reads netlists and SPEF. Until the routed levels bring their
-# own, both are written from the placed databases.
+# Flat checks read both levels' final netlists and extracted parasitics.
+# For placed databases, give CHECK_*_NETLIST and CHECK_*_PARASITICS the
+# files that the rules below write into build/checks/flat.
 CHECK_FLAT            := $(CHECKS_BUILD)/flat
-CHECK_TOP_NETLIST     ?= $(CHECK_FLAT)/dsk_top.v
-CHECK_LANE_NETLIST    ?= $(CHECK_FLAT)/dsk_lane.v
-CHECK_TOP_PARASITICS  ?= $(CHECK_FLAT)/parasitics/dsk_top.spef
-CHECK_LANE_PARASITICS ?= $(CHECK_FLAT)/parasitics/dsk_lane.spef
+CHECK_TOP_NETLIST     ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_LANE_NETLIST    ?= $(CHECK_LANE_RESULTS)/6_final.v
+CHECK_TOP_PARASITICS  ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_LANE_PARASITICS ?= $(CHECK_LANE_RESULTS)/6_final.spef
 CHECK_MODES           ?= func shift
 
 CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -33,9 +34,11 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenROAD|OpenSTA|Features|License|This |under |Components)'
 
 .PHONY: checks check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
+.PHONY: check-flat-clocks
 .PHONY: check-cases
 
-checks: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
+checks: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
+        check-flat-clocks
 
 # ==========================================================================
 # Checks
@@ -77,6 +80,13 @@ check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	    $(CHECK_QUIET) $(CHECKS_BUILD)/flat_timing_$$mode.log; \
 	done; \
 	exit $$failed
+
+check-flat-clocks: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)
+	@DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
+	    sta -exit -no_init scripts/check_flat_clocks.tcl > $(CHECKS_BUILD)/flat_clocks.log 2>&1; \
+	    status=$$?; $(CHECK_QUIET) $(CHECKS_BUILD)/flat_clocks.log; exit $$status
 
 $(CHECK_FLAT)/dsk_lane.v: $(CHECK_LANE_ODB)
 	@mkdir -p $(CHECK_FLAT)
@@ -130,3 +140,8 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
 	    sta -exit -no_init scripts/check_flat_timing.tcl)
+	$(call expect_fail,flat_clocks,^FAIL  skew core_clk .* to u_lane_yq/,\
+	    DSK_CASE=tests/cases/check_flat_clocks/late_lane_core_clk.tcl \
+	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
+	    sta -exit -no_init scripts/check_flat_clocks.tcl)

@@ -6,9 +6,8 @@
 # Run as: sta -exit -no_init scripts/check_flat_timing.tcl, from the
 # project's root, with DSK_MODE (func or shift), DSK_TOP_NETLIST and
 # DSK_LANE_NETLIST set. DSK_TOP_PARASITICS and DSK_LANE_PARASITICS name a
-# SPEF for every corner, or a folder holding slow.spef and fast.spef; a
-# level without one is timed without wires, and a note says so. DSK_CASE
-# names a Tcl file that is sourced after the SDC, to show a fault.
+# SPEF for every corner, or a folder holding slow.spef and fast.spef.
+# DSK_CASE names a Tcl file that is sourced after the SDC, to show a fault.
 
 set lanes {u_lane_xi u_lane_xq u_lane_yi u_lane_yq}
 set failures 0
@@ -18,8 +17,8 @@ proc give_up {message} {
     exit 1
 }
 
-foreach name {DSK_MODE DSK_TOP_NETLIST DSK_LANE_NETLIST} {
-    if {![info exists ::env($name)]} {
+foreach name {DSK_MODE DSK_TOP_NETLIST DSK_LANE_NETLIST DSK_TOP_PARASITICS DSK_LANE_PARASITICS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
     }
 }
@@ -31,68 +30,7 @@ foreach path [list $::env(DSK_TOP_NETLIST) $::env(DSK_LANE_NETLIST) $sdc] {
     }
 }
 
-# ---- Libraries and netlists ------------------------------------------------
-
-set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-if {[catch {
-    foreach {corner tag} {slow SS fast FF} {
-        foreach flavour {LVT RVT SLVT} {
-            read_liberty -corner $corner $libs/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
-            read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
-            read_liberty -corner $corner $libs/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
-            read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
-            read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-        }
-        # The memories have a typical view only, which serves both corners
-        read_liberty -corner $corner $libs/fakeregfile_64x64.lib
-        read_liberty -corner $corner $libs/fakeram7_128x64.lib
-    }
-    read_verilog $::env(DSK_LANE_NETLIST)
-    read_verilog $::env(DSK_TOP_NETLIST)
-    link_design dsk_top
-} message]} {
-    give_up $message
-}
-foreach lane $lanes {
-    set cell [get_cells -quiet $lane]
-    if {![llength $cell] || [get_property $cell ref_name] ne "dsk_lane"} {
-        give_up "$lane is not linked to the lane's netlist"
-    }
-}
-
-# ---- Parasitics ------------------------------------------------------------
-
-proc spef_for {variable corner} {
-    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-        return ""
-    }
-    set path $::env($variable)
-    if {[file isdirectory $path]} {
-        set path $path/$corner.spef
-    }
-    if {![file exists $path]} {
-        give_up "no parasitics $path"
-    }
-    return $path
-}
-
-foreach corner {slow fast} {
-    set spef [spef_for DSK_TOP_PARASITICS $corner]
-    if {$spef eq ""} {
-        puts "NOTE  $corner: no parasitics for dsk_top, its wires are not timed"
-    } elseif {[catch {read_spef -corner $corner $spef} message]} {
-        give_up "$spef: $message"
-    }
-    set spef [spef_for DSK_LANE_PARASITICS $corner]
-    foreach lane $lanes {
-        if {$spef eq ""} {
-            puts "NOTE  $corner: no parasitics for $lane, its wires are not timed"
-        } elseif {[catch {read_spef -corner $corner -path $lane $spef} message]} {
-            give_up "$spef on $lane: $message"
-        }
-    }
-}
+source [file join [file dirname [info script]] flat_load.tcl]
 
 # ---- Constraints -----------------------------------------------------------
 

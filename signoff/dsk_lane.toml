@@ -7,12 +7,13 @@ include = "signoff/dsk_lane.limits.toml"
 design  = "designs/dsk_lane.json"
 
 [vars]
-stage = "6_final"
+stage   = "6_final"
+variant = "base"
 
 [files]
 synth = "build/dsk_lane/results/asap7/dsk_lane/base/1_2_yosys.v"
-odb   = "build/dsk_lane/results/asap7/dsk_lane/base/$stage.odb"
-gds   = "build/dsk_lane/results/asap7/dsk_lane/base/6_final.gds"
+odb   = "build/dsk_lane/results/asap7/dsk_lane/$variant/$stage.odb"
+gds   = "build/dsk_lane/results/asap7/dsk_lane/$variant/6_final.gds"
 
 # ---- Modes -----------------------------------------------------------------
 
