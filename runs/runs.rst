@@ -7,9 +7,14 @@
 Run Record
 ==============
 
-The table lists every run that decided something. Timing is setup at SS
-(0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold, overflow
-and DRC are given once the run reaches the stage that measures them.
+The table lists every run that decided something. R2 ran on the working
+tree of df51b1a with edits that landed, changed, in 6cd0446. T1 was a trial
+of the top on early lane views; its figures are from its global route.
+T2's worst setup is at the lanes' scan outputs; its registers meet setup
+by 3.25 ps. Timing is setup at SS
+(0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
+of SS and FF. Hold, overflow and DRC are given once the run reaches the
+stage that measures them.
 
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 Run  Level     Commit   Stage      WNS ps  TNS ps  Hold ps  Overflow  DRC         Area um2      Record
@@ -17,4 +22,8 @@ Run  Level     Commit   Stage      WNS ps  TNS ps  Hold ps  Overflow  DRC       
 P1   dsk_lane  c1a8141  placement  +15.4   0       not run  not run   not run     15,004 (die)  ``p1_p2_place.rst``
 P2   dsk_top   c1a8141  placement  +15.4   0       not run  not run   not run     76,490 (die)  ``p1_p2_place.rst``
 R1   dsk_lane  81c3eaf  route      +7.96   0       not run  0         0 (router)  15,004 (die)  ``r1_lane_route.rst``
+R2   dsk_lane  df51b1a  sign-off   +1.9    0       +1.6     0         0           15,004 (die)  ``r2_r3_lane_signoff.rst``
+R3   dsk_lane  6cd0446  sign-off   +12.8   0       +9.7     0         0           15,004 (die)  ``r2_r3_lane_signoff.rst``
+T1   dsk_top   8d7de65  grt        -393.9  -584.0  +14.8    114       not run     79,376 (die)  ``t1_t2_top.rst``
+T2   dsk_top   d53cf24  sign-off   -81.0   -300.6  -0.6     0         0           79,376 (die)  ``t1_t2_top.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================

@@ -36,6 +36,14 @@ name = "core_rst_n"
 modes = ["func"]
 input_pct = [0, 50]
 
+# ---- Structure -------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
+          "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]"]
+reason = "no register has a field in hwdata[30:22], and a zero-wait slave treats SEQ as NONSEQ and BUSY as IDLE, so htrans[0] is not needed"
+
 # ---- Macros ----------------------------------------------------------------
 
 [[macro]]
@@ -143,9 +151,3 @@ scheme = "other"
 from   = ["u_start.wr_start[0]", "lane_core_rst_n[0]", "lane_rst_n*"]
 to     = ["u_lane_xi.*", "u_lane_xq.*", "u_lane_yi.*", "u_lane_yq.*"]
 reason = "the start event and the resets enter each lane on both its clocks and are synchronized inside it, where the lane's own sign-off verifies them"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_lane_xi.scan_out", "u_lane_xq.scan_out", "u_lane_yi.scan_out", "u_lane_yq.scan_out"]
-to     = ["scan_out"]
-reason = "the lanes' scan outputs are held low until the chains are stitched in the layout"

@@ -10,39 +10,52 @@ loop filter, and an AHB-Lite slave carries gains, overrides and status. The
 design is ASAP7, built hierarchically: the lane partition `dsk_lane` is placed
 four times by the top `dsk_top`.
 
-![Placed lane partition](runs/place_dsk_lane.png)
+![Routed top with its four lanes](runs/route_dsk_top.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at 889 ps with setup
-met at the slow corner with ideal clocks, and the lane is routed with its
-clock trees (run R1). The top's clock tree and routing, both GDS files and the
-whole sign-off run at each level are open. `make signoff` rebuilds every
-level and runs the command and the project's own checks; it has not yet run
-to its end.
+The design is **not signed off**. Both levels are routed to GDS at 889 ps
+(lane run R3, top run T2) and each has had a whole sign-off run. The lane
+passes every check but one, the slew of one net. The top's first run
+fails six classes, listed below; DRC, LVS, routing, equivalence, gate
+simulation, clocks and power pass at both levels. The RTL is frozen at
+commit 8d7de65 (specification, section 7). Figures below come from the
+runs named, on the commits named; the run records are in `runs/`.
 
-The table gives the targets against the measured figures. Each figure names
-its run (records in `runs/`) and the commit it was measured on.
+Sign-off verdicts:
+
+| Level | Run | Verdict | Failing classes |
+|---|---|---|---|
+| `dsk_lane` | R3 (flow of 6cd0446, lane RTL unchanged since 9cc09e6) | OPEN (FAIL on its first run, whose pending rows were stale) | `electrical`: slew 0.365 ns on one net, limit 0.32 ns |
+| `dsk_top` | T2 (flow of d53cf24, RTL 8d7de65) | FAIL | `slack` (lane scan outputs -81 ps in func mode, hold -0.6 ps at FF), `ir` (6.65% VDD, 9.02% VSS), `electrical` (one scan port unbuffered), `levels` (the lane is OPEN), `structure` and `crossings` (configuration, fixed after the run and passing alone) |
+
+The table gives the targets against the measured figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 64 samples per core cycle | 64.00 | bench `test=workload`, 92c0bdb |
-| Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency`, 4322e82 |
-| Setup at SS, lane | slack at least 0 | +7.96 ps routed (flow's final report) | R1, 81c3eaf |
-| Setup at SS, top | slack at least 0 | +15.4 ps placed, ideal clocks | P2, c1a8141 |
-| Hold at SS and FF | slack at least 0 | open (no clock tree yet) | |
-| Clock insertion, skew | at most 595 ps, 100 ps | lane share: core_clk 256 to 375 ps, lane_clk mean 210 ps; flat figure open | R1, 81c3eaf |
-| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 109 ps, 34 ps (placed lane) | `make check-gray-bus`, 4322e82 |
-| Partition utilization | 54% | 53.6% | P1, c1a8141 |
-| Channels between partitions | at most 12 um | 8.08 to 8.15 um | P2, c1a8141 |
-| SLVT share | at most 28% of cells | 0.2% (placed) | P1 and P2, c1a8141 |
-| Static IR drop | 0.5% lane, 2.5% top | open (no routed grid yet) | |
-| Lane size | planned 22,000 cells | 51,244 (`FARROW_TAPS` = 4) | P1, c1a8141 |
-| Top size | planned 14,000 cells | 21,045 | P2, c1a8141 |
-| Bench coverage | 90% lines and branches | 99.8% and 99.0% | signoff `coverage`, 92c0bdb |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff `mutants`, 92c0bdb |
+| Throughput | 64 samples per core cycle | 64.00 | bench `test=workload`, sign-off of R3 and T2 |
+| Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency`, RTL of 8d7de65 |
+| Setup at SS, lane | slack at least 0 | +12.8 ps (func), +204 ps (shift) | sign-off of R3 |
+| Hold at SS and FF, lane | slack at least 0 | +37.0 ps and +9.7 ps | sign-off of R3 |
+| Setup at SS, top | slack at least 0 | +3.25 ps (func registers), -81.0 ps (lanes' scan outputs at their ports, func), +402.6 ps (shift) | sign-off of T2 |
+| Hold at SS and FF, top | slack at least 0 | +27.2 ps and -0.6 ps (`scan_in[12]`) | sign-off of T2 |
+| Flat timing, both levels | slack at least 0 | setup at SS -65.1 ps (converter inputs into the lanes), -32.7 ps (top into lane YQ), -0.6 ps (`tap_last`); hold met (+2.2 ps at FF); shift met | `make check-flat-timing`, R3 and T2 |
+| Clock insertion, flat | at most 595 ps | core_clk 493.3 ps, lane clocks 212.5 ps (SS) | `make check-flat-clocks`, R3 and T2 |
+| Clock skew, flat | at most 100 ps | core_clk 79.8 ps, lane clocks 44.1 ps (SS) | `make check-flat-clocks`, R3 and T2 |
+| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.4 ps, 24.5 ps | `make check-gray-bus`, R3 |
+| Partition utilization | 54% | 58.4% routed (miss), 53.6% placed | `make check-channels`, R3; P1 |
+| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T2 |
+| SLVT share | at most 28% of cells | 1.9% (top 0.3%, lane 2.0%) | `make check-slvt`, R3 and T2 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.35%; top 6.65% VDD and 9.02% VSS (miss) | sign-off of R3 and T2 |
+| Power at TT | | lane 59.2 mW, top 22.5 mW of its own, on `test=workload` | sign-off of R3 and T2 |
+| Four-state reset | no control output unknown | 47 of 47 known | `make check-reset-x`, RTL of 8d7de65 |
+| Scan shift | every chain flushes | 4 lane chains, 20 top chains pass; a cut chain fails | `make scan-sim-lane scan-sim-top scan-sim-cut`, R3 and T2 |
+| Size | planned 22,000 per lane, 14,000 top | 59,641 per lane, 25,212 top, about 264,000 in all (routed) | R3, T2 |
+| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R3 and T2 |
+| Mutants | 85% of all, 70% in control | lane 29 of 30, 17 of 20; top 28 of 30, 17 of 20 | sign-off of R3 and T2 |
 
-Open items stand in `signoff/pending` with their reasons.
+Open items stand in `signoff/pending` with their figures. Keys without a
+colon are the project's own targets that miss.
 
 ## Tools
 
@@ -54,7 +67,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys
 ## Use
 
 The test command is `make ci`. It runs the function checks of both levels
-(design, bench, mutants), the model's self-test, the lane through global
+(design, bench, coverage, mutants), the model's self-test, the lane through global
 placement with its floorplan checks, and early sign-off of both levels.
 `.ci/run` installs what is missing and calls it.
 
@@ -65,7 +78,9 @@ placement with its floorplan checks, and early sign-off of both levels.
 | `make signoff` | Every level to GDS, its sign-off run, and the project's own checks |
 | `make lane-views` | The lane's LEF and Liberty views for the top |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
-| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, flat timing |
+| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, flat timing and flat clocks |
+| `make lane-eco` | Slew repair on the routed lane (not yet converged) |
+| `make lane-image`, `make top-image` | Pictures of the routed levels for `runs/` |
 | `make scan-sim-lane`, `make scan-sim-top` | Shift simulation through every scan chain |
 | `python3 -m model.dsk_model --report` | Coefficient error and closed-loop estimator figures |
 
