@@ -526,11 +526,12 @@ Lane core                            229.5 x 64.0  (6,942 + 443 + 468 + 77) / 0.
 Lane outline                         230.58 x      Core and a 0.54 um margin on each side
                                      65.07 um
 Lane area                            15,003.8 um2  230.58 x 65.07
-Top width                            274.698 um    West column 4.104 + lane 230.58 + east
-                                                   strip 40.014
+Top width                            274.752 um    West column 4.104 + lane 230.58 + east
+                                                   strip 40.014, rounded up to the
+                                                   site grid
 Top height                           288.9 um      2 x 2.16 margin + 4 x 65.07 lane + 3 x 8.1
                                                    channel
-Top area                             79,360.3 um2  274.698 x 288.9
+Top area                             79,375.9 um2  274.752 x 288.9
 ===================================  ============  ==========================================
 
 The east strip is 40 um wide, not the planned 30 um: at 30 um the placer
@@ -557,7 +558,7 @@ supply is fed at pad footprints on the M9 straps. Each regfile is counted at
 3 mW and each single-port RAM at 4 mW.
 
 The RTL is frozen at commit 8d7de65, and this outline is the frozen one: a
-die of 274.698 x 288.9 um (79,360.3 um2) at the top and 230.58 x 65.07 um
+die of 274.752 x 288.9 um (79,375.9 um2) at the top and 230.58 x 65.07 um
 (15,003.8 um2) for each lane. These areas are the goals on
 ``die_area_um2`` for the two levels. A later RTL change needs a reason from
 a report, a review finding or a failing test, given in its commit.

@@ -54,6 +54,13 @@ The table gives the targets against the measured figures.
 | Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R3 and T2 |
 | Mutants | 85% of all, 70% in control | lane 29 of 30, 17 of 20; top 28 of 30, 17 of 20 | sign-off of R3 and T2 |
 
+RTL freeze. The RTL is frozen at commit 8d7de65. The outline, derived from
+the synthesized lane at 54% partition utilization (specification, section
+7), is a lane of 230.58 x 65.07 um (15,003.8 um2) and a top die of
+274.752 x 288.9 um (79,375.9 um2), the goals for `die_area_um2` at the two
+levels. A later RTL change needs a reason from a report, a review finding
+or a failing test, given in its commit.
+
 Open items stand in `signoff/pending` with their figures. Keys without a
 colon are the project's own targets that miss.
 
