@@ -135,7 +135,7 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	$(call expect_fail,reset_x,^FAIL  u_lane_xi.out_valid unknown,\
 	    DSK_WORK=$(CHECKS_BUILD)/reset_x/case \
 	    scripts/check_reset_x.sh tests/cases/check_reset_x/dsk_lane.sv tests/cases/check_reset_x/dsk_top.sv)
-	$(call expect_fail,flat_timing,^FAIL  top  to lane,\
+	$(call expect_fail,flat_timing,^FAIL  port to lane core_clk to core_clk .* u_lane_yq/,\
 	    DSK_CASE=tests/cases/check_flat_timing/late_lane_clock.tcl DSK_MODE=func \
 	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
