@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 15004                    # outline fixed at RTL freeze: 230.58 x 65.07 um at 54% utilization

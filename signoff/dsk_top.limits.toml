@@ -85,3 +85,7 @@ min = 64
 [[goal]]
 figure = "throughput_gsps"
 value = "bench_samples_per_cycle / period_ns"
+
+[[goal]]
+figure = "die_area_um2"
+max = 79376                    # outline fixed at RTL freeze: 274.752 x 288.9 um
