@@ -66,8 +66,16 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 5
-export HOLD_SLACK_MARGIN      = 20
+# A chain link between two flops on one clock leaf has 15 to 18 ps of hold
+# slack at FF by itself (clock to QN against the SI hold and uncertainty).
+# A 20 ps margin put a hold buffer on 3,900 such links; at 15 only the
+# links between leaves take one.
+export HOLD_SLACK_MARGIN      = 15
 export SKIP_REPORT_METRICS    = 1
+# Repair aims 20% under each slew limit: routed parasitics took a 180-load
+# select net in u_window from within the limit at global route to 14% over
+# it at FF (run R3)
+export SLEW_MARGIN            = 20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 # Chains are stitched once cells have places and before repair, which then
 # buffers the new scan nets (the skip-IO hook runs before any cell is placed)

@@ -35,34 +35,4 @@ foreach entry $::regfile_clock_pins {
 
 # ---- Scan outputs ----------------------------------------------------------
 
-# The chains are stitched after the port buffers, so each scan_out is
-# driven straight from its last flop. A buffer goes in at each port.
-set block [ord::get_db_block]
-set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && \
-            [llength [$net getITerms]] == 1} {
-        continue
-    }
-    set index  [string map {[ "" ] ""} [string range [$bterm getName] 8 end]]
-    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
-    set output [odb::dbNet_create $block scan_out_net_$index]
-    $bterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $bterm connect $output
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [expr {[$box yMin] + 1000}]
-    $buffer setPlacementStatus PLACED
-    puts "Scan output [$bterm getName] buffered"
-}
+source $::env(DSK_FLOW_SCRIPTS)/scan_out_buffers.tcl

@@ -499,6 +499,12 @@ dict for {leaf_name sinks} $leaves {
 global_connect
 estimate_parasitics -placement
 
+# ---- Scan order by leaf ----------------------------------------------------
+
+source $::env(DSK_FLOW_SCRIPTS)/scan_restitch.tcl
+global_connect
+estimate_parasitics -placement
+
 # ---- Repair ----------------------------------------------------------------
 
 # Both corners are loaded, so setup is repaired at the slow one and hold at

@@ -32,8 +32,13 @@ spread_pins $north_half east M6 [expr {$middle + 0.5}] [expr {$die_height - 1.0}
 
 # ---- North and south: scan -------------------------------------------------
 
-spread_pins [concat [bus_bits scan_in 0 3] scan_en test_mode] north M5 \
+# The lane clock's chain (0) runs through the write registers beside the
+# regfiles, so its ports sit at the west end, just east of the regfiles;
+# the core chains' ports sit mid-way.
+spread_pins {scan_in[0]} north M5 10.0 12.0
+spread_pins {scan_out[0]} south M5 10.0 12.0
+spread_pins [concat [bus_bits scan_in 1 3] scan_en test_mode] north M5 \
     [expr {$die_width / 2 - 10}] [expr {$die_width / 2 + 10}]
-spread_pins [bus_bits scan_out 0 3] south M5 [expr {$die_width / 2 - 10}] [expr {$die_width / 2 + 10}]
+spread_pins [bus_bits scan_out 1 3] south M5 [expr {$die_width / 2 - 10}] [expr {$die_width / 2 + 10}]
 
 hold_pins
