@@ -37,6 +37,12 @@ foreach lane {u_lane_xi u_lane_xq u_lane_yi u_lane_yq} t {0 1 2 3} {
     lappend ::dsk_lane_clock_nets [$net getName]
 }
 
+# ---- Scan outputs ----------------------------------------------------------
+
+# The top's own chains end on a flop; each such port gets its buffer, as
+# the lane's do. The lanes' chains leave through their own port buffers.
+source $::env(DSK_FLOW_SCRIPTS)/scan_out_buffers.tcl
+
 # ---- RAM clocks ------------------------------------------------------------
 
 # The tree builder would put the RAMs on the lanes' macro tree, ahead of

@@ -26,3 +26,15 @@ foreach name [lsort $rams] y $ram_y {
     place_macro -macro_name $name -location [list $ram_x $y] -orientation R0
     [$block findInst $name] setPlacementStatus FIRM
 }
+
+# The RAMs' grid halos leave no M5 or M6 strap in the gap between them, so
+# a cell there draws its current along the M1 and M2 rails alone (run T2:
+# 6.65% VDD and 9.02% VSS drop at a hold buffer in the gap). A placement
+# blockage keeps cells out of the gap, from the RAMs' west halo to the die
+# edge; core_clk and core_rst_n still enter through it on M6.
+set top_dbu [$block getDbUnitsPerMicron]
+set gap_box [list [expr {round(($ram_x - 0.54) * $top_dbu)}] \
+    [expr {round(([lindex $ram_y 1] + $ram_height) * $top_dbu)}] \
+    [expr {round($die_width * $top_dbu)}] [expr {round([lindex $ram_y 0] * $top_dbu)}]]
+odb::dbBlockage_create $block {*}$gap_box
+utl::info FLW 211 "Placement blockage between the RAMs: $gap_box"

@@ -37,6 +37,14 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ---- RAMs ------------------------------------------------------------------
 
-# The RAMs' supply pins run on M4 under the M5 straps
-define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram7_128x64 -halo {1.0 1.0 1.0 1.0}
+# The RAMs' supply pins run on M4. Each RAM draws its current at one
+# point, and with only the core's M5 straps (5.4 um apart) over it, its pin
+# dropped 4.3% (run T2); its own M5 straps every 1.08 um and M6 above them
+# cut the M4 path. A halo of one row pitch leaves the core's straps in the
+# 2.16 um gap between the RAMs.
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram7_128x64 -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch {0.078 0.078}

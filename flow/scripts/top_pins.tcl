@@ -52,8 +52,10 @@ spread_pins $ahb north M5 [expr {$die_width - 90.0}] [expr {$die_width - 20.0}]
 # XI's scan inputs, scan_en and test_mode sit above XI's own scan pins, and
 # the top's chains near the east strip
 set lane_scan_x [expr {$lane_x + $lane_width / 2}]
-spread_pins [concat [bus_bits scan_in 0 3] scan_en test_mode] north M5 \
+spread_pins [concat [bus_bits scan_in 1 3] scan_en test_mode] north M5 \
     [expr {$lane_scan_x - 14.0}] [expr {$lane_scan_x - 2.0}]
+# The lane clock chains' ports sit at the lanes' west end
+spread_pins {scan_in[0]} north M5 [expr {$lane_x + 10.0}] [expr {$lane_x + 12.0}]
 spread_pins [concat [bus_bits scan_in 16 19] [bus_bits scan_out 16 19]] north M5 \
     [expr {$die_width - 130.0}] [expr {$die_width - 100.0}]
 
@@ -72,6 +74,7 @@ for {set t 1} {$t < 4} {incr t} {
     spread_pins [concat [bus_bits scan_in [expr {4 * $t}] [expr {4 * $t + 3}]] \
         [bus_bits scan_out [expr {4 * $above}] [expr {4 * $above + 3}]]] west M6 $bottom $top
 }
-spread_pins [bus_bits scan_out 12 15] south M5 [expr {$lane_scan_x - 10.0}] [expr {$lane_scan_x + 10.0}]
+spread_pins {scan_out[12]} south M5 [expr {$lane_x + 10.0}] [expr {$lane_x + 12.0}]
+spread_pins [bus_bits scan_out 13 15] south M5 [expr {$lane_scan_x - 10.0}] [expr {$lane_scan_x + 10.0}]
 
 hold_pins
