@@ -49,11 +49,30 @@ set hclk_edge [at_mean_arrival hclk]
 
 # ---- Converter side (lane_clk0 to lane_clk3) -------------------------------
 
+# The converter words are captured inside the lanes. Where the lanes are
+# read as timing views, no register of lane_clk<t> is visible here and the
+# mean arrival falls back to the clock's edge at the port, which would give
+# setup the lane's whole insertion delay for free. The setup budget then
+# counts from the lane's clock pin plus the late arrival, inside the lane,
+# of the register that the lane's own budgets count from, which its views
+# report; hold keeps the edge, which is the stricter.
+set lane_names {u_lane_xi u_lane_xq u_lane_yi u_lane_yq}
+set lane_views [expr {[info exists ::env(DSK_LANE_VIEWS)] ? $::env(DSK_LANE_VIEWS) : "build/dsk_lane/views"}]
+set view_corner [dict get {SS slow TT typical FF fast} \
+    [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]]
+set lane_timing_views [llength [get_lib_cells -quiet */dsk_lane]]
 for {set t 0} {$t < 4} {incr t} {
     set lane_edge($t) [at_mean_arrival lane_clk$t]
     set converter [get_ports "adc${t}_data\[*\] adc${t}_valid"]
-    set_input_delay {*}$lane_edge($t) -max 400 $converter
     set_input_delay {*}$lane_edge($t) -min 0 $converter
+    if {!$lane_timing_views} {
+        set_input_delay {*}$lane_edge($t) -max 400 $converter
+    } else {
+        source $lane_views/dsk_lane_${view_corner}_clocks.tcl
+        set lane_pin [get_pins [lindex $lane_names $t]/lane_clk]
+        set_input_delay -clock lane_clk$t -reference_pin $lane_pin -add_delay \
+            -max [expr {400 + $dsk_lane_reference_arrival(lane_clk)}] $converter
+    }
 }
 
 # ---- Core side (core_clk) --------------------------------------------------

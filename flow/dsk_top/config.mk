@@ -20,6 +20,8 @@ export VERILOG_FILES = $(DSK_SOURCES)
 # The flow leaves scan_en and test_mode free in the functional SDC
 export SDC_FILE      = $(PROJECT_DIR)/constraints/dsk_top_func.sdc
 export DSK_SCAN_FREE = 1
+# The converter budget reads the lanes' mean clock arrival from their views
+export DSK_LANE_VIEWS = $(LANE_VIEWS)
 
 # ---- Libraries and corners -------------------------------------------------
 
