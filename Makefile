@@ -62,17 +62,27 @@ lane-grt:
 lane-route:
 	$(LANE) route
 
-# Routed, filled, reported and streamed
+# Routed, filled, reported and streamed. ORFS is not called at all while
+# the stamp matches the inputs' contents, because its GDS merge hangs on a
+# phony target and runs on every call, which gives the GDS a new checksum.
+# A rebuild empties the level's results, logs, reports and objects first.
+# ORFS decides on dates alone, so every stage then runs as from a clean
+# checkout and no result of an earlier run is left beside the new ones.
+# Touching the sources instead would move dates that other targets read.
 lane-final:
-	$(LANE) finish
+	$(STAMP) --stamp $(LANE_STAMPS)/final.json --inputs $(LANE_FLOW_INPUTS) \
+	    --outputs $(call final_files,$(LANE_RESULTS)) --clean $(call flow_folders,dsk_lane) \
+	    -- $(LANE) finish
 
+# Views of an earlier stage (DSK_VIEW_STAGE) never pass for the routed lane's
 lane-views: lane-final
-	mkdir -p $(LANE_VIEWS)
-	for corner in slow typical fast; do \
-	    DSK_VIEW_CORNER=$$corner DSK_RESULTS=$(LANE_RESULTS) DSK_VIEWS_DIR=$(LANE_VIEWS) \
-	    openroad -exit -no_init flow/scripts/lane_views.tcl \
-	        > $(LANE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
+	$(STAMP) --stamp $(LANE_STAMPS)/views.json --inputs $(LANE_VIEW_INPUTS) \
+	    --outputs $(LANE_VIEW_FILES) --variable DSK_VIEW_STAGE=$(DSK_VIEW_STAGE) \
+	    -- sh -c 'mkdir -p $(LANE_VIEWS) && for corner in slow typical fast; do \
+	        DSK_VIEW_CORNER=$$corner DSK_RESULTS=$(LANE_RESULTS) DSK_VIEWS_DIR=$(LANE_VIEWS) \
+	        openroad -exit -no_init flow/scripts/lane_views.tcl \
+	            > $(LANE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	    done'
 
 lane: lane-views
 
@@ -96,7 +106,7 @@ LANE_REPORTS = $(BUILD)/dsk_lane/reports/asap7/dsk_lane/base
 LANE_LOGS    = $(BUILD)/dsk_lane/logs/asap7/dsk_lane/base
 LANE_ROUTE   = $(LANE_LOGS)
 
-.PHONY: lane-report lane-image top-image
+.PHONY: lane-report lane-image top-image top-ir-map
 
 # Key lines of the routed lane's reports and of its last sign-off run
 lane-report:
@@ -126,6 +136,12 @@ top-image:
 	    openroad -exit -no_init flow/scripts/route_image.tcl > $(BUILD)/dsk_top/route_image.log 2>&1
 	convert $(BUILD)/dsk_top/route.png -resize 1000x -colors 64 PNG8:runs/route_dsk_top.png
 
+# Static drop at the top from its last sign-off run, at TT (0.7 V), with
+# the lanes' and RAMs' currents, against the top's 2.5% share
+top-ir-map:
+	python3 scripts/ir_map.py $(BUILD)/signoff/dsk_top/ir --supply 0.7 --limit 2.5 \
+	    --width 274.752 --height 288.9 --png runs/ir_dsk_top.png
+
 clean-lane:
 	rm -rf $(BUILD)/dsk_lane
 
@@ -150,9 +166,13 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
-# Routed, filled, reported and streamed with the lane's GDS
-top-final: top-route
-	$(TOP) finish
+# Routed, filled, reported and streamed with the lane's GDS, on the stamp
+# and clean start of the lane. The stage targets above keep ORFS's date
+# rules and serve partial trial runs.
+top-final: lane-views
+	$(STAMP) --stamp $(TOP_STAMPS)/final.json --inputs $(TOP_FLOW_INPUTS) \
+	    --outputs $(call final_files,$(TOP_RESULTS)) --clean $(call flow_folders,dsk_top) \
+	    -- $(TOP) finish
 
 top: top-final
 
@@ -220,6 +240,8 @@ images:
 
 include mk/checks.mk
 include mk/scan.mk
+include mk/handoff.mk
+include mk/stamps.mk
 
 # ==========================================================================
 # Continuous integration
@@ -245,6 +267,12 @@ ci:
 # Every level from a clean checkout to GDS with its sign-off run, then the
 # project's own checks and the scan shift simulations
 .PHONY: signoff
-signoff: top-signoff
-	$(MAKE) checks
-	$(MAKE) scan-sim-lane scan-sim-top scan-sim-cut
+# Both levels are built first. Each sign-off run and check then runs
+# whatever the one before it gave, and the target fails if any of them did.
+signoff: top-final
+	@status=0; \
+	signoff run signoff/dsk_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dsk_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) scan-sim-lane scan-sim-top scan-sim-cut || status=1; \
+	exit $$status

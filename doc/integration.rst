@@ -1,0 +1,530 @@
+.. ==========================================================================
+.. integration.rst
+.. Placement, clocks, budgets and views for chip integration
+.. ==========================================================================
+
+======================================
+DSK Skew Aligner Integration Datasheet
+======================================
+
+1 Block
+=======
+
+The aligner is delivered as one hard block, ``dsk_top``, which holds four
+placements of the lane partition ``dsk_lane`` (``u_lane_xi``,
+``u_lane_xq``, ``u_lane_yi``, ``u_lane_yq``) beside its own logic and its
+two 128 x 64 RAMs. The chip places ``dsk_top`` from its GDS. The lane
+partition comes with views of its own (abstract, netlist, Liberty,
+constraints and parasitics), so that chip timing can take the lanes either
+by their views or flat. The behaviour at the ports is given in the DSK
+Skew Aligner Interface Datasheet, and the structure and margins in the DSK
+Skew Aligner Specification.
+
+The block is not signed off. The figures in this datasheet come from the
+lane run R3 and the top run T2, whose sign-off verdicts are OPEN and FAIL
+(section 9), and from the checks run on both together (R3 and T2). They
+will be replaced by the figures of the closing runs, and each stands in a
+table beside the run that made it. The corners are those of ASAP7: SS at
+0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
+
+2 Placement
+===========
+
+2.1 Outline and layers
+----------------------
+
+The pin sides below hold for the block placed in orientation R0, with the
+converters to the west, the equalizer and the core clock to the east, and
+the host bus and the scan ports to the north. No chip signal may cross the
+block, which routes its signals on M2 to M7 and carries supply straps on
+M7, M8 and M9 across its whole outline. The table gives the outline and
+the layers.
+
+==============================  =========================================  =====
+Quantity                        Value                                      Run
+==============================  =========================================  =====
+Top outline                     274.752 x 288.9 um (79,375.9 um2)          T2
+Lane outline                    230.58 x 65.07 um (15,003.8 um2)           R3
+Lane origins, R0                x 4.128 um, y 221.696 (XI), 148.544        T2
+                                (XQ), 75.392 (YI) and 2.176 um (YQ)
+RAM origins, 16.72 x 21.6 um    x 257.492 um, y 145.536 (profile RAM)      T2
+                                and 121.776 um (snapshot RAM)
+Top signal routing              M2 to M7                                   T2
+Lane signal routing             M2 to M6, clock nets from M4               R3
+Lane abstract blockage          M1 to M6 over the whole outline            R3
+Pin shapes                      0.07 x 0.032 um on M6 (west and east),     T2
+                                0.024 x 0.084 um on M5 (north and south)
+==============================  =========================================  =====
+
+2.2 Top pins
+------------
+
+Every pin lies on the outline. Positions are pin centres along their edge,
+measured from the south-west corner. The table lists the pins by group.
+
+================================================  =====  =====  =================  ===
+Pins                                              Edge   Layer  Span (um)          Run
+================================================  =====  =====  =================  ===
+``adc0_*``, ``lane_clk0``, ``lane_rst_n0``        west   M6     y 222.9 to 285.5   T2
+``adc1_*``, ``lane_clk1``, ``lane_rst_n1``        west   M6     y 149.7 to 212.3   T2
+``adc2_*``, ``lane_clk2``, ``lane_rst_n2``        west   M6     y 76.6 to 139.2    T2
+``adc3_*``, ``lane_clk3``, ``lane_rst_n3``        west   M6     y 3.4 to 66.0      T2
+``scan_in[4:7]``, ``scan_out[0:3]``               west   M6     y 214.9 to 220.3   T2
+``scan_in[8:11]``, ``scan_out[4:7]``              west   M6     y 141.8 to 147.1   T2
+``scan_in[12:15]``, ``scan_out[8:11]``            west   M6     y 68.6 to 73.9     T2
+``out_data[127:0]``, ``out_valid[0]``             east   M6     y 222.9 to 285.5   T2
+``out_data[255:128]``, ``out_valid[1]``           east   M6     y 173.3 to 212.4   T2
+``tap_data[63:32]``, ``tap_last``, ``tap_ready``  east   M6     y 167.2 to 173.1   T2
+``core_clk``, ``core_rst_n``                      east   M6     y 145.0 and 143.9  T2
+``tap_data[31:0]``, ``tap_valid``                 east   M6     y 115.9 to 121.7   T2
+``out_data[383:256]``, ``out_valid[2]``           east   M6     y 76.5 to 115.6    T2
+``out_data[511:384]``, ``out_valid[3]``           east   M6     y 3.4 to 66.0      T2
+``scan_in[0:3]``, ``scan_en``, ``test_mode``      north  M5     x 106.4 to 116.4   T2
+``scan_in[16:19]``, ``scan_out[16:19]``           north  M5     x 146.6 to 172.9   T2
+AHB-Lite (``hclk``, ``hresetn``, ``h*``)          north  M5     x 185.1 to 254.4   T2
+``scan_out[12:15]``                               south  M5     x 111.9 to 126.9   T2
+================================================  =====  =====  =================  ===
+
+Within each converter group the low half of the word (bits 0 to 63) and
+``lane_rst_n<t>`` lie south of ``lane_clk<t>``, and ``adc<t>_valid`` and the
+high half north of it. ``core_clk`` enters in the 2.16 um gap between the
+two RAMs.
+
+2.3 Lane pins
+-------------
+
+The lane's pins follow the same plan at its own edges. The table lists
+them as the abstract gives them.
+
+===============================================  =====  =====  ==================  =====
+Pins                                             Edge   Layer  Span (um)           Run
+===============================================  =====  =====  ==================  =====
+``adc_data[63:0]``, ``lane_rst_n``               west   M6     y 1.2 to 31.8       R3
+``lane_clk``                                     west   M6     y 32.5              R3
+``adc_valid``, ``adc_data[127:64]``              west   M6     y 33.3 to 63.8      R3
+``out_data[63:0]``, ``out_valid``,               east   M6     y 1.2 to 31.9       R3
+``lane_status``, ``core_rst_n``, ``wr_start``,
+``rd_count``, ``rd_run``
+``core_clk``                                     east   M6     y 32.5              R3
+``delay_target``, ``delay_load``,                east   M6     y 33.2 to 63.9      R3
+``lane_enable``, ``out_data[127:64]``
+``scan_in[3:0]``, ``scan_en``, ``test_mode``     north  M5     x 107.0 to 123.6    R3
+``scan_out[3:0]``                                south  M5     x 107.8 to 122.8    R3
+===============================================  =====  =====  ==================  =====
+
+3 Clocks
+========
+
+3.1 Clock ports
+---------------
+
+The block has six clocks, each from a port of its own, and no PLL,
+divider or clock multiplexer. All clocks are mutually asynchronous. The
+lane clocks must run at the frequency of ``core_clk`` and may only wander in
+phase against it, because the elastic buffer of each lane holds plus and
+minus 4 words around its occupancy at the start (Interface Datasheet,
+section 5.3). A lane whose occupancy leaves that margin sets its slip flag.
+The table gives the clocks.
+
+=====================  ==========================================  ============  =========  ===============
+Clock                  Source in the chip                          Func period   Shift      Uncertainty
+                                                                                 period     setup / hold
+=====================  ==========================================  ============  =========  ===============
+``core_clk``           DSP core clock, which also times the        0.889 ns      10 ns      25 / 8 ps
+                       equalizer's tap link and the consumer of
+                       ``out_data``
+``lane_clk0`` to       Converter interface clock of tributary t,   0.889 ns      10 ns      25 / 8 ps
+``lane_clk3``          which comes with ``adc<t>_data``
+``hclk``               AHB-Lite bus clock of the host              4.0 ns        10 ns      100 / 8 ps
+=====================  ==========================================  ============  =========  ===============
+
+3.2 Insertion delay and skew
+----------------------------
+
+Insertion is measured flat from the block's clock ports to every register
+and macro clock pin, with both levels' netlists and extracted parasitics
+(``make check-flat-clocks``). The limits are 595 ps of insertion and 100 ps
+of skew in each clock. The table gives the earliest and latest arrival and
+their difference.
+
+=============  =======  ==================  ========  ==================  ========  ===========
+Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
+=============  =======  ==================  ========  ==================  ========  ===========
+``core_clk``   26,451   413.6 to 493.3      79.8      238.7 to 297.0      58.3      R3 and T2
+``lane_clk0``  246      168.3 to 212.4      44.1      94.1 to 121.3       27.1      R3 and T2
+``lane_clk1``  246      168.3 to 212.4      44.1      94.1 to 121.3       27.1      R3 and T2
+``lane_clk2``  246      168.3 to 212.4      44.1      94.1 to 121.2       27.1      R3 and T2
+``lane_clk3``  246      168.4 to 212.5      44.1      94.1 to 121.3       27.1      R3 and T2
+=============  =======  ==================  ========  ==================  ========  ===========
+
+The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
+The flat check does not cover ``hclk``, whose insertion and skew over all
+its sinks have not been measured. Sign-off measured it at the top's port
+registers only, below.
+
+The port budgets of section 5 count from the mean clock arrival at the
+port registers of each level. The table gives these means from sign-off,
+with the largest distance of a port register from its mean.
+
+=====================================  =========  =========  ================  =====
+Clock and registers                    Mean SS    Mean FF    Spread SS         Run
+=====================================  =========  =========  ================  =====
+``core_clk``, top port registers       410.5 ps   255.5 ps   40.4 ps           T2
+``hclk``, top port registers           247.4 ps   147.6 ps   18.8 ps           T2
+``core_clk``, lane port registers      288.0 ps   168.8 ps   4.5 ps            R3
+``lane_clk``, lane port registers      193.8 ps   111.8 ps   11.9 ps           R3
+=====================================  =========  =========  ================  =====
+
+The lane figures count from the lane's own clock pins. In the top's run,
+which sees each lane through its Liberty view, ``lane_clk<t>`` reaches the
+lane pins about 33 ps after the top's port, while flat it reaches the
+lanes' registers about 212 ps after it (run T2). Section 9 lists what this
+does to the converter budget.
+
+4 Resets
+========
+
+4.1 Reset ports
+---------------
+
+The block has one reset for each clock domain. The table gives them.
+
+==================  ============  ===========================================================
+Port                Kind          Path
+==================  ============  ===========================================================
+``core_rst_n``      synchronous   Sampled on ``core_clk`` and registered once in the top
+                    to core_clk   before it fans out. In each lane it resets the read side
+                                  and, with ``lane_rst_n``, the write side.
+``hresetn``         synchronous   Sampled on ``hclk``. Resets the AHB slave, its shadows
+                    to hclk       and the ``hclk`` status copies.
+``lane_rst_n<t>``   asynchronous  Into lane t alone. Asserted at once on the write side and
+                                  released there on the second ``lane_clk<t>`` edge through
+                                  ``dsk_reset_sync``. Reaches the read side through
+                                  ``dsk_sync``, on a ``core_clk`` edge.
+==================  ============  ===========================================================
+
+All three are active low. A synchronous reset is sampled, so its clock must
+run while it is low. The block is in reset from the first edge that samples
+the port low to the first edge that samples it high, so one sampled edge
+is enough (Interface Datasheet, section 5.2). With ``test_mode`` high the
+reset synchronizers are bypassed (Specification, section 2).
+
+4.2 Sequence from power-up
+--------------------------
+
+The chip brings the block up as follows.
+
+1. Start every clock. The lane clocks are needed for the lanes' write sides
+   to leave reset, and ``hclk`` for the settings transfer after reset.
+2. Hold ``core_rst_n`` and ``hresetn`` low for at least one edge of their
+   clocks. ``lane_rst_n<t>`` may stay high, because the core reset also
+   resets the lanes' write sides.
+3. Release ``core_rst_n`` and ``hresetn`` in either order. After either
+   reset ends, exactly one transfer of the AHB shadows to the core follows,
+   so no order is needed (Specification, section 5.2).
+4. Offer converter words. Once every enabled lane has seen
+   ``adc<t>_valid`` high, one common start event goes to all four lanes,
+   and once every enabled lane holds 8 words, the common read count starts.
+   The first valid output words follow within 40 ``core_clk`` cycles
+   (Interface Datasheet, section 5.1).
+
+The reset values enable the block and all four lanes (``CONTROL`` =
+0x000000F1) and the estimator, so the block aligns without any AHB access.
+
+4.3 Reset of one domain alone
+-----------------------------
+
+Each reset may be asserted alone while the others run. The table gives
+what each does (Interface Datasheet, section 5.2).
+
+=================  ==========================================================================
+Reset              Effect
+=================  ==========================================================================
+``core_rst_n``     Every ``core_clk`` register and every lane's buffer restart.
+                   ``tap_ready`` and ``out_valid`` are low from the first sampled low edge
+                   until the start of section 4.2 has run again, and the snapshot in progress
+                   is discarded. One settings transfer follows the release, so the core runs
+                   on the values that AHB reads back.
+``lane_rst_n<t>``  Lane t's write side stops, and its read side stops within three
+                   ``core_clk`` cycles with ``out_valid[t]`` low. The common read count keeps
+                   running. After the release the write side takes its write count from the
+                   read count it sees, so that arrival time maps to the same buffer address
+                   as in the other lanes within two words. The first word written is the one
+                   taken at the 7th ``lane_clk<t>`` edge after the release. The lane then
+                   realigns and the estimator goes into acquisition. Other lanes are not
+                   affected.
+``hresetn``        The AHB shadows and the ``hclk`` status copies take their reset values,
+                   and one settings transfer follows the release. The core keeps running on
+                   its values until then.
+=================  ==========================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+5 Port budgets
+==============
+
+Every budget counts from the mean arrival of its clock at the port
+registers of the level (section 3.2), not from the clock port. The input
+delay is the time the chip may take, after that arrival, to present an
+input. The output delay is the part of the period that the chip needs
+after an output. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
+with 4 fF in both modes, and the chip's drivers and loads must be no worse.
+
+5.1 Functional mode
+-------------------
+
+In mode ``func``, ``scan_en`` and ``test_mode`` are held at 0. The table gives
+the top's budgets from its constraints and sign-off limits.
+
+=============================================  ===========  ==============  =============
+Ports                                          Clock        Input delay     Output delay
+=============================================  ===========  ==============  =============
+``adc<t>_data``, ``adc<t>_valid``              lane_clk<t>  0 to 400 ps     none
+``out_data``, ``out_valid``                    core_clk     none            0 to 355 ps
+``tap_data``, ``tap_valid``, ``tap_last``      core_clk     0 to 490 ps     none
+``tap_ready``                                  core_clk     none            0 to 490 ps
+``core_rst_n``                                 core_clk     0 to 444.5 ps   none
+``hresetn``, ``hsel``, ``haddr``, ``htrans``,  hclk         0 to 2.0 ns     none
+``hwrite``, ``hsize``, ``hwdata``, ``hready``
+``hreadyout``, ``hrdata``, ``hresp``           hclk         none            0 to 2.0 ns
+``scan_in[4t]``, ``scan_out[4t]``              lane_clk<t>  0 to 444.5 ps   0 to 444.5 ps
+``scan_in[18]``, ``scan_out[18]``              hclk         0 to 2.0 ns     0 to 2.0 ns
+Other ``scan_in``, ``scan_out``                core_clk     0 to 444.5 ps   0 to 444.5 ps
+``scan_en``, ``test_mode``                     core_clk     0 to 444.5 ps   none
+``lane_rst_n<t>``                              none         at most 800 ps  none
+=============================================  ===========  ==============  =============
+
+``lane_rst_n<t>`` is asynchronous. Its path to the lane's synchronizers is
+bounded alone, without clock latency, and has no hold check.
+
+5.2 Shift mode
+--------------
+
+In mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and every
+clock runs at 10 ns. Every port of the top, ``core_rst_n`` included, then
+takes 0 to 5.0 ns of input or output delay on its own clock, and
+``lane_rst_n<t>`` keeps its 800 ps bound.
+
+5.3 Lane partition
+------------------
+
+The lane's budgets follow from the top's budgets and wiring (Specification,
+section 6.2), and serve whoever times a lane alone. The table gives them
+for mode ``func``.
+
+=============================================  ========  ==============  =============
+Ports                                          Clock     Input delay     Output delay
+=============================================  ========  ==============  =============
+``adc_data``, ``adc_valid``                    lane_clk  0 to 460 ps     none
+``core_rst_n``, ``wr_start``, ``rd_count``,    core_clk  0 to 250 ps     none
+``rd_run``, ``delay_target``, ``delay_load``,
+``lane_enable``
+``out_data``, ``out_valid``, ``lane_status``   core_clk  none            0 to 250 ps
+``scan_in[0]``, ``scan_out[0]``                lane_clk  0 to 444.5 ps   0 to 444.5 ps
+``scan_in[3:1]``, ``scan_out[3:1]``            core_clk  0 to 444.5 ps   0 to 444.5 ps
+``scan_en``, ``test_mode``                     core_clk  0 to 444.5 ps   none
+``lane_rst_n``                                 none      at most 800 ps  none
+=============================================  ========  ==============  =============
+
+In mode ``shift`` every lane port takes 0 to 5.0 ns, except ``core_rst_n``
+and ``wr_start``, which keep 0 to 250 ps because they go straight into
+``lane_clk`` synchronizers under the 800 ps crossing bound.
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+The block has one supply, ``VDD`` at 0.70 V nominal, and its ground ``VSS``.
+The table gives the supply shapes of both levels.
+
+=========  ========  ==============================================================  =====
+Level      Layer     Shapes                                                          Run
+=========  ========  ==============================================================  =====
+dsk_top    M9        Vertical straps 1.6 um wide, a ``VDD`` and a ``VSS`` strap       T2
+                     2.0 um apart every 8.0 um, over the whole die
+dsk_top    M8        Horizontal straps 1.6 um wide at 16.0 um pitch                  T2
+dsk_lane   M6        12 ``VDD`` and 12 ``VSS`` pin straps, 0.288 um wide at 5.4 um    R3
+                     pitch, x 0.54 to 230.04 um, which the top's M7 straps cross
+=========  ========  ==============================================================  =====
+
+The top has no supply pins at its edge. The chip feeds the M9 straps from
+above. Sign-off fed them at 26 ``VDD`` and 24 ``VSS`` points, under 16 um
+pads on a 50 um grid with ``VDD`` and ``VSS`` alternating, and the chip must
+feed them at least there.
+
+6.2 Static IR drop
+------------------
+
+The limit of 3% per rail (21 mV at 0.70 V) is the block's own, from the M9
+feed points to the cells. The drop ahead of the feed points is the chip's.
+The limit is shared between the levels as the table gives, with the drop
+of sign-off at the workload's power. The figures are estimates, because
+the power of each memory is that of its typical Liberty view with a fixed
+3 mW for each regfile and 4 mW for each RAM added.
+
+=========  ==================  =====================  =====================  =====
+Level      Share               VDD                    VSS                    Run
+=========  ==================  =====================  =====================  =====
+dsk_lane   0.5% (3.5 mV)       0.347% (2.43 mV)       0.330% (2.31 mV)       R3
+dsk_top    2.5% (17.5 mV)      6.65% (46.6 mV), miss  9.02% (63.1 mV), miss  T2
+=========  ==================  =====================  =====================  =====
+
+The lane's drop is measured from its M6 pins, and the top's from the feed
+points with each lane as a macro.
+
+6.3 Power on the workload
+-------------------------
+
+Power is sign-off's, at TT in mode ``func`` on the bench run ``workload``
+(sustained traffic on all four tributaries with saturation bursts,
+6,180.6 ns), with extracted parasitics and without glitches. The memory
+share rests on the memories' typical views and the fixed figures above, so
+every figure is an estimate. The table gives it.
+
+=========================  ==========  ==========  ==========  ==========  ===========
+Level                      Total       Clock       Memories    Leakage     Run
+=========================  ==========  ==========  ==========  ==========  ===========
+dsk_lane, each             59.23 mW    7.80 mW     18.51 mW    0.31 mW     R3
+dsk_top, own cells, RAMs   22.53 mW    3.09 mW     14.31 mW    0.28 mW     T2
+Block, 4 lanes and top     259.4 mW                                        R3 and T2
+=========================  ==========  ==========  ==========  ==========  ===========
+
+The block's total is the sum of the two runs' figures, not a measurement
+of its own.
+
+7 Scan
+======
+
+The block has 20 scan chains, stitched in the layout in order of location,
+with 27,645 scan flops in all. Every stage inverts, so a chain of odd
+length delivers the complement of its input. Chain c of lane t is
+``scan_in[4t+c]`` to ``scan_out[4t+c]``. The table gives the chains.
+
+===================  ===============  ===========  ======================  =====
+Chains               Clock            Flops each   At ``scan_out``         Run
+===================  ===============  ===========  ======================  =====
+4t (t = 0 to 3)      ``lane_clk<t>``  212          as shifted in           R3
+4t+1                 ``core_clk``     1,910        as shifted in           R3
+4t+2, 4t+3           ``core_clk``     1,911        complement              R3
+16, 17, 19           ``core_clk``     1,145        complement              T2
+18                   ``hclk``         434          as shifted in           T2
+===================  ===============  ===========  ======================  =====
+
+The scan controls are set as the table gives.
+
+=======  ===========  =============  ================================================================
+Mode     ``scan_en``  ``test_mode``  Effect
+=======  ===========  =============  ================================================================
+func     0            0              Functional operation
+shift    1            1              Every scan flop takes its scan input, every clock gate is open
+                                     and every reset synchronizer is bypassed. All clocks at 10 ns.
+=======  ===========  =============  ================================================================
+
+A pattern flushed through every chain of the final netlists passed on all
+4 lane chains (R3) and all 20 top chains (T2) (``make scan-sim-lane`` and
+``make scan-sim-top``). Capture is not constrained. No SDC times
+``scan_en`` at 0 with ``test_mode`` at 1, so at-speed capture is not covered.
+
+8 Hand-off views
+================
+
+``make handoff``, after ``make signoff``, collects the views into
+``build/handoff/dsk_lane/`` and ``build/handoff/dsk_top/``, beside four
+files of its own. ``manifest.csv`` gives each file's level, view, corner or
+mode, sha256 checksum, run and commit, and marks the estimates.
+``SHA256SUMS`` serves ``sha256sum -c``. ``figures.csv`` holds sign-off's
+figures of both levels with their estimate marks, and ``notes.txt`` the
+verdicts and the notes on parasitics, estimates and memories. The target stops
+with a message and writes nothing when an input is missing, or when the
+GDS, a lane view or an SDC is not the file that the sign-off run read,
+which it checks by checksum. The table lists the views.
+
+==============================  ========  =========  ==========  ===========  ================================
+File                            Level     View       Corner or   Run          Estimate
+                                                     mode
+==============================  ========  =========  ==========  ===========  ================================
+``dsk_lane.lef``                dsk_lane  LEF        all         R3
+``dsk_lane.v``                  dsk_lane  netlist    all         R3
+``dsk_lane_slow.lib``           dsk_lane  Liberty    SS          R3           regfile timing from TT only
+``dsk_lane_typical.lib``        dsk_lane  Liberty    TT          R3
+``dsk_lane_fast.lib``           dsk_lane  Liberty    FF          R3           regfile timing from TT only
+``dsk_lane_func.sdc``           dsk_lane  SDC        func        R3
+``dsk_lane_shift.sdc``          dsk_lane  SDC        shift       R3
+``dsk_lane_{SS,TT,FF}.spef``    dsk_lane  SPEF       each        R3
+``dsk_top.gds``                 dsk_top   GDS        all         T2
+``dsk_top.v``                   dsk_top   netlist    all         T2
+``dsk_top_func.sdc``            dsk_top   SDC        func        T2
+``dsk_top_shift.sdc``           dsk_top   SDC        shift       T2
+``dsk_top_{SS,TT,FF}.spef``     dsk_top   SPEF       each        T2
+==============================  ========  =========  ==========  ===========  ================================
+
+The SPEF handed off is sign-off's own extraction of the final database,
+not the flow's ``6_final.spef``. Sign-off's timing, electrical, power and
+IR checks read it, and its report names the database it came from by
+checksum, so the parasitics are tied to the verdict. The two extractions
+carry the same resistances and capacitances in R3 and T2. They differ in
+their header, in the hierarchy divider (``|`` in sign-off's, ``/`` in the
+flow's) and in the escaping of net names. ASAP7 has one set of RC rules,
+so the three corner files of each level are equal.
+
+The lane's Liberty views are written from the routed lane with the flow's
+SPEF, one corner per session, from the functional SDC without its port
+driver, which the top's own buffers replace. The regfile has a typical
+view only, so the SS and FF views take its timing from TT. The SDC files
+source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, and
+read two switches from the environment: ``DSK_SCAN_FREE``, which only the
+flow sets, and ``DSK_VIEWS``, which leaves out the port driver. The top
+netlist holds the four lanes as instances of ``dsk_lane``, whose netlist is
+``dsk_lane.v``.
+
+The GDS holds no layout for the memories. ``dsk_top.gds`` places two
+``fakeram7_128x64`` and, through the lanes, eight ``fakeregfile_64x64``
+cells that it does not define, and the chip must merge their layouts under
+these names.
+
+9 Known limits and open items
+=============================
+
+The table gives the open items with their figures. Those of sign-off keep
+the block from being signed off. The others are the project's own targets
+that miss.
+
+=================================  =========  ====================================================================  ===========
+Item                               Kind       Figure                                                                Run
+=================================  =========  ====================================================================  ===========
+Lane slew                          sign-off   0.343 ns at SS and 0.365 ns at FF on one net in ``u_window``          R3
+                                              against 0.32 ns. The lane is OPEN.
+Top scan output buffer             sign-off   ``scan_out[16]`` meets the last flop of chain 16 with no buffer       T2
+Top setup, lanes' scan outputs     sign-off   -81.0 ps in ``func`` at SS, ``u_lane_xq/scan_out[0]`` to              T2
+                                              ``scan_out[4]``, 4 of 571 endpoints
+Top hold at FF                     sign-off   -0.6 ps, ``scan_in[12]`` to ``u_lane_yq/scan_in[0]``                  T2
+Top static IR drop                 sign-off   6.65% ``VDD`` and 9.02% ``VSS`` against 2.5%, between the RAMs        T2
+Top level check                    sign-off   The lane's own sign-off is OPEN, not PASS                             R3 and T2
+Lane utilization                   own        58.4% of the core against 54% plus or minus 3                         R3
+Flat setup at SS, ``func``         own        -65.1 ps from ``adc*_data`` into the lanes' write registers,          R3 and T2
+                                              -32.7 ps from ``u_start/rd_count`` into ``u_lane_yq``, -0.6 ps from
+                                              ``tap_last``
+=================================  =========  ====================================================================  ===========
+
+The top's own run met the converter budget, which the flat check misses.
+The likely cause, not yet confirmed path by path, is where the 400 ps
+count from. The top's run counts them from the lane clock at the lane
+pins, and the flat check from the lanes' registers (section 3.2). Until
+this is closed, the converter budget of section 5.1 is not met flat.
+
+The views carry the following limits as well.
+
+* The memories are the kit's abstracts, with typical timing only and no
+  layout. Every SS and FF figure through a memory, and every power and IR
+  figure, is an estimate.
+* ASAP7 has one set of RC rules, so the SS and FF timing has no spread in
+  the wires.
+* Sign-off compares the final netlists with the RTL with ``scan_en`` and
+  ``test_mode`` at 0 only, and leaves the scan outputs out. The chains are
+  covered by the shift simulations of section 7.
+* Sign-off's DRC deck ran on sampled windows (36 of 168 in the lane and
+  163 of 812 in the top), and ASAP7 has no LVS deck, so LVS traced the
+  metal to the cells' pins.
+* ``hclk`` insertion and skew over all its sinks have not been measured.
