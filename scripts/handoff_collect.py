@@ -67,6 +67,9 @@ def view_items(arguments):
     for corner, tag in CORNERS:
         lane.append(Item("dsk_lane", "Liberty", tag, lane_views / f"dsk_lane_{corner}.lib",
                          f"dsk_lane_{corner}.lib", "" if tag == "TT" else MEMORY_ESTIMATE))
+        # The top's converter budget reads the lane's reference clock arrival from these
+        lane.append(Item("dsk_lane", "clock arrival", tag, lane_views / f"dsk_lane_{corner}_clocks.tcl",
+                         f"dsk_lane_{corner}_clocks.tcl"))
     top = [
         Item("dsk_top", "GDS", "all", top_results / "6_final.gds", "dsk_top.gds"),
         Item("dsk_top", "netlist", "all", top_results / "6_final.v", "dsk_top.v"),

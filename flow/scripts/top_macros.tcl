@@ -27,14 +27,30 @@ foreach name [lsort $rams] y $ram_y {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# The RAMs' grid halos leave no M5 or M6 strap in the gap between them, so
-# a cell there draws its current along the M1 and M2 rails alone (run T2:
-# 6.65% VDD and 9.02% VSS drop at a hold buffer in the gap). A placement
-# blockage keeps cells out of the gap, from the RAMs' west halo to the die
-# edge; core_clk and core_rst_n still enter through it on M6.
-set top_dbu [$block getDbUnitsPerMicron]
-set gap_box [list [expr {round(($ram_x - 0.54) * $top_dbu)}] \
-    [expr {round(([lindex $ram_y 1] + $ram_height) * $top_dbu)}] \
-    [expr {round($die_width * $top_dbu)}] [expr {round([lindex $ram_y 0] * $top_dbu)}]]
-odb::dbBlockage_create $block {*}$gap_box
-utl::info FLW 211 "Placement blockage between the RAMs: $gap_box"
+# The RAMs' grid halos left no M5 or M6 strap in the gap between them, so
+# a cell there drew its current along the M1 and M2 rails alone (run T2:
+# 6.65% VDD and 9.02% VSS drop at a hold buffer in the gap). The rows in
+# the gap end at the RAMs' west halo, so that no cell, and no end cap, is
+# placed there; core_clk and core_rst_n still enter through it on M6.
+set top_dbu  [$block getDbUnitsPerMicron]
+set gap_x    [expr {round(($ram_x - 0.54) * $top_dbu)}]
+set gap_low  [expr {round(([lindex $ram_y 1] + $ram_height) * $top_dbu)}]
+set gap_high [expr {round([lindex $ram_y 0] * $top_dbu)}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $gap_low || [$box yMin] >= $gap_high || [$box xMax] <= $gap_x} {
+        continue
+    }
+    set site  [$row getSite]
+    set sites [expr {($gap_x - [$box xMin]) / [$site getWidth]}]
+    set name  [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+    }
+    incr cut
+}
+utl::info FLW 211 "Rows between the RAMs ended at x [expr {$gap_x / double($top_dbu)}] um: $cut"
