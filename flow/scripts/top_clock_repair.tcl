@@ -244,6 +244,8 @@ estimate_parasitics -placement
 # Each converter bit needs a delay chain for hold, as long as the lane's
 # own clock latency, so the default cap of 20% on hold buffers is too low.
 repair_timing_helper -max_buffer_percent 40
+source $::env(DSK_FLOW_SCRIPTS)/hold_mend.tcl
+hold_mend $::env(HOLD_SLACK_MARGIN) 6
 detailed_placement
 optimize_mirroring
 check_placement -verbose

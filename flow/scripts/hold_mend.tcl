@@ -1,0 +1,53 @@
+# ==========================================================================
+# hold_mend.tcl
+# Delay cells at lane pins that hold repair leaves
+# ==========================================================================
+
+# repair_timing leaves hold misses at the lanes' converter pins (RSZ-0064)
+# and adds nothing more to them, though their setup has about 100 ps to
+# spare: the top's hold budget counts from the converter clock's edge,
+# ahead of the lane's insertion delay. Each such pin gets a BUFx2 of its
+# own in front of it, in rounds, until it meets the flow's hold margin. A
+# BUFx2 costs 2.4 times its FF delay at SS, an HB4xp67 three times as much
+# and more on the pin's wire, which took setup below zero.
+
+proc hold_mend {margin_ps rounds {parasitics -placement}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set names {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $margin_ps] {
+            set name [get_full_name [get_property $path endpoint]]
+            if {[string match u_lane_*/* $name]} {
+                lappend names $name
+            }
+        }
+        # A BUFx2 costs about 28 ps of setup at SS
+        set pins {}
+        foreach name $names {
+            set pin [get_pins $name]
+            if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] > 40} {
+                lappend pins $name
+            }
+        }
+        if {![llength $pins]} {
+            break
+        }
+        foreach name $pins {
+            set iterm [sta::sta_to_db_pin [get_pins $name]]
+            set box   [$iterm getBBox]
+            set x [expr {[$box xMin] / double($dbu) - 1.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            # insert_buffer appends a number to both names
+            insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name]]] -load_pins $name \
+                -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+                -buffer_name hold_mend -net_name hold_mend_net
+        }
+        incr total [llength $pins]
+        estimate_parasitics $parasitics
+    }
+    utl::info FLW 212 "Hold mend: $total delay cells at lane pins"
+    return $total
+}
