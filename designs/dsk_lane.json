@@ -82,7 +82,9 @@
       "+test=taplink",
       "+test=ahb",
       "+test=drift",
-      "+test=start"
+      "+test=start",
+      "+test=collide",
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",

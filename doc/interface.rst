@@ -409,30 +409,6 @@ settings register returns its shadow. ``CONTROL.enable`` low stops the read
 count and clears every ``out_valid`` bit; setting it again starts the block
 as in section 5.1.
 
-6.4 Where requests meet
------------------------
-
-The table gives the outcome wherever two requests can meet on one resource.
-
-=========================================  ==================================================
-Case                                       Outcome
-=========================================  ==================================================
-Settings write during a transfer           The write waits until the transfer ends
-COMMIT during a transfer                   Waits, then starts a second transfer
-AHB reset during a transfer                The transfer completes in the core or not at all;
-                                           the transfer after the reset brings both sides level
-Core reset during a transfer               The core takes its reset values, then the transfer
-                                           of section 5.2
-Override set while the loop acts           The override wins from the transfer on; the step is
-                                           applied as a realignment
-Delay load and slewing in one word         The realignment wins
-Fine range left while slewing              Realignment to the target
-Snapshot RAM, link and pass                Never in one cycle: the link is stopped while the
-                                           pass reads the snapshot
-Profile RAM                                Used by the pass alone
-Two lanes' status in one cycle             Both are taken; counters count each
-=========================================  ==================================================
-
 7 Lane partition ports
 ======================
 
@@ -467,3 +443,62 @@ Port                   Dir    Width  Clock       Function
 ``lane_status[3]`` is high for one cycle when a realignment takes effect.
 ``lane_status[2]`` is high while the occupancy is outside the elastic
 margin. The other bits are levels.
+
+8 Where requests meet
+=====================
+
+Two requests can meet on one register, delay, counter or pass. The table
+gives the outcome of each such case and the testbench run that shows it
+(``+test=`` of the top-level testbench). Transfers and resets come first,
+then the tap link, the estimator and the lanes.
+
+===============================================  ======================================================  =============
+Case                                             Outcome                                                 Run
+===============================================  ======================================================  =============
+Settings write during a transfer                 The write waits until the transfer has ended            ``ahb``
+``COMMIT`` during a transfer                     Waits, then starts a second transfer                    ``ahb``
+Pulse field written as its transfer ends         A write to ``CLEAR`` or ``ESTIMATOR`` waits for the     ``edges``
+                                                 acknowledge, which clears the pulse fields, and lands
+                                                 after it. Its bits are applied once, by the next
+                                                 transfer
+Write to a read-only register                    ERROR, and nothing changes                              ``ahb``
+AHB reset during a transfer                      The transfer completes in the core or not at all. The   ``edges``
+                                                 transfer after the reset brings the core to the
+                                                 shadows' reset values
+Core reset during a transfer                     The core takes its reset values, then the shadows by    ``edges``
+                                                 the transfer of section 5.2
+Beat as ``core_rst_n`` is first sampled low      Taken, and discarded with its snapshot                  ``edges``
+Beat waiting as ``core_rst_n`` first reads high  Not taken. ``tap_ready`` stays low until the start of   ``edges``
+                                                 section 5.1, and the snapshot is then taken whole
+Beat as ``hresetn`` falls or rises               Taken. The AHB reset does not reach the link            ``edges``
+Snapshot RAM, link and pass                      Never in one cycle, because the link is stopped while   ``taplink``
+                                                 the pass reads the snapshot. The profile RAM is used
+                                                 by the pass alone
+Override set during a pass                       The pass leaves that tributary's correction as it       ``collide``
+                                                 was, and the lane realigns to the override
+Override released during a pass                  The release sets I_t as in section 4.4, and the pass    ``collide``
+                                                 then adds its update to it
+Override set while the loop slews that delay     The realignment to the override wins and ends the       ``collide``
+                                                 slew
+Override released with a change of T_0           I_t takes the override delay less the new T_0, so the   ``collide``
+                                                 target does not move
+``LOOP_GAIN`` change during a tracking pass      The pass uses the gains in force when it loads them     ``collide``
+                                                 at its end. kp is loaded 8 cycles before ki, so a
+                                                 change that lands between the two gives one pass
+                                                 with the old kp and the new ki
+``ESTIMATOR.acquire`` during a pass              The pass ends as it began. The next pass acquires,      ``collide``
+                                                 without a wait
+Estimator disabled during a pass                 The pass ends with no result                            ``collide``
+Lane restart during a pass                       The pass ends and applies its result, to the            ``collide``
+                                                 restarting lane too. The estimator then acquires
+                                                 after its wait (section 4.4)
+Snapshot completed while a lane restarts         Counted and discarded. ``tap_ready`` rises again        ``collide``
+                                                 within 8 cycles
+Fine range left while slewing                    Realignment to the target                               ``delays``
+Counters cleared with a realignment              When one transfer clears the counters and causes a      ``edges``
+                                                 realignment, the counters clear first and the
+                                                 realignment is counted
+Realignments of several lanes in one cycle       Each is counted                                         ``edges``
+Slip flag cleared while its lane slips           The flag stays set while the lane is outside the        ``drift``
+                                                 margin
+===============================================  ======================================================  =============

@@ -481,7 +481,26 @@ On the west side the top allows the converter word 400 ps after the mean
 arrival of ``lane_clk<t>`` at the capture registers, which lie inside the
 lane. The word then passes the top's port buffer (BUFx4, 48 ps) and the wire
 across the west column (about 5 ps). The lane clock passes an equal buffer,
-whose delay cancels. On the east side the core-side inputs come from top
+whose delay cancels.
+
+The top reads the lanes as timing views, in which no register of
+``lane_clk<t>`` is visible, so ``at_mean_arrival`` at the top falls back to
+the clock's edge at the port. Counted from there, the converter budget
+would give setup the whole insertion delay of the lane clock (about 200 ps
+at SS) and take it from hold. The top's SDC therefore counts the setup
+budget from the lane's ``lane_clk`` pin plus the late arrival, inside the
+lane, of the register from which the lane's own budgets count. Each
+corner's view session writes that arrival to ``dsk_lane_CORNER_clocks.tcl``
+beside the view. Hold keeps the port's edge, which is the stricter. Every
+converter bit therefore carries hold delay at the top of about the lane
+clock's insertion at FF, and its setup, flat, must still fit the 400 ps
+budget counted from the capture registers' mean arrival.
+
+The lane's timing views hold one scalar per arc. Setup arcs are taken at a
+100 ps input edge at SS (85 ps at TT, 70 ps at FF), which each data pin of
+the view declares as its ``max_transition``, so that the top's repair and
+sign-off hold the top's wires to it. Hold arcs are taken at an ideal edge,
+and the clock pins at 20 ps (SS), the edge of the top's clock buffers. On the east side the core-side inputs come from top
 registers at the lane's east edge, and the outputs go to the first of the
 top's two output stages. Both sit on a ``core_clk`` tree that is balanced to
 the lane's mean arrival within 30 ps.
@@ -538,6 +557,15 @@ The east strip is 40 um wide, not the planned 30 um: at 30 um the placer
 spread the estimator into the channel between XQ and YI, away from its
 RAMs.
 
+The lane's scan ports sit on its north (``scan_in``) and south
+(``scan_out``) edges. Chain 0, on ``lane_clk``, runs through the write
+registers beside the regfiles, so its two ports sit 10 to 12 um from the
+lane's west edge. The other chains' ports sit mid-way along the edges.
+After the clock tree is built each chain is ordered again, leaf by leaf
+from its ``scan_in`` to its ``scan_out``, because a link between two flops
+on one clock leaf needs no hold buffer at FF, while one between leaves
+often does.
+
 The top's scan ports keep to the north edge where they can. The global
 router counts M7 over the lanes as full, so no top net crosses a lane, and
 a lane's scan net from the north edge ran down the west column and missed
@@ -550,7 +578,9 @@ through one buffer each in the west column at the height of their channel.
 The regfiles are stacked at the lane's west edge with 4.32 um between them,
 mirrored so that their pins face east. The top's RAMs sit at mid-height
 against the core's east edge with 2.16 um between them, where ``core_clk``
-and ``core_rst_n`` enter.
+and ``core_rst_n`` enter. A placement blockage keeps cells out of that
+gap, where the supply straps are sparse. Each RAM has its own M5
+straps every 1.08 um and M6 straps every 2.7 um over its M4 supply rails.
 
 The IR-drop limit of 3% per rail is shared between the levels: 0.5% inside a
 lane, measured from its M6 supply pins, and 2.5% at the top, where the
@@ -623,6 +653,10 @@ Run              Covers
 ``drift``        Lane clock phases wandering against ``core_clk``, slip of one lane
 ``start``        A lane starting 30 words late, ``adc_valid`` gaps, restart by
                  ``CONTROL.enable``
+``collide``      Settings committed in the middle of an estimator pass, overrides
+                 against the loop, a lane restart during a pass
+``edges``        Tap beats on the edges of both resets, AHB requests that meet a
+                 transfer or the core's own updates
 ===============  ================================================================
 
 9.2 Own checks
@@ -640,6 +674,8 @@ Check                               Target
 ``make check-slvt``                 SLVT at most 28% of cells
 ``make check-channels``             Lane utilization 54%, channels at most 12 um
 ``make check-reset-x``              No control output unknown after reset (Icarus)
+``make check-ram-enable``           Snapshot RAM enabled only to write a beat
+                                    taken or to read while the link is stopped
 ``make check-flat-timing``          Setup and hold across both levels, flat
 ``make check-flat-clocks``          Insertion at most 595 ps and skew at most
                                     100 ps in each clock, flat, with every

@@ -34,11 +34,11 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenROAD|OpenSTA|Features|License|This |under |Components)'
 
 .PHONY: checks check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
-.PHONY: check-flat-clocks
+.PHONY: check-flat-clocks check-ram-enable
 .PHONY: check-cases
 
 checks: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
-        check-flat-clocks
+        check-flat-clocks check-ram-enable
 
 # ==========================================================================
 # Checks
@@ -68,6 +68,10 @@ check-channels:
 
 check-reset-x:
 	DSK_WORK=$(CHECKS_BUILD)/reset_x/rtl scripts/check_reset_x.sh
+
+# The snapshot RAM's chip enable only where the specification asks for it
+check-ram-enable:
+	DSK_WORK=$(CHECKS_BUILD)/ram_enable/rtl scripts/check_ram_enable.sh
 
 # Every mode runs, and the target fails if any of them does
 check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
@@ -120,6 +124,8 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	$(call expect_fail,gray_bus,^FAIL  spread u_pointer/u_write_sync,\
 	    DSK_CASE=tests/cases/check_gray_bus/far_register.tcl DSK_ODB=$(CHECK_LANE_ODB) \
 	    openroad -exit -no_init scripts/check_gray_bus.tcl)
+	$(call expect_fail,ram_enable,^FAIL  ram_enable edges: .*snapshot RAM enabled with no beat,\
+	    DSK_WORK=$(CHECKS_BUILD)/ram_enable/case scripts/check_ram_enable.sh tests/cases/check_ram_enable)
 	$(call expect_fail,latency,^FAIL  latency XI,\
 	    python3 scripts/check_latency.py --override tests/cases/check_latency --work $(CHECKS_BUILD)/latency/case)
 	$(call expect_fail,slvt,^FAIL  SLVT share dsk_lane,\

@@ -133,6 +133,22 @@ module dsk_tb_estimator;
         integral[trib] = saturate(value - proportional[trib]);
     endfunction
 
+    // Tracking result of one tributary from the integral it held before the
+    // pass and the given gains, kept as the model's state on request
+    function automatic longint track_with(input int trib, input longint held, input int kp_used,
+                                          input int ki_used, input bit keep);
+        longint next_integral;
+        longint next_proportional;
+        next_integral = saturate(held + ((longint'(ki_used) * last_error[trib] + 128) >>> 8));
+        next_proportional = (longint'(kp_used) * last_error[trib] + 128) >>> 8;
+        if (keep) begin
+            integral[trib] = next_integral;
+            proportional[trib] = next_proportional;
+            correction[trib] = saturate(next_integral + next_proportional);
+        end
+        return saturate(next_integral + next_proportional);
+    endfunction
+
     function automatic int state();
         if (!enable) begin
             return STATE_DISABLED;
@@ -243,9 +259,7 @@ module dsk_tb_estimator;
                 end
                 last_error[t] = int'(error);
                 lag_unknown[t] = 1'b0;
-                integral[t] = saturate(integral[t] + ((longint'(ki) * error + 128) >>> 8));
-                proportional[t] = (longint'(kp) * error + 128) >>> 8;
-                correction[t] = saturate(integral[t] + proportional[t]);
+                void'(track_with(t, integral[t], kp, ki, 1'b1));
             end
         end
         return PASS_TRACKED;

@@ -173,12 +173,13 @@ package dsk_tb_pkg;
         change_count[trib]++;
     endfunction
 
-    // Bound the newest open change once the bench knows it has landed
+    // Bound the newest open change once the bench knows it has landed. A
+    // pass that ends after the transfer keeps its own bound.
     function automatic void change_close(input int trib, input longint last);
         int slot;
         if (change_count[trib] > 0) begin
             slot = (change_count[trib] - 1) % CHANGES;
-            if (change_last[trib][slot] > last) begin
+            if (change_last[trib][slot] == NEVER) begin
                 change_last[trib][slot] = last;
             end
         end

@@ -638,6 +638,9 @@ module dsk_top_tb;
             commit();
         end
 
+        // The start waits as after a step, with the settings in force then
+        u_estimator.restart();
+
         // Converters start, each after its own lead
         for (int t = 0; t < tributaries; t++) begin
             valid_from[t] = word_next[t] + 4 + valid_lead[t];
@@ -706,8 +709,10 @@ module dsk_top_tb;
         end
     endtask
 
-    // Core reset in mid-traffic, held for the given number of cycles
-    task automatic core_reset_pulse(input int low_cycles);
+    // Core reset in mid-traffic, held for the given number of cycles. A
+    // snapshot may be offered from before the release, so that a beat waits
+    // at the release edge.
+    task automatic core_reset_pulse(input int low_cycles, input bit offer_at_release);
         for (int t = 0; t < tributaries; t++) begin
             mark_mode[t] = MARK_UNKNOWN;
         end
@@ -730,6 +735,13 @@ module dsk_top_tb;
         cycles(low_cycles);
         for (int t = 0; t < tributaries; t++) begin
             mark_mode[t] = MARK_UNKNOWN;
+        end
+        if (offer_at_release) begin
+            u_tap.abort = 1'b0;
+            fork
+                u_tap.offer(128, 127, 1'b1);
+            join_none
+            cycles(2);
         end
         core_release(800);
     endtask
@@ -862,6 +874,16 @@ module dsk_top_tb;
         end
     endfunction
 
+    // Profiles of tributaries that lag XI by the given numbers of samples
+    function automatic void profiles_lagging(input real xq, input real yi, input real yq);
+        real lag [4];
+        lag[0] = 0.0;
+        lag[1] = xq;
+        lag[2] = yi;
+        lag[3] = yq;
+        profiles_for(lag);
+    endfunction
+
     // The equalizer has adapted to the present skews
     function automatic void equalizer_catch_up();
         for (int back = 1; back <= equalizer_lag; back++) begin
@@ -907,16 +929,20 @@ module dsk_top_tb;
     int pass_backlog;
 
     task automatic snapshot_pass(input bit back_to_back, output int kind);
-        int     state;
-        int     old_target [4];
-        longint first;
-        int     bound;
+        u_tap.offer(128, 127, back_to_back);
+        pass_model(u_tap.last_beat_cycle, kind);
+    endtask
+
+    // The model's pass on the snapshot just sent, whose last beat was taken
+    // in cycle first
+    function automatic void pass_model(input longint first, output int kind);
+        int state;
+        int old_target [4];
+        int bound;
         state = u_estimator.state();
         for (int t = 0; t < tributaries; t++) begin
             old_target[t] = core_target(t);
         end
-        u_tap.offer(128, 127, back_to_back);
-        first = u_tap.last_beat_cycle;
         kind = u_estimator.pass();
         bound = pass_bound(state) + pass_backlog;
         for (int t = 1; t < tributaries; t++) begin
@@ -926,7 +952,7 @@ module dsk_top_tb;
                            first, first + bound);
             end
         end
-    endtask
+    endfunction
 
     // Waits for the pass of the last snapshot to end. An acquisition pass
     // is followed in STATUS; other passes get their bound.
@@ -1182,7 +1208,7 @@ module dsk_top_tb;
             u_tap.offer(128, 127, 1'b0);
         join_none
         cycles(70);
-        core_reset_pulse(20);
+        core_reset_pulse(20, 1'b0);
 
         // A snapshot offered from the first edge after release
         u_tap.gap_percent = 0;
@@ -1278,14 +1304,14 @@ module dsk_top_tb;
         wait_settled(4'hF, 3000, "BASE_DELAY back to its reset value");
         realign_counts("override and origin steps");
 
-        // Lane output disabled and enabled again
-        reg_write(REG_CONTROL, 32'h0000_00B1);
+        // XI and YI disabled and enabled again
+        reg_write(REG_CONTROL, 32'h0000_00A1);
         commit();
         cycles(300);
         reg_write(REG_CONTROL, 32'h0000_00F1);
         commit();
-        wait_locked(4'hF, 600, "YI enabled again");
-        wait_settled(4'hF, 3000, "YI enabled again");
+        wait_locked(4'hF, 600, "XI and YI enabled again");
+        wait_settled(4'hF, 3000, "XI and YI enabled again");
 
         // Loop-driven slewing: first pass finds every lag 0
         equalizer_lag = 0;
@@ -1821,7 +1847,7 @@ module dsk_top_tb;
             commit();
         end
         reg_write(REG_BASE_DELAY, 32'h0000_5FC0);
-        core_reset_pulse(12);
+        core_reset_pulse(12, 1'b0);
         wait_locked(4'hF, 1200, "core reset after an odd number of commits");
         wait_settled(4'hF, 4000, "core reset after an odd number of commits");
         status_expect(REG_LANE, 32'h0000_5FC0, 32'h0000_FFFF, "LANE_0 target after a core reset");
@@ -1835,7 +1861,7 @@ module dsk_top_tb;
             commit();
         end
         reg_write(REG_OVERRIDE + 12'd4, 32'h8000_6300);
-        core_reset_pulse(9);
+        core_reset_pulse(9, 1'b0);
         wait_locked(4'hF, 1200, "core reset after an even number of commits");
         wait_settled(4'hF, 4000, "core reset after an even number of commits");
         status_expect(REG_LANE + 12'd4, 32'h0000_6300, 32'h0000_FFFF, "LANE_1 target after a core reset");
@@ -1934,6 +1960,17 @@ module dsk_top_tb;
             fail($sformatf("slip flags 0x%h after YQ moved 8 ns, expected YQ's alone", data[7:4]));
         end
 
+        // Clearing YQ's flag while its lane is still outside the margin
+        // leaves the flag set
+        reg_write(REG_CLEAR, 32'h8);
+        commit();
+        cycles(STATUS_CYCLES);
+        reg_read(REG_STATUS, data);
+        if (data[7:4] !== 4'h8) begin
+            fail($sformatf("slip flags 0x%h after YQ's CLEAR while it is still outside the margin, expected 0x8",
+                           data[7:4]));
+        end
+
         // The other lanes slip the same way, then every lane moves back
         // into the margin. The flags are sticky until their own CLEAR bit.
         for (int t = 0; t < tributaries - 1; t++) begin
@@ -2009,6 +2046,436 @@ module dsk_top_tb;
         wait_settled(4'hF, 2000, "restart by CONTROL.enable");
         valid_gap[2] = word_next[2] + 33;
         cycles(1200);
+    endtask
+
+    // ======================================================================
+    // Requests that meet
+    // ======================================================================
+
+    localparam logic [31:0] GAIN_LOW  = 32'h0000_1010;
+    localparam logic [31:0] GAIN_HIGH = 32'h0000_2840;
+
+    localparam int GAIN_NEW   = 0;
+    localparam int GAIN_MIXED = 1;
+    localparam int GAIN_OLD   = 2;
+
+    // First hclk edge after the last beat at which the sweep commits a new
+    // gain, and the number of passes it may take
+    localparam int SWEEP_FIRST  = 248;
+    localparam int SWEEP_PASSES = 12;
+
+    // The tap handshake on the coming core edge: a beat is offered, and is
+    // taken or waits
+    task automatic expect_beat(input bit taken, input string what);
+        bit ready;
+        #(period_ns / 2.0 - 0.05);
+        ready = (tap_ready === 1'b1);
+        if (tap_valid !== 1'b1 || ready != taken) begin
+            fail($sformatf("tap_valid %0b and tap_ready %0b %s, a beat must %s", tap_valid, ready, what,
+                           taken ? "be taken" : "wait"));
+        end
+    endtask
+
+    // The pass from the snapshot whose last beat was taken in cycle first
+    // has ended, and its results have reached the status copies
+    task automatic wait_tracked(input longint first);
+        while (core_cycle < first + 1400) begin
+            cycles(1);
+        end
+        cycles(STATUS_CYCLES);
+    endtask
+
+    // Which gains a tracking pass used, from the corrections it left. The
+    // model keeps the design's result.
+    task automatic gains_used(input logic [31:0] old_gain, input logic [31:0] new_gain,
+                              input longint integral_held [4], output int outcome);
+        logic [31:0] data;
+        longint      value;
+        int          found;
+        outcome = -1;
+        for (int t = 1; t < tributaries; t++) begin
+            reg_read(REG_CORRECTION + 12'(4 * t), data);
+            value = longint'($signed(data[17:0]));
+            found = -1;
+            if (value == u_estimator.track_with(t, integral_held[t], new_gain[7:0], new_gain[15:8], 1'b0)) begin
+                found = GAIN_NEW;
+                void'(u_estimator.track_with(t, integral_held[t], new_gain[7:0], new_gain[15:8], 1'b1));
+            end else if (value == u_estimator.track_with(t, integral_held[t], old_gain[7:0], new_gain[15:8], 1'b0)) begin
+                found = GAIN_MIXED;
+                void'(u_estimator.track_with(t, integral_held[t], old_gain[7:0], new_gain[15:8], 1'b1));
+            end else if (value == u_estimator.track_with(t, integral_held[t], old_gain[7:0], old_gain[15:8], 1'b0)) begin
+                found = GAIN_OLD;
+                void'(u_estimator.track_with(t, integral_held[t], old_gain[7:0], old_gain[15:8], 1'b1));
+            end
+            if (found < 0) begin
+                fail($sformatf("CORRECTION_%0d reads %0d, which neither LOOP_GAIN 0x%04h nor 0x%04h nor their mix gives",
+                               t, value, old_gain[15:0], new_gain[15:0]));
+                u_estimator.adopt(t, value);
+            end else if (t > 1 && found != outcome) begin
+                fail($sformatf("tributary %0d used other gains than XQ in the same pass", t));
+            end
+            if (t == 1) begin
+                outcome = found;
+            end
+        end
+    endtask
+
+    // Settings that reach the estimator during a pass, a lane restart
+    // during a pass, and overrides against the loop
+    task automatic run_collide();
+        int          kind;
+        longint      first;
+        longint      integral_held [4];
+        logic [31:0] old_gain;
+        logic [31:0] new_gain;
+        logic [31:0] data;
+        logic [31:0] correction_now;
+        int          outcome;
+        int          outcome_last;
+        bit          mixed_seen;
+        int          delay_before;
+        int          seen_before;
+        int          waited;
+
+        // Tracking with no wait and no profile memory
+        setting(REG_ESTIMATOR, 32'h0028_0001);
+        setting(REG_LOOP_GAIN, GAIN_LOW);
+        start_default(1'b0);
+        wait_settled(4'hF, 2000, "start");
+        u_tap.gap_percent = 0;
+        profiles_lagging(0.0, 0.0, 0.0);
+        snapshot(1'b0, kind);
+        wait_pass(kind);
+        check_estimator("acquisition with every lag 0");
+
+        // A gain that reaches the core early in a tracking pass is used by it
+        profiles_lagging(0.8, -0.6, 0.3);
+        u_tap.offer(128, 127, 1'b0);
+        first = u_tap.last_beat_cycle;
+        reg_write(REG_LOOP_GAIN, GAIN_HIGH);
+        commit();
+        pass_model(first, kind);
+        wait_pass(kind);
+        check_estimator("LOOP_GAIN committed early in a tracking pass");
+
+        // An override on YI that lands during a pass: the pass leaves YI's
+        // correction as it was
+        profiles_lagging(-0.5, 0.9, -0.4);
+        u_tap.offer(128, 127, 1'b0);
+        first = u_tap.last_beat_cycle;
+        reg_write(REG_OVERRIDE + 12'd8, 32'h8000_6123);
+        commit();
+        pass_model(first, kind);
+        wait_pass(kind);
+        check_estimator("override on YI during a tracking pass");
+        wait_settled(4'hF, 6000, "override on YI during a tracking pass");
+
+        // YI's override released during a pass: the release sets YI's
+        // integrator, and the pass then adds its update
+        profiles_lagging(0.4, -0.8, 0.5);
+        u_tap.offer(128, 127, 1'b0);
+        first = u_tap.last_beat_cycle;
+        reg_write(REG_OVERRIDE + 12'd8, 32'h0000_6123);
+        commit();
+        pass_model(first, kind);
+        wait_pass(kind);
+        check_estimator("release of YI during a tracking pass");
+        wait_settled(4'hF, 6000, "release of YI during a tracking pass");
+
+        // An override on XQ while the loop slews XQ's delay. The realignment
+        // to the override ends the slew.
+        profiles_lagging(1.5, 0.0, 0.2);
+        delay_before = lock_delay[1];
+        seen_before = realign_seen[1];
+        snapshot(1'b0, kind);
+        waited = 0;
+        while (lock_delay[1] == delay_before && waited < 3000) begin
+            cycles(1);
+            waited++;
+        end
+        if (lock_delay[1] - core_target(1) < 100 && core_target(1) - lock_delay[1] < 100) begin
+            fail($sformatf("XQ is at 0x%04h, too near its target 0x%04h to be slewing when the override lands",
+                           lock_delay[1], core_target(1)));
+        end
+        reg_write(REG_OVERRIDE + 12'd4, 32'h8000_5F80);
+        commit();
+        wait_settled(4'hF, 6000, "override on XQ while it slews");
+        if (realign_seen[1] != seen_before + 1) begin
+            fail($sformatf("XQ realigned %0d times for one override during its slew", realign_seen[1] - seen_before));
+        end
+        status_expect(REG_LANE + 12'd4, 32'h0000_5F80, 32'h0000_FFFF, "LANE_1 target after an override during its slew");
+
+        // XQ's override released with a new origin in one transfer: XQ takes
+        // the override delay less the new origin, and stays put
+        reg_write(REG_OVERRIDE + 12'd4, 32'h0000_5F80);
+        reg_write(REG_BASE_DELAY, 32'h0000_6020);
+        commit();
+        wait_settled(4'hF, 6000, "release of XQ with a new origin");
+        cycles(STATUS_CYCLES);
+        check_estimator("release of XQ with a new origin");
+        reg_expect(REG_LANE + 12'd4, 32'h0000_5F80, 32'h0000_FFFF, "LANE_1 target after its release with a new origin");
+
+        // LOOP_GAIN committed ever later in a tracking pass. The outcome
+        // moves from the new gains to the old ones, through one pass with
+        // the old kp and the new ki, which are loaded eight cycles apart.
+        // The tributaries' outputs are not followed meanwhile.
+        for (int t = 1; t < tributaries; t++) begin
+            check_mode[t] = CHECK_IDLE;
+        end
+        profiles_lagging(1.0, -0.7, 0.4);
+        outcome_last = GAIN_NEW;
+        mixed_seen = 1'b0;
+        for (int n = 0; n < SWEEP_PASSES && outcome_last != GAIN_OLD; n++) begin
+            old_gain = core_gain;
+            new_gain = (old_gain == GAIN_LOW) ? GAIN_HIGH : GAIN_LOW;
+            for (int t = 1; t < tributaries; t++) begin
+                integral_held[t] = u_estimator.integral[t];
+            end
+            u_tap.offer(128, 127, 1'b0);
+            first = u_tap.last_beat_cycle;
+            kind = u_estimator.pass();
+            repeat (SWEEP_FIRST + n) @(posedge hclk);
+            reg_write(REG_LOOP_GAIN, new_gain);
+            commit();
+            wait_tracked(first);
+            gains_used(old_gain, new_gain, integral_held, outcome);
+            check_estimator($sformatf("LOOP_GAIN committed %0d hclk cycles after the snapshot", SWEEP_FIRST + n));
+            note($sformatf("LOOP_GAIN committed %0d hclk cycles after the snapshot: %s", SWEEP_FIRST + n,
+                           (outcome == GAIN_NEW) ? "new gains" : (outcome == GAIN_MIXED) ? "old kp with new ki" : "old gains"));
+            if (n == 0 && outcome != GAIN_NEW) begin
+                fail("the gain sweep began after the pass had loaded its gains");
+            end
+            if (outcome >= 0 && outcome < outcome_last) begin
+                fail("a later LOOP_GAIN commit reached an earlier part of the pass");
+            end
+            if (outcome == GAIN_MIXED) begin
+                mixed_seen = 1'b1;
+            end
+            if (outcome >= 0) begin
+                outcome_last = outcome;
+            end
+        end
+        if (outcome_last != GAIN_OLD) begin
+            fail($sformatf("LOOP_GAIN committed %0d hclk cycles after the snapshot still reached the pass",
+                           SWEEP_FIRST + SWEEP_PASSES - 1));
+        end
+        if (!mixed_seen) begin
+            fail("no pass took kp and ki from different LOOP_GAIN settings");
+        end
+
+        // A new origin realigns every lane, and the checkers follow them
+        // again from their word offsets
+        reg_write(REG_BASE_DELAY, 32'h0000_6100);
+        commit();
+        for (int t = 1; t < tributaries; t++) begin
+            check_seek(t, core_cycle + 800, lock_offset[t], 0);
+        end
+        wait_locked(4'hF, 1200, "new origin after the gain sweep");
+        wait_settled(4'hF, 6000, "new origin after the gain sweep");
+
+        // ESTIMATOR.acquire during a tracking pass: the pass ends as it
+        // began, and acquisition follows without a wait
+        profiles_lagging(-0.3, 0.5, -0.6);
+        u_tap.offer(128, 127, 1'b0);
+        pass_model(u_tap.last_beat_cycle, kind);
+        reg_write(REG_ESTIMATOR, 32'h0028_0003);
+        commit();
+        wait_pass(kind);
+        check_estimator("ESTIMATOR.acquire during a tracking pass");
+
+        // Estimator disabled during an acquisition pass: the pass ends with
+        // no result, so the next snapshot after the enable is read at once
+        profiles_lagging(3.0, -2.0, 1.0);
+        u_tap.offer(128, 127, 1'b0);
+        cycles(300);
+        reg_write(REG_ESTIMATOR, 32'h0028_0000);
+        commit();
+        cycles(STATUS_CYCLES);
+        check_estimator("estimator disabled during an acquisition pass");
+        reg_write(REG_ESTIMATOR, 32'h0028_0001);
+        commit();
+
+        // Restart of YI during an acquisition pass: the pass applies its
+        // steps, and the estimator stays in acquisition
+        profiles_lagging(-2.0, 2.0, -1.0);
+        reg_read(REG_CORRECTION + 12'd4, data);
+        u_tap.offer(128, 127, 1'b0);
+        pass_model(u_tap.last_beat_cycle, kind);
+        lane_reset_pulse(2, 40);
+        u_tap.wait_ready(400);
+        waited = 0;
+        do begin
+            cycles(256);
+            waited += 256;
+            reg_read(REG_CORRECTION + 12'd4, correction_now);
+        end while (correction_now[17:0] == data[17:0] && waited < pass_bound(u_estimator.STATE_ACQUISITION));
+        wait_locked(4'hF, 600, "restart of YI during an acquisition pass");
+        cycles(STATUS_CYCLES);
+        check_estimator("restart of YI during an acquisition pass");
+        wait_settled(4'hF, 6000, "steps after the restart of YI");
+
+        // A snapshot completed while YQ restarts is discarded at once
+        reg_read(REG_SNAPSHOTS, data);
+        fork
+            lane_reset_pulse(3, 400);
+            begin
+                cycles(30);
+                u_tap.offer(128, 127, 1'b1);
+                u_tap.wait_ready(400);
+                if (u_tap.ready_low_cycles > 8) begin
+                    fail($sformatf("tap_ready was low for %0d cycles after a snapshot completed during a lane restart",
+                                   u_tap.ready_low_cycles));
+                end
+            end
+        join
+        wait_locked(4'hF, 600, "restart of YQ with a snapshot");
+        cycles(STATUS_CYCLES);
+        check_estimator("snapshot during the restart of YQ");
+        reg_expect(REG_SNAPSHOTS, data + 32'd1, 32'h0000_FFFF, "SNAPSHOTS after a snapshot during a lane restart");
+        cycles(300);
+    endtask
+
+    // Tap beats on the edges of both synchronous resets, and AHB requests
+    // that meet the transfer or the core's own updates
+    task automatic run_edges();
+        logic [31:0] data;
+        bit          error;
+        int          waits;
+        longint      release_cycle;
+        longint      open_cycle;
+        longint      first_valid;
+
+        // Snapshots are counted and discarded by the disabled estimator
+        setting(REG_ESTIMATOR, ESTIMATOR_RESET & ~32'h1);
+        start_default(1'b0);
+        wait_settled(4'hF, 2000, "start");
+        u_tap.gap_percent = 0;
+        u_tap.ready_rule_active = 1'b0;
+
+        // A CLEAR written while the transfer's acknowledge clears CLEAR
+        // waits for it, and is applied once by the next transfer
+        u_tap.offer(128, 127, 1'b1);
+        reg_write(REG_CLEAR, 32'h0000_0010);
+        settings_land(core_cycle, NEVER, 1'b0);
+        u_ahb.access(1'b1, REG_COMMIT, 3'd2, 32'h1, data, error, waits);
+        u_ahb.access(1'b1, REG_CLEAR, 3'd2, 32'h0000_0010, data, error, waits);
+        shadow_store(REG_CLEAR, 32'h0000_0010);
+        commit_writes++;
+        if (waits == 0) begin
+            fail("a CLEAR write during a transfer took no wait state");
+        end
+        reg_expect(REG_CLEAR, 32'h0000_0010, MASK_CLEAR, "CLEAR written while its transfer ended");
+        status_expect(REG_SNAPSHOTS, 32'h0, 32'h00FF_FFFF, "SNAPSHOTS after CLEAR");
+        u_tap.offer(128, 127, 1'b1);
+        status_expect(REG_SNAPSHOTS, 32'h1, 32'h00FF_FFFF, "SNAPSHOTS before the second CLEAR is committed");
+        commit();
+        reg_expect(REG_CLEAR, 32'h0, MASK_CLEAR, "CLEAR after the transfer that applied it");
+        status_expect(REG_SNAPSHOTS, 32'h0, 32'h00FF_FFFF, "SNAPSHOTS after the second CLEAR");
+
+        // Counters clear before the realignments of the same transfer, and
+        // the four lanes' realignments in one cycle each count
+        reg_write(REG_CLEAR, 32'h0000_0010);
+        reg_write(REG_BASE_DELAY, 32'h0000_6041);
+        commit();
+        wait_settled(4'hF, 3000, "BASE_DELAY 0x6041 with CLEAR");
+        cycles(STATUS_CYCLES);
+        for (int t = 0; t < tributaries; t++) begin
+            reg_expect(REG_LANE + 12'(4 * t), 32'h0001_0000, 32'h00FF_0000,
+                       $sformatf("LANE_%0d realignments after CLEAR and a new origin in one transfer", t));
+        end
+
+        // Core reset while a transfer is in flight: the core takes its reset
+        // values, then the shadows
+        reg_write(REG_BASE_DELAY, 32'h0000_5FD3);
+        settings_land(core_cycle, NEVER, 1'b0);
+        u_ahb.access(1'b1, REG_COMMIT, 3'd2, 32'h1, data, error, waits);
+        commit_writes++;
+        core_reset_pulse(12, 1'b0);
+        wait_locked(4'hF, 1200, "core reset during a transfer");
+        wait_settled(4'hF, 4000, "core reset during a transfer");
+        status_expect(REG_LANE, 32'h0000_5FD3, 32'h0000_FFFF, "LANE_0 target after a core reset during a transfer");
+        reg_read(REG_COMMIT, data);
+        if (data[0]) begin
+            fail("COMMIT still in flight after a core reset during a transfer");
+        end
+
+        // A beat on the edge that first samples core_rst_n low is taken and
+        // its snapshot discarded. A beat offered at the release waits for
+        // the start.
+        fork
+            u_tap.offer(128, 127, 1'b1);
+            begin
+                cycles(40);
+                fork
+                    core_reset_pulse(10, 1'b1);
+                    begin
+                        wait (core_rst_n === 1'b0);
+                        expect_beat(1'b1, "on the edge that first samples core_rst_n low");
+                        wait (core_rst_n === 1'b1);
+                        release_cycle = core_cycle + 1;
+                        expect_beat(1'b0, "on the edge that first samples core_rst_n high");
+                    end
+                join
+            end
+        join
+        fork
+            begin
+                wait (tap_ready === 1'b1);
+                open_cycle = core_cycle;
+            end
+            begin
+                wait (out_valid !== 4'h0);
+                first_valid = core_cycle;
+            end
+        join
+        note($sformatf("after the core reset tap_ready rose %0d cycles after the release and the first valid word followed %0d cycles later",
+                       open_cycle - release_cycle, first_valid - open_cycle));
+        if (open_cycle - release_cycle < 8 || open_cycle > first_valid) begin
+            fail("tap_ready rose after the core reset before the start");
+        end
+        wait (!u_tap.request_pending);
+        wait_locked(4'hF, 1200, "core reset with a beat at each edge");
+        status_expect(REG_SNAPSHOTS, 32'h1, 32'h00FF_FFFF, "SNAPSHOTS after a core reset with a beat at each edge");
+
+        // The tap link takes beats on the hclk edges at which hresetn falls
+        // and rises
+        reg_read(REG_SNAPSHOTS, data);
+        fork
+            u_tap.offer(128, 127, 1'b1);
+            begin
+                cycles(20);
+                fork
+                    ahb_reset_pulse(6, 32'h0000_2010);
+                    begin
+                        wait (hresetn === 1'b0);
+                        @(negedge core_clk);
+                        expect_beat(1'b1, "as hresetn falls");
+                        u_tap.ready_high_required = 1'b1;
+                        wait (hresetn === 1'b1);
+                        @(negedge core_clk);
+                        expect_beat(1'b1, "as hresetn rises");
+                        u_tap.ready_high_required = 1'b0;
+                    end
+                join
+            end
+        join
+        wait_settled(4'hF, 6000, "AHB reset with beats");
+        status_expect(REG_SNAPSHOTS, data + 32'd1, 32'h0000_FFFF, "SNAPSHOTS after beats across an AHB reset");
+
+        // AHB reset while a transfer is in flight: the transfer that follows
+        // the reset brings the core to the shadows' reset values
+        reg_write(REG_BASE_DELAY, 32'h0000_6077);
+        settings_land(core_cycle, NEVER, 1'b0);
+        u_ahb.access(1'b1, REG_COMMIT, 3'd2, 32'h1, data, error, waits);
+        ahb_reset_pulse(5, 32'h0000_1020);
+        wait_settled(4'hF, 6000, "AHB reset during a transfer");
+        status_expect(REG_LANE, 32'(DELAY_RESET), 32'h0000_FFFF, "LANE_0 target after an AHB reset during a transfer");
+        check_register_shadows("after an AHB reset during a transfer");
+        reg_read(REG_COMMIT, data);
+        if (data[0] || data[31:16] > 16'd1) begin
+            fail($sformatf("COMMIT reads 0x%08h after an AHB reset during a transfer and no commit since", data));
+        end
+        cycles(300);
     endtask
 
     // ======================================================================
@@ -2130,6 +2597,8 @@ module dsk_top_tb;
             "ahb":       run_ahb();
             "drift":     run_drift();
             "start":     run_start();
+            "collide":   run_collide();
+            "edges":     run_edges();
             default:     fail($sformatf("unknown test %s", test));
         endcase
 
