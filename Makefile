@@ -86,14 +86,14 @@ lane-views: lane-final
 
 lane: lane-views
 
-# Slew repair on the routed lane, then the flow's final report and GDS of
-# the repaired database as the variant eco. Its detailed routing did not
-# converge in its first trial, so the hand-off is still the flow's result.
-
+# Slew repair on the routed lane by splitting each net over the limit, then
+# the flow's final report and GDS of the repaired database as the variant
+# eco. Its detailed routing goes over the whole lane and did not converge
+# in its trial (R4), so the hand-off is still the flow's result.
 lane-eco: lane-final
 	mkdir -p $(LANE_ECO) $(BUILD)/dsk_lane/logs/asap7/dsk_lane/eco
 	DSK_ECO_IN=$(LANE_RESULTS) DSK_ECO_OUT=$(LANE_ECO) DSK_THREADS=$(NUM_CORES) \
-	    openroad -exit -no_init flow/scripts/lane_eco.tcl \
+	    openroad -exit -no_init flow/scripts/lane_slew_split.tcl \
 	    > $(BUILD)/dsk_lane/logs/asap7/dsk_lane/eco/6_0_eco.log 2>&1
 	cp $(LANE_ECO)/6_1_fill.sdc $(LANE_ECO)/6_final.sdc
 	$(LANE) FLOW_VARIANT=eco do-6_report do-gds
