@@ -98,6 +98,12 @@ lane-eco: lane-final
 	cp $(LANE_ECO)/6_1_fill.sdc $(LANE_ECO)/6_final.sdc
 	$(LANE) FLOW_VARIANT=eco do-6_report do-gds
 
+# Renames the nets that kept an output port's name behind a scan output
+# buffer; only T3's database, built before scan_out_buffers.tcl renamed
+# them itself, needs it
+top-port-nets:
+	DSK_RESULTS=$(TOP_RESULTS) openroad -exit -no_init flow/scripts/port_net_names.tcl
+
 # The routed lane and its whole sign-off run
 lane-signoff: lane-views
 	signoff run signoff/dsk_lane.toml
@@ -106,7 +112,7 @@ LANE_REPORTS = $(BUILD)/dsk_lane/reports/asap7/dsk_lane/base
 LANE_LOGS    = $(BUILD)/dsk_lane/logs/asap7/dsk_lane/base
 LANE_ROUTE   = $(LANE_LOGS)
 
-.PHONY: lane-report lane-image top-image top-ir-map
+.PHONY: lane-report lane-image top-image top-ir-map top-port-nets
 
 # Key lines of the routed lane's reports and of its last sign-off run
 lane-report:

@@ -60,7 +60,9 @@ set lane_names {u_lane_xi u_lane_xq u_lane_yi u_lane_yq}
 set lane_views [expr {[info exists ::env(DSK_LANE_VIEWS)] ? $::env(DSK_LANE_VIEWS) : "build/dsk_lane/views"}]
 set view_corner [dict get {SS slow TT typical FF fast} \
     [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]]
-set lane_timing_views [llength [get_lib_cells -quiet */dsk_lane]]
+# The views' libraries are dsk_lane_CORNER; early sign-off reads the lane
+# as a black box, whose converter budget then counts from the edge alone
+set lane_timing_views [llength [get_lib_cells -quiet dsk_lane_*/dsk_lane]]
 for {set t 0} {$t < 4} {incr t} {
     set lane_edge($t) [at_mean_arrival lane_clk$t]
     set converter [get_ports "adc${t}_data\[*\] adc${t}_valid"]

@@ -40,8 +40,13 @@ LANE_VIEW_FILES  = $(LANE_VIEWS)/dsk_lane.lef \
                    $(foreach corner,slow typical fast,$(LANE_VIEWS)/dsk_lane_$(corner).lib \
                        $(LANE_VIEWS)/dsk_lane_$(corner)_clocks.tcl)
 
+TOP_FLOW_SCRIPTS = top_outline top_pins top_macros top_pdn top_clock_tree top_clock_repair \
+                   top_lane_feeds top_route_repair top_final_rc top_final_report top_clock_lib \
+                   top_clock_report top_slack_report top_geometry pins scan_swap scan_stitch \
+                   scan_order scan_out_buffers connect_supplies place_repair timing_classes \
+                   hold_mend synth
 TOP_FLOW_INPUTS  = $(call config_sources,flow/dsk_top/config.mk) flow/dsk_top/config.mk \
-                   'flow/scripts/*.tcl' 'constraints/dsk_top_*.sdc' \
+                   $(patsubst %,flow/scripts/%.tcl,$(TOP_FLOW_SCRIPTS)) 'constraints/dsk_top_*.sdc' \
                    $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.gds
 
 # ==========================================================================

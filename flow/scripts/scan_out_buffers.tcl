@@ -20,14 +20,19 @@ foreach bterm [$block getBTerms] {
     }
     # A port already behind a buffer of its own, or driven by a hardened
     # block's output, keeps its driver
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && \
-            [llength [$net getITerms]] == 1} {
-        continue
-    }
-    if {$driver ne "" && [[$driver getMaster] isBlock]} {
-        continue
+    if {$driver ne ""} {
+        set cell [lindex [get_lib_cells -quiet [[$driver getMaster] getName]] 0]
+        if {[[$driver getMaster] isBlock] || ($cell ne "" && [get_property $cell is_buffer] && \
+                [llength [$net getITerms]] == 1)} {
+            continue
+        }
     }
     set index  [string map {[ "" ] ""} [string range [$bterm getName] 8 end]]
+    # The port's old net would keep the port's name and read as the port in
+    # Verilog, with two drivers (T3)
+    if {[$net getName] eq [$bterm getName]} {
+        $net rename scan_out_${index}_drive
+    }
     set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
     set output [odb::dbNet_create $block scan_out_net_$index]
     $bterm disconnect
