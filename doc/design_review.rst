@@ -91,3 +91,37 @@ R5    serious   A one-word gap in ``adc_valid`` held the write        The write 
                 without a flag.                                       marked invalid and clears ``out_valid`` for the
                                                                       words that use it.
 ====  ========  ====================================================  ====================================================  ==============================
+
+4 Later changes
+===============
+
+The first routed runs (R3 for the lane, T2 for the top) and flat timing
+across both levels changed the budgets, the views and the floorplan. Each
+change below was worked through in the same way as the plan.
+
+====  ========  ====================================================  ====================================================  ==============================
+ID    Severity  Failing case                                          Fix                                                   Covered by
+====  ========  ====================================================  ====================================================  ==============================
+C1    serious   The top reads the lanes as views and sees no          The top's setup budget for the converter ports        ``make check-flat-timing``
+                register of ``lane_clk<t>``, so its converter budget  counts from the lane's clock pin plus the late        (R4 and T3: +7.9 ps), top
+                counted from the port's edge, 200 ps before the       arrival of the lane's reference register, which the   sign-off ``slack`` (T2
+                capture registers' mean arrival. Hold delay added     view session writes per corner. Hold keeps the        re-timed: -50.4 ps seen at
+                for that edge then took setup: flat, the converter    port's edge.                                          the top, -65.1 ps flat)
+                words missed by 65.1 ps while the top passed them.
+                The lane clock chains' scan inputs have the same
+                fault, still open (-129.2 ps flat, T3).
+C2    moderate  The lane's views held arcs taken at an ideal input    Setup arcs are taken at 100 ps (SS), hold arcs at an  ``make check-flat-timing``,
+                edge. At a pin driven with 76 ps, ``rd_count``'s      ideal edge, clock pins at the top's clock edge, and   top sign-off ``electrical``
+                setup was 25 ps short of flat timing.                 each data pin declares its edge as max_transition.
+C3    moderate  The lane clock's chain ended mid-lane, about 115 um   Chain 0's ports sit at the lane's west end, by the    top sign-off ``slack``
+                from its flops, and left the lane 400 ps after the    write registers, and the top's ``scan_in[0]`` and     (``output_setup``)
+                top's clock edge: the top's scan output missed its    ``scan_out[12]`` follow them.
+                half-period budget by 81 ps.
+C4    moderate  Scan links stitched before the tree changed clock     Chains are ordered again by clock leaf after the      lane sign-off ``slack``,
+                leaf at 2,800 links, and a 20 ps hold margin          tree, and the hold margin is 15 ps. A link on one     ``make check-channels``
+                buffered links on one leaf too: 6,864 hold buffers    leaf has 15 to 18 ps of hold slack at FF by itself.
+                and 58.4% utilization against 54%.
+C5    serious   A cell in the 2.16 um gap between the top's RAMs      A placement blockage over the gap, a RAM grid halo    top sign-off ``ir``
+                dropped 6.65% (VDD) and 9.02% (VSS), and the RAMs'    of 0.54 um, and M5 straps every 1.08 um and M6 over
+                own pins 4.3%, against 2.5%.                          each RAM.
+====  ========  ====================================================  ====================================================  ==============================

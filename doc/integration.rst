@@ -20,11 +20,11 @@ by their views or flat. The behaviour at the ports is given in the DSK
 Skew Aligner Interface Datasheet, and the structure and margins in the DSK
 Skew Aligner Specification.
 
-The block is not signed off. The figures in this datasheet come from the
-lane run R3 and the top run T2, whose sign-off verdicts are OPEN and FAIL
-(section 9), and from the checks run on both together (R3 and T2). They
-will be replaced by the figures of the closing runs, and each stands in a
-table beside the run that made it. The corners are those of ASAP7: SS at
+The block is not signed off. The closing runs are the lane's R4 and the
+top's T3 (section 9). Sections 6.2, 6.3 and 9 give their figures; the
+other tables still give those of the earlier runs R3 and T2, each beside
+the run that made it, where R4 and T3 were not measured again. The pins
+of the lanes' lane clock chains moved after T2 (sections 2.2 and 2.3). The corners are those of ASAP7: SS at
 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
 
 2 Placement
@@ -364,15 +364,17 @@ of sign-off at the workload's power. The figures are estimates, because
 the power of each memory is that of its typical Liberty view with a fixed
 3 mW for each regfile and 4 mW for each RAM added.
 
-=========  ==================  =====================  =====================  =====
-Level      Share               VDD                    VSS                    Run
-=========  ==================  =====================  =====================  =====
-dsk_lane   0.5% (3.5 mV)       0.347% (2.43 mV)       0.330% (2.31 mV)       R3
-dsk_top    2.5% (17.5 mV)      6.65% (46.6 mV), miss  9.02% (63.1 mV), miss  T2
-=========  ==================  =====================  =====================  =====
+=========  ==================  ========================  ========================  =====
+Level      Share               VDD                       VSS                       Run
+=========  ==================  ========================  ========================  =====
+dsk_lane   0.5% (3.5 mV)       0.386% (2.70 mV)          not reported apart        R4
+dsk_top    2.5% (17.5 mV)      15.73% (110.1 mV), miss   14.94% (104.6 mV), miss   T3
+=========  ==================  ========================  ========================  =====
 
 The lane's drop is measured from its M6 pins, and the top's from the feed
-points with each lane as a macro.
+points with each lane as a macro that draws its own run's 57.67 mW at one
+terminal in its centre, where the top's worst drop lies (lane YQ). T2's
+6.65% counted no lane current. ``runs/ir_dsk_top.png`` maps the top's drop.
 
 6.3 Power on the workload
 -------------------------
@@ -386,13 +388,12 @@ every figure is an estimate. The table gives it.
 =========================  ==========  ==========  ==========  ==========  ===========
 Level                      Total       Clock       Memories    Leakage     Run
 =========================  ==========  ==========  ==========  ==========  ===========
-dsk_lane, each             59.23 mW    7.80 mW     18.51 mW    0.31 mW     R3
-dsk_top, own cells, RAMs   22.53 mW    3.09 mW     14.31 mW    0.28 mW     T2
-Block, 4 lanes and top     259.4 mW                                        R3 and T2
+dsk_lane, each             57.67 mW                                        R4
+Block, 4 lanes and top     253.4 mW                245.0 mW                T3
 =========================  ==========  ==========  ==========  ==========  ===========
 
-The block's total is the sum of the two runs' figures, not a measurement
-of its own.
+The top's run counts each lane at its own run's 57.67 mW; its memories
+column holds the lanes and the RAMs.
 
 7 Scan
 ======
@@ -494,25 +495,22 @@ that miss.
 =================================  =========  ====================================================================  ===========
 Item                               Kind       Figure                                                                Run
 =================================  =========  ====================================================================  ===========
-Lane slew                          sign-off   0.343 ns at SS and 0.365 ns at FF on one net in ``u_window``          R3
-                                              against 0.32 ns. The lane is OPEN.
-Top scan output buffer             sign-off   ``scan_out[16]`` meets the last flop of chain 16 with no buffer       T2
-Top setup, lanes' scan outputs     sign-off   -81.0 ps in ``func`` at SS, ``u_lane_xq/scan_out[0]`` to              T2
-                                              ``scan_out[4]``, 4 of 571 endpoints
-Top hold at FF                     sign-off   -0.6 ps, ``scan_in[12]`` to ``u_lane_yq/scan_in[0]``                  T2
-Top static IR drop                 sign-off   6.65% ``VDD`` and 9.02% ``VSS`` against 2.5%, between the RAMs        T2
-Top level check                    sign-off   The lane's own sign-off is OPEN, not PASS                             R3 and T2
-Lane utilization                   own        58.4% of the core against 54% plus or minus 3                         R3
-Flat setup at SS, ``func``         own        -65.1 ps from ``adc*_data`` into the lanes' write registers,          R3 and T2
-                                              -32.7 ps from ``u_start/rd_count`` into ``u_lane_yq``, -0.6 ps from
-                                              ``tap_last``
+Lane slew                          sign-off   0.327 ns at SS and 0.349 ns at FF on one select net in                R4
+                                              ``u_horner_2`` against 0.32 ns. The lane is OPEN.
+Top setup, lanes' scan outputs     sign-off   -14.8 ps in ``func`` at SS, ``u_lane_yi/scan_out[0]`` to              T3
+                                              ``scan_out[8]``, 3 of 571 endpoints
+Top hold at FF, shift mode         sign-off   -3.3 ps on four converter pins                                        T3
+Top static IR drop                 sign-off   15.73% ``VDD`` and 14.94% ``VSS`` against 2.5%, at lane YQ            T3
+Top level check                    sign-off   The lane's own sign-off is OPEN, not PASS                             R4 and T3
+Flat setup at SS, ``func``         own        -129.2 ps from ``scan_in[0]`` into XI's lane clock chain, -32.0 to    R4 and T3
+                                              -39.8 ps for the other lanes
 =================================  =========  ====================================================================  ===========
 
-The top's own run met the converter budget, which the flat check misses.
-The likely cause, not yet confirmed path by path, is where the 400 ps
-count from. The top's run counts them from the lane clock at the lane
-pins, and the flat check from the lanes' registers (section 3.2). Until
-this is closed, the converter budget of section 5.1 is not met flat.
+The converter words now meet flat setup (+7.9 ps at SS). The top counts
+their setup budget from the lane's clock pin plus the late arrival of the
+lane's reference register, which each view's ``dsk_lane_CORNER_clocks.tcl``
+gives, and their hold budget from the converter clock's edge at the port.
+The lane clock chains' scan inputs still count from the edge for setup.
 
 The views carry the following limits as well.
 

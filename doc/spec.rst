@@ -578,8 +578,8 @@ through one buffer each in the west column at the height of their channel.
 The regfiles are stacked at the lane's west edge with 4.32 um between them,
 mirrored so that their pins face east. The top's RAMs sit at mid-height
 against the core's east edge with 2.16 um between them, where ``core_clk``
-and ``core_rst_n`` enter. A placement blockage keeps cells out of that
-gap, where the supply straps are sparse. Each RAM has its own M5
+and ``core_rst_n`` enter. The rows in that gap end at the RAMs' west
+halo, so that no cell sits where the supply straps are sparse. Each RAM has its own M5
 straps every 1.08 um and M6 straps every 2.7 um over its M4 supply rails.
 
 The IR-drop limit of 3% per rail is shared between the levels: 0.5% inside a
