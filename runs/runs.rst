@@ -11,7 +11,9 @@ The table lists every run that decided something. R2 ran on the working
 tree of df51b1a with edits that landed, changed, in 6cd0446. T1 was a trial
 of the top on early lane views; its figures are from its global route.
 T2's worst setup is at the lanes' scan outputs; its registers meet setup
-by 3.25 ps. Timing is setup at SS
+by 3.25 ps. T3a was a trial of the top on R4's tree-stage views, to global
+routing. T3's database had seven net names fixed after routing (``make
+top-port-nets``, no shape changed). Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -26,4 +28,7 @@ R2   dsk_lane  df51b1a  sign-off   +1.9    0       +1.6     0         0         
 R3   dsk_lane  6cd0446  sign-off   +12.8   0       +9.7     0         0           15,004 (die)  ``r2_r3_lane_signoff.rst``
 T1   dsk_top   8d7de65  grt        -393.9  -584.0  +14.8    114       not run     79,376 (die)  ``t1_t2_top.rst``
 T2   dsk_top   d53cf24  sign-off   -81.0   -300.6  -0.6     0         0           79,376 (die)  ``t1_t2_top.rst``
+R4   dsk_lane  f9fd2bc  sign-off   +14.2   0       +10.5    0         0           15,004 (die)  ``r4_t3.rst``
+T3a  dsk_top   0d60307  grt        -2.9    -3.7    -10.1    0         not run     79,376 (die)  ``r4_t3.rst``
+T3   dsk_top   c2edd7f  sign-off   -14.8   -17.3   -3.3     0         0           79,376 (die)  ``r4_t3.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
