@@ -21,6 +21,13 @@ if {[info exists ::env(DSK_SCAN_FREE)]} {
     # Both settle long before a shift at 10 ns, so the flow does not hold
     # them to the functional period
     set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+    # Slew on long select nets: a BUFx10 on 44 loads over 72 um read 0.25 ns
+    # at global route and 0.35 ns once extracted (run R4). The flow splits
+    # every net above 32 loads and repairs to 250 ps, so that routing keeps
+    # margin to the 320 ps limit.
+    set_max_fanout 32 [current_design]
+    set_max_transition 250 [current_design]
 } else {
     # Functional mode: scan shift and the reset bypass are off
     set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -395,11 +395,12 @@ foreach clock {core_clk lane_clk} {
 
 # ---- Regfile clock pins ----------------------------------------------------
 
-# Each regfile is clocked 30 ps ahead of the mean arrival at its clock's
+# Each regfile is clocked 20 ps ahead of the mean arrival at its clock's
 # registers. Its inputs then meet the 50 ps hold of the regfile with few
 # buffers, and its output, 218 ps after the clock, keeps the read
-# registers' hold.
-set regfile_lead 30
+# registers' hold. A lead of 30 ps put core_clk's flat skew at 101.8 ps
+# (regfile read clock of one lane against another lane's registers).
+set regfile_lead 20
 foreach entry $::regfile_clock_pins {
     lassign $entry inst_name pin_name root_name
     set iterm  [[$block findInst $inst_name] findITerm $pin_name]
