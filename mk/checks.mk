@@ -34,11 +34,11 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenROAD|OpenSTA|Features|License|This |under |Components)'
 
 .PHONY: checks check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
-.PHONY: check-flat-clocks check-ram-enable
+.PHONY: check-flat-clocks check-ram-enable check-top-ir
 .PHONY: check-cases
 
 checks: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
-        check-flat-clocks check-ram-enable
+        check-flat-clocks check-ram-enable check-top-ir
 
 # ==========================================================================
 # Checks
@@ -52,6 +52,16 @@ check-gray-bus:
 
 check-latency:
 	python3 scripts/check_latency.py --work $(CHECKS_BUILD)/latency/rtl
+
+# Static drop at the top with each lane's current spread over its M6 pins,
+# from the last sign-off runs' power of both levels
+CHECK_TOP_SIGNOFF  ?= $(CURDIR)/build/signoff/dsk_top
+CHECK_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/dsk_lane
+
+check-top-ir:
+	python3 scripts/check_top_ir.py --odb $(CHECK_TOP_ODB) \
+	    --instances $(CHECK_TOP_SIGNOFF)/power/instances.tsv \
+	    --lane-report $(CHECK_LANE_SIGNOFF)/report.json --out $(CHECKS_BUILD)/top_ir
 
 check-slvt:
 	python3 scripts/check_slvt.py --top $(CHECK_TOP_ODB) --lane $(CHECK_LANE_ODB)
@@ -128,6 +138,10 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	    DSK_WORK=$(CHECKS_BUILD)/ram_enable/case scripts/check_ram_enable.sh tests/cases/check_ram_enable)
 	$(call expect_fail,latency,^FAIL  latency XI,\
 	    python3 scripts/check_latency.py --override tests/cases/check_latency --work $(CHECKS_BUILD)/latency/case)
+	$(call expect_fail,top_ir,^FAIL  ir VDD,\
+	    python3 scripts/check_top_ir.py --odb $(CHECK_TOP_ODB) --config tests/cases/check_top_ir/one_pad.toml \
+	    --instances $(CHECK_TOP_SIGNOFF)/power/instances.tsv \
+	    --lane-report $(CHECK_LANE_SIGNOFF)/report.json --out $(CHECKS_BUILD)/cases/top_ir)
 	$(call expect_fail,slvt,^FAIL  SLVT share dsk_lane,\
 	    python3 scripts/check_slvt.py --top tests/cases/check_slvt/dsk_top.v --lane tests/cases/check_slvt/dsk_lane.v)
 	$(call expect_fail,channels_lane,^FAIL  utilization,\

@@ -5,8 +5,8 @@
 
 # Run as: openroad -exit -no_init flow/scripts/pad_sources.tcl with DSK_ODB
 # set. Pads of 16 um sit on a 50 um grid, VDD and VSS alternating, and each
-# feeds every M9 strap of its net under its footprint. The lines printed go
-# under [power] in signoff/dsk_top.toml.
+# feeds every M9 strap of its net along the whole footprint, with a point
+# every 2 um. The lines printed go under [power] in signoff/dsk_top.toml.
 
 read_db $::env(DSK_ODB)
 set block [ord::get_db_block]
@@ -14,6 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set pitch 50.0
 set half  8.0
+set step  2.0
 
 set straps {VDD {} VSS {}}
 foreach name {VDD VSS} {
@@ -40,8 +41,11 @@ for {set row 0} {$row < $rows} {incr row} {
         set x [expr {$x0 + $column * $pitch}]
         set y [expr {$y0 + $row * $pitch}]
         foreach strap [lsort -unique -real [dict get $straps $net]] {
-            if {abs($strap - $x) <= $half} {
-                dict lappend points $net [format {["M9", %.3f, %.3f]} $strap $y]
+            if {abs($strap - $x) > $half} {
+                continue
+            }
+            for {set along [expr {$y - $half + 1.0}]} {$along <= $y + $half - 1.0} {set along [expr {$along + $step}]} {
+                dict lappend points $net [format {["M9", %.3f, %.3f]} $strap $along]
             }
         }
     }

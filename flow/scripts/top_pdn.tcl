@@ -11,17 +11,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---- Core grid -------------------------------------------------------------
 
 # M5 and M6 straps feed the top's own rows and stop at the lanes, whose
-# abstracts block M1 to M6. M7 crosses the lanes and M8 and M9 carry the
-# supply from the pads. The cut pitches keep V6 and V8 within the deck's
-# spacing.
+# abstracts block M1 to M6. M7 crosses the lanes and lands on their M6
+# pins every 2.7 um, and M8 and M9 carry the supply from the pads at the
+# kit's widest strap. The kit gives M7 to M9 0.4 ohm a square: with M8 and
+# M9 at 1.6 um, M7 every 10.8 um and the lanes' currents, the drop was 9.2%
+# at the pad footprints (T3's database). The cut pitches keep V6 and V8
+# within the deck's spacing.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 16.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 0.4   -pitch 4.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 0.4   -pitch 4.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
