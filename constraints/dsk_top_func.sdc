@@ -49,31 +49,57 @@ set hclk_edge [at_mean_arrival hclk]
 
 # ---- Converter side (lane_clk0 to lane_clk3) -------------------------------
 
-# The converter words are captured inside the lanes. Where the lanes are
-# read as timing views, no register of lane_clk<t> is visible here and the
-# mean arrival falls back to the clock's edge at the port, which would give
-# setup the lane's whole insertion delay for free. The setup budget then
-# counts from the lane's clock pin plus the late arrival, inside the lane,
-# of the register that the lane's own budgets count from, which its views
-# report; hold keeps the edge, which is the stricter.
+# The converter words and the lane clock chains' scan inputs are captured
+# inside the lanes. Where the lanes are read as timing views, no register
+# of lane_clk<t> is visible here and the mean arrival falls back to the
+# clock's edge at the port, which would give setup the lane's whole
+# insertion delay for free. Their setup budget then counts from the lane's
+# clock pin plus the late arrival, inside the lane, of the register that
+# the lane's own budgets count from, which its views report.
+#
+# Hold counts from the edge at the port. OpenSTA keeps one reference pin
+# for both limits of a port's delay, so the minimum takes back the clock's
+# early arrival at the lane's pin (hold/shift/FF read -3.3 ps while func,
+# which started 17 ps late, read +13.8 ps, T3).
 set lane_names {u_lane_xi u_lane_xq u_lane_yi u_lane_yq}
 set lane_views [expr {[info exists ::env(DSK_LANE_VIEWS)] ? $::env(DSK_LANE_VIEWS) : "build/dsk_lane/views"}]
 set view_corner [dict get {SS slow TT typical FF fast} \
     [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]]
 # The views' libraries are dsk_lane_CORNER; early sign-off reads the lane
-# as a black box, whose converter budget then counts from the edge alone
+# as a black box, whose budgets then count from the edge alone
 set lane_timing_views [llength [get_lib_cells -quiet dsk_lane_*/dsk_lane]]
+
+# Early arrival of a clock's rise at a lane's clock pin, least over the
+# corners loaded (ps); zero before the tree
+proc lane_pin_arrival {pin clock} {
+    set vertex [lindex [[sta::get_pin_error pin $pin] vertices] 0]
+    set arrivals [::clock_arrival::edges $vertex rise min]
+    set times {}
+    dict for {key time} $arrivals {
+        if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} { lappend times $time }
+    }
+    if {![llength $times]} { return 0.0 }
+    return [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]
+}
 for {set t 0} {$t < 4} {incr t} {
     set lane_edge($t) [at_mean_arrival lane_clk$t]
     set converter [get_ports "adc${t}_data\[*\] adc${t}_valid"]
-    set_input_delay {*}$lane_edge($t) -min 0 $converter
+    set chain_input [get_ports "scan_in\[[expr {4 * $t}]\]"]
     if {!$lane_timing_views} {
         set_input_delay {*}$lane_edge($t) -max 400 $converter
+        set_input_delay {*}$lane_edge($t) -max [expr {$period / 2.0}] $chain_input
+        set_input_delay {*}$lane_edge($t) -min 0 [concat $converter $chain_input]
     } else {
         source $lane_views/dsk_lane_${view_corner}_clocks.tcl
         set lane_pin [get_pins [lindex $lane_names $t]/lane_clk]
-        set_input_delay -clock lane_clk$t -reference_pin $lane_pin -add_delay \
-            -max [expr {400 + $dsk_lane_reference_arrival(lane_clk)}] $converter
+        set reference $dsk_lane_reference_arrival(lane_clk)
+        set pin_latency [lane_pin_arrival $lane_pin lane_clk$t]
+        foreach {ports limit} [list $converter 400 $chain_input [expr {$period / 2.0}]] {
+            set_input_delay -clock lane_clk$t -reference_pin $lane_pin \
+                -max [expr {$limit + $reference}] $ports
+            set_input_delay -clock lane_clk$t -reference_pin $lane_pin \
+                -min [expr {-$pin_latency}] -add_delay $ports
+        }
     }
 }
 
@@ -115,22 +141,12 @@ for {set chain 0} {$chain < 20} {incr chain} {
         set edge $core_edge
         set half [expr {$period / 2.0}]
     }
-    set_input_delay {*}$edge -max $half [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+    if {$chain >= 16 || $chain % 4 != 0} {
+        set_input_delay {*}$edge -max $half [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+    }
     set_output_delay {*}$edge -max $half [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
-}
-
-# The lanes' chains leave the lanes about 400 ps after their clock pins at
-# SS, at or past the half-period budget before any top wire. The flow
-# leaves these setup paths alone rather than string buffers along them, and
-# sign-off times them.
-if {[info exists ::env(DSK_SCAN_FREE)]} {
-    set lane_scan_outputs {}
-    for {set chain 0} {$chain < 16} {incr chain} {
-        lappend lane_scan_outputs "scan_out\[$chain\]"
-    }
-    set_false_path -setup -to [get_ports $lane_scan_outputs]
 }
 
 # scan_en and test_mode reach every domain but count from core_clk alone.

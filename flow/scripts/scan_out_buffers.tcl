@@ -19,11 +19,19 @@ foreach bterm [$block getBTerms] {
         }
     }
     # A port already behind a buffer of its own, or driven by a hardened
-    # block's output, keeps its driver
+    # block's output, keeps its driver. The port buffers come as HB delay
+    # cells where the top frees them, and one of those left on a lane
+    # chain's output cost 74 ps at SS (T3): it becomes the port buffer.
     if {$driver ne ""} {
-        set cell [lindex [get_lib_cells -quiet [[$driver getMaster] getName]] 0]
-        if {[[$driver getMaster] isBlock] || ($cell ne "" && [get_property $cell is_buffer] && \
-                [llength [$net getITerms]] == 1)} {
+        set master [$driver getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[llength [$net getITerms]] == 1 && [regexp {^(BUF|HB)} [$master getName]]} {
+            if {[string match HB* [$master getName]]} {
+                $driver swapMaster $port_buffer
+                puts "Scan output [$bterm getName] buffer [$driver getName] now [$port_buffer getName]"
+            }
             continue
         }
     }
