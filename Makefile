@@ -273,11 +273,17 @@ ci:
 # Every level from a clean checkout to GDS with its sign-off run, then the
 # project's own checks and the scan shift simulations
 .PHONY: signoff
-# Both levels are built first. Each sign-off run and check then runs
-# whatever the one before it gave, and the target fails if any of them did.
-signoff: top-final
+# The lane's sign-off runs beside the top's flow, which needs only the
+# lane's views. Each sign-off run and check then runs whatever the one
+# before it gave, and the target fails if any of them did.
+signoff: lane-views
 	@status=0; \
-	signoff run signoff/dsk_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	( signoff run signoff/dsk_lane.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_dsk_lane.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_dsk_lane.status ) & \
+	$(MAKE) --no-print-directory top-final || top=1; \
+	wait; cat $(BUILD)/signoff_dsk_lane.log; \
+	[ "$$(cat $(BUILD)/signoff_dsk_lane.status)" = 0 ] || status=1; \
+	[ -z "$$top" ] || { echo "make signoff: the top's flow failed"; exit 1; }; \
 	signoff run signoff/dsk_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) scan-sim-lane scan-sim-top scan-sim-cut || status=1; \

@@ -11,6 +11,18 @@
 # BUFx2 costs 2.4 times its FF delay at SS, an HB4xp67 three times as much
 # and more on the pin's wire, which took setup below zero.
 
+proc hold_mend_swap {name} {
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1] 0]
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne "" && [string match HB* [get_property $cell ref_name]]} {
+            replace_cell $cell BUFx2_ASAP7_75t_R
+            return 1
+        }
+    }
+    return 0
+}
+
 proc hold_mend {margin_ps rounds {parasitics -placement}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -24,15 +36,28 @@ proc hold_mend {margin_ps rounds {parasitics -placement}} {
                 lappend names $name
             }
         }
-        # A BUFx2 costs about 28 ps of setup at SS
+        # A BUFx2 costs about 28 ps of setup at SS. Where setup has less to
+        # spare, an HB delay cell on the path becomes a BUFx2, which gives
+        # back more setup than hold, and later rounds add BUFx2 again (the
+        # lane clock chains' scan inputs, T4 trial).
         set pins {}
+        set swapped 0
         foreach name $names {
             set pin [get_pins $name]
-            if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] > 40} {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            if {[get_property $pin slack_max] > 40} {
                 lappend pins $name
+            } else {
+                incr swapped [hold_mend_swap $name]
             }
         }
-        if {![llength $pins]} {
+        if {$swapped} {
+            utl::info FLW 215 "Hold mend: $swapped HB delay cells now BUFx2"
+            estimate_parasitics $parasitics
+        }
+        if {![llength $pins] && !$swapped} {
             break
         }
         foreach name $pins {

@@ -245,7 +245,7 @@ estimate_parasitics -placement
 # own clock latency, so the default cap of 20% on hold buffers is too low.
 repair_timing_helper -max_buffer_percent 40
 source $::env(DSK_FLOW_SCRIPTS)/hold_mend.tcl
-hold_mend $::env(HOLD_SLACK_MARGIN) 6
+hold_mend $::env(HOLD_SLACK_MARGIN) 12
 detailed_placement
 optimize_mirroring
 check_placement -verbose

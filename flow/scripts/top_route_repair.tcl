@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper
 source $::env(DSK_FLOW_SCRIPTS)/hold_mend.tcl
-hold_mend $::env(HOLD_SLACK_MARGIN) 6 -global_routing
+hold_mend $::env(HOLD_SLACK_MARGIN) 12 -global_routing
 detailed_placement
 check_placement -verbose
 
