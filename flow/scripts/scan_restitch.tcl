@@ -39,15 +39,19 @@ proc restitch::output_of {inst} {
 
 # From a net through buffers to the next chain element: {kind iterm} with
 # kind flop (an SI pin) or port (the scan_out port's net reached, iterm the
-# load on the given net whose buffers lead there), or {} where none is found.
+# input of the buffer that drives that net, empty where the given net holds
+# the port), or {} where none is found. A repair buffer on the way may also
+# drive functional loads, so only the buffer next to the port is ever moved:
+# moving the first one took a flop's functional loads along with the chain's
+# end (R5, equivalence failed on eight registers).
 proc restitch::next_element {net port} {
     set queue [list [list $net ""]]
     while {[llength $queue]} {
-        lassign [lindex $queue 0] net first
+        lassign [lindex $queue 0] net entry
         set queue [lrange $queue 1 end]
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} {
-                return [list port $first]
+                return [list port $entry]
             }
         }
         foreach iterm [$net getITerms] {
@@ -55,14 +59,13 @@ proc restitch::next_element {net port} {
                 continue
             }
             set inst [$iterm getInst]
-            set head [expr {$first eq "" ? $iterm : $first}]
             if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
                 return [list flop $iterm]
             }
             if {[is_buffer $inst]} {
                 set output [output_of $inst]
                 if {$output ne "" && [$output getNet] ne "NULL"} {
-                    lappend queue [list [$output getNet] $head]
+                    lappend queue [list [$output getNet] $iterm]
                 }
             }
         }
@@ -70,8 +73,8 @@ proc restitch::next_element {net port} {
     return {}
 }
 
-# The chain's flops in order, the net that feeds the first SI and the load
-# on the last QN net that leads to scan_out
+# The chain's flops in order, the net that feeds the first SI and the input
+# of the buffer that drives scan_out
 proc restitch::trace {chain} {
     variable block
     set in_port  "scan_in\[$chain\]"
