@@ -164,7 +164,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP) place
 
-.PHONY: top-cts top-route top-final top-signoff
+.PHONY: top-cts top-route top-final top-eco top-signoff
 
 top-cts: top-place
 	$(TOP) cts
@@ -181,6 +181,22 @@ top-final: lane-views
 	    -- $(TOP) finish
 
 top: top-final
+
+# A repair round on the routed top (top_eco.tcl), then the flow's final
+# report and GDS of the repaired database as the variant eco, which the
+# top's sign-off reads
+TOP_ECO = $(BUILD)/dsk_top/results/asap7/dsk_top/eco
+
+top-eco: top-final
+	rm -rf $(TOP_ECO) $(BUILD)/dsk_top/logs/asap7/dsk_top/eco $(BUILD)/dsk_top/reports/asap7/dsk_top/eco \
+	    $(BUILD)/dsk_top/objects/asap7/dsk_top/eco
+	mkdir -p $(TOP_ECO) $(BUILD)/dsk_top/logs/asap7/dsk_top/eco
+	DSK_ECO_IN=$(TOP_RESULTS) DSK_ECO_OUT=$(TOP_ECO) DSK_LANE_VIEWS=$(LANE_VIEWS) \
+	    DSK_THREADS=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	    openroad -exit -no_init flow/scripts/top_eco.tcl > $(BUILD)/dsk_top/logs/asap7/dsk_top/eco/6_0_eco.log 2>&1
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/1_2_yosys.v
+	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 # The levels check reads the lane's own sign-off run
 top-signoff: lane-signoff top-final

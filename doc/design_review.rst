@@ -108,8 +108,8 @@ C1    serious   The top reads the lanes as views and sees no          The top's 
                 capture registers' mean arrival. Hold delay added     view session writes per corner. Hold keeps the        re-timed: -50.4 ps seen at
                 for that edge then took setup: flat, the converter    port's edge.                                          the top, -65.1 ps flat)
                 words missed by 65.1 ps while the top passed them.
-                The lane clock chains' scan inputs have the same
-                fault, still open (-129.2 ps flat, T3).
+                The lane clock chains' scan inputs had the same
+                fault (C7).
 C2    moderate  The lane's views held arcs taken at an ideal input    Setup arcs are taken at 100 ps (SS), hold arcs at an  ``make check-flat-timing``,
                 edge. At a pin driven with 76 ps, ``rd_count``'s      ideal edge, clock pins at the top's clock edge, and   top sign-off ``electrical``
                 setup was 25 ps short of flat timing.                 each data pin declares its edge as max_transition.
@@ -124,4 +124,14 @@ C4    moderate  Scan links stitched before the tree changed clock     Chains are
 C5    serious   A cell in the 2.16 um gap between the top's RAMs      A placement blockage over the gap, a RAM grid halo    top sign-off ``ir``
                 dropped 6.65% (VDD) and 9.02% (VSS), and the RAMs'    of 0.54 um, and M5 straps every 1.08 um and M6 over
                 own pins 4.3%, against 2.5%.                          each RAM.
+C6    serious   With each lane's 57.67 mW drawn over its M6 pins,     M7 every 2.7 um, M8 and M9 2 um wide every 4.8 um,    ``make check-top-ir``, top
+                T3's grid (M8 and M9 1.6 um wide, M7 every 10.8 um)   and each pad feeds its straps along its whole         sign-off ``ir``
+                fed at one point a strap dropped 8.0% (VDD) and       footprint. T3's database regridded so drops 1.18%
+                8.3% (VSS) at the die's south-west corner, against    and 1.48%.
+                2.5%. The kit gives M7 to M9 0.4 ohm a square.
+C7    moderate  The lane clock chains' scan inputs had C1's fault     Their setup counts from the lane's clock pin plus     ``make check-flat-timing``,
+                (-129.2 ps flat, T3). The converter's hold minimum,   the reference arrival, as the converter words'. The   top sign-off ``slack``
+                set before the pin-referenced maximum, took the pin   minimum of both takes back the clock's early
+                reference too and started 17 ps late: func passed     arrival at the lane pin, so that hold counts from
+                what shift failed by 3.3 ps.                          the port's edge in both modes.
 ====  ========  ====================================================  ====================================================  ==============================

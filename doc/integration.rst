@@ -342,17 +342,20 @@ The table gives the supply shapes of both levels.
 =========  ========  ==============================================================  =====
 Level      Layer     Shapes                                                          Run
 =========  ========  ==============================================================  =====
-dsk_top    M9        Vertical straps 1.6 um wide, a ``VDD`` and a ``VSS`` strap       T2
-                     2.0 um apart every 8.0 um, over the whole die
-dsk_top    M8        Horizontal straps 1.6 um wide at 16.0 um pitch                  T2
+dsk_top    M9        Vertical straps 2.0 um wide, a ``VDD`` and a ``VSS`` strap       T4
+                     0.4 um apart every 4.8 um, over the whole die
+dsk_top    M8        Horizontal straps 2.0 um wide, paired as on M9, every 4.8 um    T4
+dsk_top    M7        Vertical straps 0.544 um wide every 2.7 um, landing on the       T4
+                     lanes' M6 pins
 dsk_lane   M6        12 ``VDD`` and 12 ``VSS`` pin straps, 0.288 um wide at 5.4 um    R3
                      pitch, x 0.54 to 230.04 um, which the top's M7 straps cross
 =========  ========  ==============================================================  =====
 
 The top has no supply pins at its edge. The chip feeds the M9 straps from
-above. Sign-off fed them at 26 ``VDD`` and 24 ``VSS`` points, under 16 um
-pads on a 50 um grid with ``VDD`` and ``VSS`` alternating, and the chip must
-feed them at least there.
+above, through 16 um pads on a 50 um grid with ``VDD`` and ``VSS``
+alternating. Sign-off fed each strap under a pad along the pad's whole
+footprint, at a point every 2 um (361 ``VDD`` and 312 ``VSS`` points), and
+the chip must feed them at least there.
 
 6.2 Static IR drop
 ------------------

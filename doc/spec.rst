@@ -585,7 +585,9 @@ straps every 1.08 um and M6 straps every 2.7 um over its M4 supply rails.
 The IR-drop limit of 3% per rail is shared between the levels: 0.5% inside a
 lane, measured from its M6 supply pins, and 2.5% at the top, where the
 supply is fed at pad footprints on the M9 straps. Each regfile is counted at
-3 mW and each single-port RAM at 4 mW.
+3 mW and each single-port RAM at 4 mW. The kit gives M7 to M9 0.4 ohm a
+square, so the top's M8 and M9 straps are 2 um wide every 4.8 um, and its
+M7 straps cross the lanes every 2.7 um to land on their M6 pins.
 
 The RTL is frozen at commit 8d7de65, and this outline is the frozen one: a
 die of 274.752 x 288.9 um (79,375.9 um2) at the top and 230.58 x 65.07 um

@@ -5,19 +5,19 @@ dsk_lane,bench_latency_t1,49
 dsk_lane,bench_latency_t2,49
 dsk_lane,bench_latency_t3,49
 dsk_lane,bench_samples_per_cycle,64
-dsk_lane,cell_area_um2,7658.17
+dsk_lane,cell_area_um2,7721.86
 dsk_lane,core_area_um2,14685.7
 dsk_lane,die_area_um2,15003.8
 dsk_lane,excepted_endpoints,120
 dsk_lane,exceptions,14
-dsk_lane,hold_slack_ns,0.010508
+dsk_lane,hold_slack_ns,0.00832
 dsk_lane,max_delays_ns,0.8
 dsk_lane,period_ns,0.889
-dsk_lane,power_mw,57.6749
-dsk_lane,setup_slack_ns,0.014195
+dsk_lane,power_mw,57.9958
+dsk_lane,setup_slack_ns,0.014244
 dsk_lane,synth_cells,51244
 dsk_lane,timed_endpoints,24176
-dsk_lane,wire_length_um,229835
+dsk_lane,wire_length_um,234209
 dsk_top,bench_cycles,6953
 dsk_top,bench_latency_t0,49
 dsk_top,bench_latency_t1,49

@@ -23,7 +23,8 @@ proc hold_mend_swap {name} {
     return 0
 }
 
-proc hold_mend {margin_ps rounds {parasitics -placement}} {
+# Parasitics: -placement, -global_routing, or none to keep those at hand
+proc hold_mend {margin_ps rounds {parasitics -placement} {setup_guard_ps 40}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set total 0
@@ -47,7 +48,7 @@ proc hold_mend {margin_ps rounds {parasitics -placement}} {
             if {[get_property $pin direction] ne "input"} {
                 continue
             }
-            if {[get_property $pin slack_max] > 40} {
+            if {[get_property $pin slack_max] > $setup_guard_ps} {
                 lappend pins $name
             } else {
                 incr swapped [hold_mend_swap $name]
@@ -55,7 +56,9 @@ proc hold_mend {margin_ps rounds {parasitics -placement}} {
         }
         if {$swapped} {
             utl::info FLW 215 "Hold mend: $swapped HB delay cells now BUFx2"
-            estimate_parasitics $parasitics
+            if {$parasitics ne "none"} {
+                estimate_parasitics $parasitics
+            }
         }
         if {![llength $pins] && !$swapped} {
             break
@@ -71,7 +74,9 @@ proc hold_mend {margin_ps rounds {parasitics -placement}} {
                 -buffer_name hold_mend -net_name hold_mend_net
         }
         incr total [llength $pins]
-        estimate_parasitics $parasitics
+        if {$parasitics ne "none"} {
+            estimate_parasitics $parasitics
+        }
     }
     utl::info FLW 212 "Hold mend: $total delay cells at lane pins"
     return $total

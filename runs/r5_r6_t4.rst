@@ -1,0 +1,149 @@
+.. ==========================================================================
+.. r5_r6_t4.rst
+.. Closure runs R5, R6 and T4
+.. ==========================================================================
+
+=======================================
+R5, R6 and T4: Closure Runs at 889 ps
+=======================================
+
+1 Runs
+======
+
+R5 took the lane through the flow of commit ce4662d to GDS on 8 threads
+(1 h 52 min), with a fan-out bound and a tighter slew target in the flow and
+a regfile clock lead of 20 ps. Its sign-off found an equivalence failure that
+the flow had made (section 2.3), and the run was stopped. R6 is the same
+flow with the fault fixed (commit 4f9f931), on 8 threads.
+
+T4a took the top to global routing on R4's views (flow of 8ca51be, 7
+threads) to try the new power grid, the scan port budgets and the hold
+repair. T4 took the top from its RTL to GDS on R5's views on 8 threads
+(flow of 997eb6d), and its GDS was merged again with R6's lane.
+
+2 Lane
+======
+
+2.1 Slew
+--------
+
+R4's miss was the select net ``sub_mu[5]`` in ``u_horner_2``, a BUFx10 on
+44 loads over 72 um, which global routing's parasitics put at 0.25 ns and
+the extracted wire at 0.349 ns (FF). Such a net is wire-bound: its far
+loads see the wire's RC, which the driver's size does not change, and
+which global routing underestimated by a third here. The flow's SDC, read with
+``DSK_SCAN_FREE``, now bounds the fan-out at 32 and the transition at
+250 ps, so repair splits every long select net before routing (144 fan-out
+violations at placement). Timed at FF with the flow's extracted
+parasitics, which gave R4's miss to the picosecond, the worst net of 12
+loads or more is 161.8 ps in R5 and 147.1 ps in R6, against 349.4 ps in
+R4. No net has more than 32 loads, against 119 nets of 48 or more in R4.
+
+2.2 Regfile clock lead
+----------------------
+
+The regfiles' clock pins are hung 20 ps ahead of the lane's mean arrival,
+against 30 ps, to bring ``core_clk``'s flat skew under 100 ps. The tree
+stage then inserted 1,516 hold buffers in R6, against 1,259 in R4. The
+routed lane's buffers by purpose (``buffer_census.tcl``):
+
+==================  ==============  ==============
+Purpose             R4 cells (um2)  R6 cells (um2)
+==================  ==============  ==============
+Clock tree          1,063 (177.7)   1,056 (175.2)
+Port buffers        305 (22.6)      305 (22.4)
+Shift hold          560 (40.8)      564 (41.1)
+Functional hold     729 (53.2)      988 (72.0)
+Setup and design    2,474 (215.2)   3,066 (259.3)
+From synthesis      5,472 (250.8)   5,471 (249.8)
+==================  ==============  ==============
+
+The fan-out bound accounts for most of the 592 more setup and design
+buffers. ``make check-channels`` gives 56.1% of the lane core after
+routing (target 54% +- 3), against 55.6% in R4.
+
+2.3 Equivalence
+---------------
+
+R5's sign-off failed ``equiv``:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 275 s
+           fail registers: 8 of 5994 registers' next states differ from the synthesised netlist: u_output.out_data[10], u_output.out_data[11], u_output.out_data[12], u_output.out_data[13], u_output.out_data[14] and 3 more
+
+The fan-in of ``u_output/out_data[8]`` in R5's netlist holds
+``u_horner_0/g_align.sub_line[800]`` where R4's holds
+``u_horner_0/partial[24]``. Chain 3 ended at ``partial[24]``, whose output
+reached ``scan_out[3]`` through the repair buffer ``wire8873``, which also
+drove ``partial[24]``'s functional loads. ``scan_restitch.tcl`` moved the
+first buffer on the way to the port to the chain's new last flop,
+``sub_line[800]``, and the functional loads went with it. R4's chain ends
+had no such shared buffer. The re-stitch now moves only the input of the
+buffer that drives the port; the buffers before it keep their loads, and a
+buffer left without loads is removed. The same checks otherwise passed in
+R5 before it was stopped: ``electrical`` (13 of 13), ``slack`` (42 of 42),
+``routing``, ``crossings`` and the SDC checks. Its results were removed
+when R6 started.
+
+3 Top
+=====
+
+3.1 Power grid
+--------------
+
+With each lane's current counted, T3's drop was 15.73% (VDD) and 14.94%
+(VSS) against 2.5%, at lane YQ's terminal in its centre, and 4.30% at the
+snapshot RAM's terminal with the lanes at 0 mW. Sign-off draws a macro's
+or a hardened block's whole current at one terminal in its centre (layer
+M1 in ``ir/VDD.voltage.csv``); for a lane, the 82 mA enters the four M6
+pin straps nearest that terminal. To see what the top's grid itself does,
+``scripts/check_top_ir.py`` (``make check-top-ir``) runs the same solver
+with the kit's resistances and sign-off's per-instance power, but spreads
+each lane's current over sinks every 2.7 um along its M6 pins. Its figures
+for T3's database, and for T3's database with the grid drawn again
+(``pdngen`` on a copy), are in the table. The kit gives M7 to M9
+0.4 ohm a square, so the straps on those layers set the drop. Sign-off's
+model on the same databases is given beside.
+
+=====================================================  ==============  ==============  ==============
+Grid and feed                                          Own check VDD   Own check VSS   Sign-off model
+=====================================================  ==============  ==============  ==============
+T3: M7 0.544 um / 10.8, M8 1.6 / 16, M9 1.6 / 8,       8.00%           8.31%           15.73% VDD
+one feed point a strap under each pad
+T3 grid, feed every 2 um along the strap under a pad   not run         not run         9.24% VDD
+M7 0.544 / 2.7, M8 and M9 2.0 / 4.8, feed along pads   1.18%           1.48%           2.00% VDD,
+                                                                                       3.11% VSS
+=====================================================  ==============  ==============  ==============
+
+The last row is the grid of T4 (``top_pdn.tcl``), and the feed points
+under each pad are listed in ``signoff/dsk_top.toml`` by
+``pad_sources.tcl``. M8 and M9 keep T3's 0.4 um spacing between the
+``VDD`` and ``VSS`` straps, which the deck passed in T3 (its wide-metal
+spacing markers, M8.S.8 and M9.S.8, are among a stock block's classes).
+A top fed at one point a rail fails the own check (29.9%,
+``tests/cases/check_top_ir/one_pad.toml``).
+
+3.2 Scan port budgets and hold
+------------------------------
+
+The lane clock chains' scan inputs (``scan_in[0]``, ``[4]``, ``[8]``,
+``[12]``) now count their setup budget from the lane's clock pin plus the
+lane's reference arrival, as the converter words do (design review C7).
+OpenSTA keeps one reference pin for both limits of a port's delay, so the
+minimum subtracts the clock's early arrival at the lane pin, and hold
+counts from the port's edge in both modes. In T3 func hold had started
+17 ps late at the converter pins, and shift mode missed by 3.3 ps.
+
+With the budget corrected, these four inputs need about 86 ps at FF for
+hold and allow about 263 ps at SS for setup. T4a's hold repair built that
+delay from HB4xp67 and HB3xp67 cells, which cost three times their FF delay
+at SS, and left -2.6 ps of hold with 35 ps of setup. ``hold_mend.tcl`` now
+swaps an HB cell on such a path for a BUFx2 where no BUFx2 fits any more,
+and adds BUFx2 in later rounds; on T4a's placed database that gave
+``scan_in[12]`` +6.1 ps hold with +24.2 ps setup.
+
+The HB cell that ``buffer_ports`` left as the port buffer of each lane
+chain's scan output (74 ps at SS in T3) is swapped for BUFx4f by
+``scan_out_buffers.tcl``, which gave these ports a second buffer before,
+and the flow-only false path on those outputs is gone.
