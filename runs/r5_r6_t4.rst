@@ -122,7 +122,9 @@ under each pad are listed in ``signoff/dsk_top.toml`` by
 ``VDD`` and ``VSS`` straps, which the deck passed in T3 (its wide-metal
 spacing markers, M8.S.8 and M9.S.8, are among a stock block's classes).
 A top fed at one point a rail fails the own check (29.9%,
-``tests/cases/check_top_ir/one_pad.toml``).
+``tests/cases/check_top_ir/one_pad.toml``). On T4 itself, with the power
+of T4's sign-off run and R6's 58.0 mW a lane, the own check gives 1.02%
+(VDD) and 1.55% (VSS), the lanes' pins 0.74% and 1.24%.
 
 3.2 Scan port budgets and hold
 ------------------------------
@@ -147,3 +149,93 @@ The HB cell that ``buffer_ports`` left as the port buffer of each lane
 chain's scan output (74 ps at SS in T3) is swapped for BUFx4f by
 ``scan_out_buffers.tcl``, which gave these ports a second buffer before,
 and the flow-only false path on those outputs is gone.
+
+3.3 T4
+------
+
+T4 ran from the top's RTL to routing on R5's views. Hold repair after the
+tree left 981 hold buffers and ``hold_mend.tcl`` 1,722 BUFx2 at the lane
+pins, 78 of them in place of HB cells. Global routing ended without
+overflow (9.79% usage) at -15.2 ps of setup (a reset fan-out, which routing
+recovered) and +0.9 ps of hold; detailed routing ended without violations.
+The flow's final report:
+
+.. code-block:: text
+
+   setup  slow         -6.4        -10.6          2  u_start/rd_count[22]$_DFF_P_/QN -> u_lane_yq/rd_count[1]
+   hold   fast         -1.9         -1.9          1  scan_in[0] -> u_lane_xi/scan_in[0]
+
+T4's GDS merge failed, because R5's lane GDS had been removed when R6
+started, and was run again (ORFS ``do-gds``) once R6's GDS stood. A call of
+the flow's ``finish`` target on the way re-ran the top's synthesis from
+file dates before it was stopped; the netlist it wrote equals T3's and
+T4's byte for byte, and no later stage was rerun.
+
+The miss at ``rd_count[1]`` is one net: the bit's repair buffer in the
+east column drives lanes YI and YQ's pins on their west edge, 236 um
+away, and reaches them at 0.337 ns (SS) against the 0.1 ns that the views
+declare. The flow's repair judged that net on global routes. The hold miss
+at ``scan_in[0]`` is the budget window of section 3.2: the mend stopped
+with 38 ps of setup left, under its 40 ps guard for a BUFx2.
+
+3.4 Repair round on the routed top
+----------------------------------
+
+``make top-eco`` (``top_eco.tcl``) runs repair_design, setup repair and
+the hold mend once more on the routed database with its extracted
+parasitics, legalizes only new and resized cells and routes only their
+nets again; the flow's final report and GDS then run as the variant
+``eco``. Its first trial on T4 added 12 slew buffers, resized one cell and
+added four BUFx2, and detailed routing went from 268 to 0 violations in
+four passes. But the repair took HB1xp67 delay cells, which the top frees
+for hold, as long-wire buffers, 146 ps each at SS, and the flow's report
+then read -184.4 ps at ``rd_count[1]``. The HB cells are now barred while
+repair runs, and the new nets are estimated from placement. The second
+trial was still routing when this record was written.
+
+4 Results
+=========
+
+The table compares the runs with R4 and T3. Figures are from sign-off
+unless marked flat or own check.
+
+==========================  ======================  ======================  ==========================
+Figure                      R4 / T3                 R6 / T4                 Source
+==========================  ======================  ======================  ==========================
+Lane verdict                OPEN (slew)             PASS, 28 passed         sign-off
+Lane slew, worst            0.349 ns (FF)           0.194 ns (SS),          sign-off ``electrical``
+                                                    0.147 ns (FF)
+Lane setup, func SS         +14.2 ps                +14.2 ps                sign-off ``slack``
+Lane hold, FF               +10.5 ps                +8.3 ps                 sign-off ``slack``
+Lane utilization, routed    55.6%                   56.1%                   ``make check-channels``
+Lane power, TT              57.7 mW                 58.0 mW                 sign-off ``power``
+Lane IR drop                0.39%                   0.38%                   sign-off ``ir``
+Top scan outputs, func SS   -14.8 ps                met                     sign-off ``slack``
+Top converter hold, shift   -3.3 ps                 met                     sign-off ``slack``
+Top setup, SS               register paths met      -4.4 ps at two lane     sign-off ``slack``
+                                                    pins (``rd_count[1]``)
+Top hold, FF                +4.0 ps (func)          -3.4 ps at              sign-off ``slack``
+                                                    ``scan_in[0]``
+Top slew at lane pins       met                     0.337 ns against 0.1    sign-off ``electrical``
+Top IR drop, VDD / VSS      8.00% / 8.31%           1.02% / 1.55%           ``make check-top-ir``
+Flat, converter words       +7.9 ps                 +6.8 ps                 ``make check-flat-timing``
+Flat, lane chain scan_in    -129.2 ps (XI)          met                     ``make check-flat-timing``
+Flat, ``rd_count``          +39.8 ps                -68.5 ps (YQ)           ``make check-flat-timing``
+Flat core_clk skew, SS      101.8 ps (miss)         72.2 ps                 ``make check-flat-clocks``
+Flat core_clk insertion SS  523.0 ps                481.3 ps                ``make check-flat-clocks``
+Flat lane clock skew, SS    48.5 ps                 30.3 ps                 ``make check-flat-clocks``
+SLVT share                  1.3%                    1.9%                    ``make check-slvt``
+==========================  ======================  ======================  ==========================
+
+5 Open
+======
+
+* Top ``rd_count[1]`` (``dsk_top:slack``, ``dsk_top:electrical``,
+  ``flat_timing``): one net, section 3.3. The repair round of section
+  3.4 is the next step; its second trial bars the HB cells.
+* Top hold at ``scan_in[0]``: -3.4 ps at FF. The same round adds a BUFx2
+  where 30 ps of setup are left.
+* Top IR drop (``dsk_top:ir``): a ``tool:`` row, section 3.1. The own
+  check passes on T4.
+* ``make signoff`` in one invocation from a clean checkout, the release
+  and ``signoff run --release`` have not been run.

@@ -13,7 +13,9 @@ of the top on early lane views; its figures are from its global route.
 T2's worst setup is at the lanes' scan outputs; its registers meet setup
 by 3.25 ps. T3a was a trial of the top on R4's tree-stage views, to global
 routing. T3's database had seven net names fixed after routing (``make
-top-port-nets``, no shape changed). Timing is setup at SS
+top-port-nets``, no shape changed). R5 was stopped in sign-off on an
+equivalence failure that the flow had made; its timing is its flow's
+final report. T4 was built on R5's views and signed off with R6's. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -31,4 +33,8 @@ T2   dsk_top   d53cf24  sign-off   -81.0   -300.6  -0.6     0         0         
 R4   dsk_lane  f9fd2bc  sign-off   +14.2   0       +10.5    0         0           15,004 (die)  ``r4_t3.rst``
 T3a  dsk_top   0d60307  grt        -2.9    -3.7    -10.1    0         not run     79,376 (die)  ``r4_t3.rst``
 T3   dsk_top   c2edd7f  sign-off   -14.8   -17.3   -3.3     0         0           79,376 (die)  ``r4_t3.rst``
+R5   dsk_lane  ce4662d  sign-off   +13.1   0       +6.2     0         0 (router)  15,004 (die)  ``r5_r6_t4.rst``
+T4a  dsk_top   8ca51be  grt        +0.1    0       -2.1     0         not run     79,376 (die)  ``r5_r6_t4.rst``
+R6   dsk_lane  4f9f931  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r5_r6_t4.rst``
+T4   dsk_top   997eb6d  sign-off   -4.4    -5.2    -3.4     0         0 (router)  79,376 (die)  ``r5_r6_t4.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================

@@ -65,10 +65,20 @@ foreach inst [$block getInsts] {
 
 # ---- Repair ----------------------------------------------------------------
 
+# The top frees the HB delay cells for hold; repair left alone took HB1xp67
+# as the buffers of long wires, 146 ps each at SS (first trial of this
+# round on T4: setup -184.4 ps). The wires of new nets are estimated from
+# placement until they are routed.
 remove_fillers
 global_route -start_incremental
+set_dont_use [get_lib_cells */HB*]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/6_final.spef
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
+unset_dont_use [get_lib_cells */HB*]
 # The new nets have no parasitics until they are routed, and the old ones
 # keep their extracted values
 source $::env(DSK_FLOW_SCRIPTS)/hold_mend.tcl

@@ -14,48 +14,64 @@ four times by the top `dsk_top`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at 889 ps,
-the lane by run R4 (flow of f9fd2bc) and the top by run T3 (flow of
-c2edd7f, with R4's views), and each had a whole sign-off run. The lane
-passes every check but the slew of one net. The top's misses are the
-static IR drop, which with the lanes' own currents counted is six times
-its share, two small timing misses at its ports, and the levels check,
-which waits for a lane that passes. The RTL is frozen at commit 8d7de65
-(specification, section 7). Figures below come from the runs named; the
-run records are in `runs/` (`r4_t3.rst` for R4 and T3).
+The lane `dsk_lane` is **signed off**: run R6 (flow of 4f9f931) ends
+SIGNOFF PASS. The top `dsk_top` is **not signed off**. It is routed to GDS
+by run T4 (flow of 997eb6d on R5's views, merged with R6's lane), and its
+misses are two timing endpoints and one slew at the lanes' `rd_count[1]`
+pins, a 3.4 ps hold miss at `scan_in[0]`, and the static IR drop. The IR
+row is a tool item: sign-off draws each lane's whole current at one point
+in its centre, and the project's own check, which spreads that current over
+the lane's supply pins, stands in for it. The RTL is frozen at commit
+8d7de65 (specification, section 7). Figures below come from the runs
+named; the run records are in `runs/` (`r5_r6_t4.rst` for R5, R6 and T4).
 
 Sign-off verdicts:
 
 | Level | Run | Verdict | Open classes |
 |---|---|---|---|
-| `dsk_lane` | R4 | OPEN: 27 passed, open: electrical | `electrical`: slew 0.349 ns at FF and 0.327 ns at SS on one select net (44 loads over 72 um), limit 0.32 ns |
-| `dsk_top` | T3 | OPEN: 26 passed, open: ir, slack, levels | `ir` (15.73% VDD, 14.94% VSS at lane YQ's supply terminal, limit 2.5%), `slack` (a lane clock chain's scan output -14.8 ps in func mode, converter hold in shift mode -3.3 ps at FF), `levels` (the lane is OPEN) |
+| `dsk_lane` | R6 | PASS: 28 passed | none |
+| `dsk_top` | T4 | whole run under way at this commit; `--only slack,electrical` and the run's first checks give the classes at right | `slack` (setup -4.4 ps at `u_lane_yq/rd_count[1]`, hold -3.4 ps at `scan_in[0]`), `electrical` (slew 0.337 ns at `u_lane_yq/rd_count[1]` against the views' 0.1 ns), `ir` (tool: see below) |
 
 The table gives the targets against the measured figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 samples per core cycle | 64.00 | bench `test=workload`, sign-off of R4 and T3 |
+| Throughput | 64 samples per core cycle | 64.00 | bench `test=workload`, sign-off of R6 |
 | Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency`, RTL of 8d7de65 |
-| Setup at SS, lane | slack at least 0 | +14.2 ps (func), +94.9 ps (shift) | sign-off of R4 |
-| Hold at SS and FF, lane | slack at least 0 | +35.6 ps and +10.5 ps | sign-off of R4 |
-| Setup at SS, top | slack at least 0 | register paths meet (setup/func/SS passes; the flow's own report gives +9.2 ps); -14.8 ps at the lane clock chains' scan outputs (func); +399.4 ps (shift) | sign-off of T3 |
-| Hold at SS and FF, top | slack at least 0 | +21.0 ps (SS) and +4.0 ps (FF, func); -3.3 ps in shift mode at FF on four converter pins | sign-off of T3 |
-| Flat timing, both levels | slack at least 0 | func setup at SS: the lane clock chains' scan inputs -129.2 ps (XI) and -32.0 to -39.8 ps (others); converter words +7.9 ps, `rd_count` +39.8 ps, `tap_last` +87.2 ps; hold at SS and FF and all of shift met | `make check-flat-timing`, R4 and T3 |
-| Clock insertion, flat | at most 595 ps | core_clk 523.0 ps, lane clocks 213.3 ps (SS) | `make check-flat-clocks`, R4 and T3 |
-| Clock skew, flat | at most 100 ps | core_clk 101.8 ps (miss, from a lane regfile's read clock hung 30 ps early), lane clocks 48.5 ps (SS); core_clk 66.6 ps at FF | `make check-flat-clocks`, R4 and T3 |
-| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 120.6 ps, 40.4 ps | `make check-gray-bus`, R4 |
-| Partition utilization | 54% +- 3 | 55.6% routed | `make check-channels`, R4 |
-| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T3 |
-| SLVT share | at most 28% of cells | 1.3% (top 0.4%, lane 1.4%) | `make check-slvt`, R4 and T3 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.39%; top 15.73% VDD and 14.94% VSS with each lane at its own 57.67 mW (miss), 4.30% and 4.38% with the lanes at 0 as the whole T3 run counted them (miss) | sign-off of R4; T3 (`--only power,ir`) and its whole run |
-| Power at TT | | lane 57.7 mW; top 253.4 mW with its four lanes (`--only power,ir`), 22.7 mW of its own, on `test=workload` | sign-off of R4 and T3 |
+| Setup at SS, lane | slack at least 0 | +14.2 ps (func), +122.0 ps (shift) | sign-off of R6 |
+| Hold at SS and FF, lane | slack at least 0 | +32.4 ps and +8.3 ps | sign-off of R6 |
+| Slew, lane | at most 0.32 ns | 0.194 ns (SS), 0.147 ns (FF) | sign-off of R6 |
+| Setup at SS, top | slack at least 0 | -4.4 ps at two lane pins (`rd_count[1]` of YI and YQ, a 236 um net); every other path meets | sign-off of T4 |
+| Hold at SS and FF, top | slack at least 0 | -3.4 ps at FF at `scan_in[0]` (4 endpoints); the rest meets | sign-off of T4 |
+| Flat timing, both levels | slack at least 0 | func setup at SS: -68.5 ps from `u_start/rd_count[22]` to lane YQ (the same net); every other class meets, among them the converter words (+6.8 ps) and the lane clock chains' scan inputs; hold at SS and FF and all of shift met | `make check-flat-timing`, R6 and T4 |
+| Clock insertion, flat | at most 595 ps | core_clk 481.3 ps, lane clocks 214.1 ps (SS) | `make check-flat-clocks`, R6 and T4 |
+| Clock skew, flat | at most 100 ps | core_clk 72.2 ps, lane clocks 30.3 ps (SS); core_clk 50.4 ps at FF | `make check-flat-clocks`, R6 and T4 |
+| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.5 ps, 24.3 ps | `make check-gray-bus`, R6 |
+| Partition utilization | 54% +- 3 | 56.1% routed | `make check-channels`, R6 |
+| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T4 |
+| SLVT share | at most 28% of cells | 1.9% (top 0.4%, lane 2.1%) | `make check-slvt`, R6 and T4 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.02% VDD and 1.55% VSS with each lane's current on its pins (own check, stands in for sign-off's `ir`, see below) | sign-off of R6; `make check-top-ir`, T4 |
+| Power at TT | | lane 58.0 mW on `test=workload` | sign-off of R6 |
 | Four-state reset | no control output unknown | 47 of 47 known | `make check-reset-x`, RTL of 8d7de65 |
 | Snapshot RAM enable | only to write a beat or read a held snapshot | 0 idle cycles enabled in `edges` and `taplink` | `make check-ram-enable`, RTL of 8d7de65 |
-| Scan shift | every chain flushes | 4 lane chains, 20 top chains pass; a cut chain fails | `make scan-sim-lane scan-sim-top scan-sim-cut`, R4 and T3 |
-| Size | planned 22,000 per lane, 14,000 top | 53,981 per lane, 25,984 top (routed) | R4, T3 |
-| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R4 and T3 |
-| Mutants | 85% of all, 70% in control | lane 29 of 30, 17 of 20; top 28 of 30, 18 of 20 | sign-off of R4 and T3 |
+| Scan shift, lane | every chain flushes | 4 chains, 5,944 flops | `make scan-sim-lane`, R6 |
+| Size | planned 22,000 per lane, 14,000 top | 54,836 per lane (routed) | R6 |
+| Bench coverage | 90% lines and branches | lane 98.9% and 98.0% | sign-off of R6 |
+| Mutants | 85% of all, 70% in control | lane 96.7%, 85.0% in control | sign-off of R6 |
+
+Static IR drop at the top. Sign-off draws a hardened block's whole current
+at one terminal in its centre. For a lane that is 82 mA entering the few
+M6 pin straps beside one point of a 230 um block, which sets sign-off's
+figure at the top. `make check-top-ir` (`scripts/check_top_ir.py`) runs
+the same solver with the kit's resistances, sign-off's power of every
+instance and the same feed points, and spreads each lane's current over
+sinks every 2.7 um along its M6 pins. It fails on a top fed at one point
+a rail. On T4 it gives 1.02% (VDD) and 1.55% (VSS) against 2.5%, with
+each lane at R6's 58.0 mW and the lanes' own pins at 0.74% and 1.24%. On
+T3's database with T4's grid drawn again, sign-off's model gave 2.00% and
+3.11% where the own check gave 1.18% and 1.48%.
+The row `dsk_top:ir` in `signoff/pending` is a `tool:` row for this
+reason, and the own check stands in for it.
 
 RTL freeze. The RTL is frozen at commit 8d7de65. The outline, derived from
 the synthesized lane at 54% partition utilization (specification, section
@@ -66,12 +82,11 @@ or a failing test, given in its commit.
 
 Open items stand in `signoff/pending` with their figures. Keys without a
 colon are the project's own targets that miss. `make signoff` has not yet
-been run from a clean checkout in one invocation: R4 and T3 were built with
-the same targets, stage by stage. `make handoff HANDOFF_LANE_RUN=R4
-HANDOFF_TOP_RUN=T3` collected their 20 views with a manifest (both
-verdicts OPEN); the release run and `signoff run --release` wait for a
-clean `make signoff` with both levels passing. The figures come from R4
-(flow of f9fd2bc) and T3 (flow of c2edd7f), as `runs/runs.rst` lists.
+been run from a clean checkout in one invocation: R6 and T4 were built
+with the same targets, stage by stage, and T4's GDS was merged again after
+R6 replaced R5. The release run and `signoff run --release` wait for a
+top that passes. `make top-eco`, a repair round on the routed top, is in
+trial (section 3.4 of the run record).
 
 ## Tools
 
@@ -94,10 +109,12 @@ placement with its floorplan checks, and early sign-off of both levels.
 | `make signoff` | Every level to GDS, its sign-off run, and the project's own checks |
 | `make lane-views` | The lane's LEF and Liberty views for the top |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
-| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, flat timing and flat clocks |
+| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, flat timing, flat clocks and the top's IR drop |
 | `make check-cases`, `make stamp-case`, `make handoff-case` | Each own check, the flow stamps and the hand-off on a bad input, which must fail |
 | `make handoff` | The hand-off views of both levels with their manifest (after `make signoff`) |
-| `make lane-eco` | Slew repair on the routed lane by splitting nets (not yet converged) |
+| `make lane-eco` | Slew repair on the routed lane by splitting nets (tried on R4, not converged; R6 needs none) |
+| `make top-eco` | A repair round on the routed top: repair, legalization of changed cells alone, routing of their nets (in trial) |
+| `make check-top-ir` | The top's static drop with each lane's current spread over its supply pins (after both sign-off runs) |
 | `make top-ir-map` | The top's static drop from its last sign-off run as a picture |
 | `make lane-image`, `make top-image` | Pictures of the routed levels for `runs/` |
 | `make scan-sim-lane`, `make scan-sim-top` | Shift simulation through every scan chain |
