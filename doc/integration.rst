@@ -20,11 +20,11 @@ by their views or flat. The behaviour at the ports is given in the DSK
 Skew Aligner Interface Datasheet, and the structure and margins in the DSK
 Skew Aligner Specification.
 
-The block is not signed off. The closing runs are the lane's R4 and the
-top's T3 (section 9). Sections 6.2, 6.3 and 9 give their figures; the
-other tables still give those of the earlier runs R3 and T2, each beside
-the run that made it, where R4 and T3 were not measured again. The pins
-of the lanes' lane clock chains moved after T2 (sections 2.2 and 2.3). The corners are those of ASAP7: SS at
+The lane is signed off by run R6. The top is not: its closing run T4 has
+the open items of section 9. Sections 3.2, 6.2, 6.3 and 9 give their
+figures; the other tables still give those of earlier runs, each beside
+the run that made it. The pins of the lanes' lane clock chains moved
+after T2 (sections 2.2 and 2.3). The corners are those of ASAP7: SS at
 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
 
 2 Placement
@@ -150,11 +150,11 @@ their difference.
 =============  =======  ==================  ========  ==================  ========  ===========
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
-``core_clk``   26,451   413.6 to 493.3      79.8      238.7 to 297.0      58.3      R3 and T2
-``lane_clk0``  246      168.3 to 212.4      44.1      94.1 to 121.3       27.1      R3 and T2
-``lane_clk1``  246      168.3 to 212.4      44.1      94.1 to 121.3       27.1      R3 and T2
-``lane_clk2``  246      168.3 to 212.4      44.1      94.1 to 121.2       27.1      R3 and T2
-``lane_clk3``  246      168.4 to 212.5      44.1      94.1 to 121.3       27.1      R3 and T2
+``core_clk``   26,451   409.1 to 481.3      72.2      240.6 to 291.0      50.4      R6 and T4
+``lane_clk0``  246      183.2 to 213.5      30.3      101.9 to 123.3      21.4      R6 and T4
+``lane_clk1``  246      183.8 to 214.1      30.3      102.4 to 123.7      21.3      R6 and T4
+``lane_clk2``  246      183.2 to 213.5      30.3      101.8 to 123.2      21.4      R6 and T4
+``lane_clk3``  246      183.3 to 213.6      30.3      101.9 to 123.3      21.4      R6 and T4
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
@@ -354,8 +354,9 @@ dsk_lane   M6        12 ``VDD`` and 12 ``VSS`` pin straps, 0.288 um wide at 5.4 
 The top has no supply pins at its edge. The chip feeds the M9 straps from
 above, through 16 um pads on a 50 um grid with ``VDD`` and ``VSS``
 alternating. Sign-off fed each strap under a pad along the pad's whole
-footprint, at a point every 2 um (361 ``VDD`` and 312 ``VSS`` points), and
-the chip must feed them at least there.
+footprint, at a point every 2 um (361 ``VDD`` and 312 ``VSS`` points, of
+which sign-off found 359 and 311 on the straps), and the chip must feed
+them at least there.
 
 6.2 Static IR drop
 ------------------
@@ -363,21 +364,25 @@ the chip must feed them at least there.
 The limit of 3% per rail (21 mV at 0.70 V) is the block's own, from the M9
 feed points to the cells. The drop ahead of the feed points is the chip's.
 The limit is shared between the levels as the table gives, with the drop
-of sign-off at the workload's power. The figures are estimates, because
+at the workload's power. The figures are estimates, because
 the power of each memory is that of its typical Liberty view with a fixed
 3 mW for each regfile and 4 mW for each RAM added.
 
 =========  ==================  ========================  ========================  =====
 Level      Share               VDD                       VSS                       Run
 =========  ==================  ========================  ========================  =====
-dsk_lane   0.5% (3.5 mV)       0.386% (2.70 mV)          not reported apart        R4
-dsk_top    2.5% (17.5 mV)      15.73% (110.1 mV), miss   14.94% (104.6 mV), miss   T3
+dsk_lane   0.5% (3.5 mV)       0.380% (2.66 mV)          not reported apart        R6
+dsk_top    2.5% (17.5 mV)      1.02% (7.1 mV)            1.55% (10.9 mV)           T4
 =========  ==================  ========================  ========================  =====
 
-The lane's drop is measured from its M6 pins, and the top's from the feed
-points with each lane as a macro that draws its own run's 57.67 mW at one
-terminal in its centre, where the top's worst drop lies (lane YQ). T2's
-6.65% counted no lane current. ``runs/ir_dsk_top.png`` maps the top's drop.
+The lane's drop is sign-off's, measured from its M6 pins. The top's is the
+project's own check (``make check-top-ir``): the solver and resistances of
+sign-off, the power of each instance from T4's sign-off run, each lane at
+R6's 58.0 mW drawn through sinks every 2.7 um along its M6 pins, and the
+feed points of section 6.1. Sign-off itself draws each lane's whole current
+at one terminal in the lane's centre, and reads 2.00% (``VDD``) and 3.12%
+(``VSS``) there, at lane YQ; that row stays open as a tool item
+(section 9). ``runs/ir_dsk_top.png`` maps sign-off's drop.
 
 6.3 Power on the workload
 -------------------------
@@ -498,22 +503,25 @@ that miss.
 =================================  =========  ====================================================================  ===========
 Item                               Kind       Figure                                                                Run
 =================================  =========  ====================================================================  ===========
-Lane slew                          sign-off   0.327 ns at SS and 0.349 ns at FF on one select net in                R4
-                                              ``u_horner_2`` against 0.32 ns. The lane is OPEN.
-Top setup, lanes' scan outputs     sign-off   -14.8 ps in ``func`` at SS, ``u_lane_yi/scan_out[0]`` to              T3
-                                              ``scan_out[8]``, 3 of 571 endpoints
-Top hold at FF, shift mode         sign-off   -3.3 ps on four converter pins                                        T3
-Top static IR drop                 sign-off   15.73% ``VDD`` and 14.94% ``VSS`` against 2.5%, at lane YQ            T3
-Top level check                    sign-off   The lane's own sign-off is OPEN, not PASS                             R4 and T3
-Flat setup at SS, ``func``         own        -129.2 ps from ``scan_in[0]`` into XI's lane clock chain, -32.0 to    R4 and T3
-                                              -39.8 ps for the other lanes
+Top setup at SS, ``rd_count[1]``   sign-off   -4.4 ps at ``u_lane_yq/rd_count[1]`` and ``u_lane_yi/rd_count[1]``,   T4
+                                              one net of 236 um from the east column to the lanes' west edge
+Top slew at the same pins          sign-off   0.337 ns (YQ) and 0.304 ns (YI) at SS against the 0.1 ns that the      T4
+                                              lane views declare
+Top hold at FF, ``scan_in[0]``     sign-off   -3.4 ps in both modes, 4 endpoints                                    T4
+Top static IR drop                 tool       Sign-off draws each lane's current at one terminal in its centre:      T4
+                                              3.12% ``VSS`` there (``VDD`` 2.00%). The own check with the lanes'
+                                              currents on their pins gives 1.02% and 1.55% (section 6.2)
+Flat setup at SS, ``func``         own        -68.5 ps from ``u_start/rd_count[22]`` into lane YQ, through the      R6 and T4
+                                              same net
 =================================  =========  ====================================================================  ===========
 
-The converter words now meet flat setup (+7.9 ps at SS). The top counts
-their setup budget from the lane's clock pin plus the late arrival of the
-lane's reference register, which each view's ``dsk_lane_CORNER_clocks.tcl``
-gives, and their hold budget from the converter clock's edge at the port.
-The lane clock chains' scan inputs still count from the edge for setup.
+The converter words (+6.8 ps flat at SS) and the lane clock chains' scan
+inputs meet flat setup. The top counts their setup budget from the lane's
+clock pin plus the late arrival of the lane's reference register, which
+each view's ``dsk_lane_CORNER_clocks.tcl`` gives, and their hold budget
+from the clock's edge at the port: the minimum input delay takes back the
+clock's early arrival at the lane pin, since OpenSTA keeps one reference
+pin for both limits.
 
 The views carry the following limits as well.
 

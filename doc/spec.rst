@@ -595,6 +595,21 @@ die of 274.752 x 288.9 um (79,375.9 um2) at the top and 230.58 x 65.07 um
 ``die_area_um2`` for the two levels. A later RTL change needs a reason from
 a report, a review finding or a failing test, given in its commit.
 
+The closing runs measured the clocks and the supply as the table gives.
+Clock figures are flat, from the block's ports at SS, over both levels'
+netlists and extracted parasitics.
+
+==================================  ==========================  =================================
+Figure                              Measured                    Run
+==================================  ==========================  =================================
+``core_clk`` insertion, skew        481.3 ps, 72.2 ps           R6 and T4, ``make check-flat-clocks``
+Lane clock insertion, skew          214.1 ps, 30.3 ps           R6 and T4, ``make check-flat-clocks``
+Lane utilization, routed            56.1%                       R6, ``make check-channels``
+Channels between lanes              8.08 to 8.15 um             T4, ``make check-channels``
+Lane static drop                    0.38%                       R6, sign-off
+Top static drop, VDD and VSS        1.02% and 1.55%             T4, ``make check-top-ir``
+==================================  ==========================  =================================
+
 8 Sizing
 ========
 
