@@ -193,6 +193,32 @@ then read -184.4 ps at ``rd_count[1]``. The HB cells are now barred while
 repair runs, and the new nets are estimated from placement. The second
 trial was still routing when this record was written.
 
+3.5 Sign-off
+------------
+
+R6 went through ``signoff run`` whole with ``--record`` while T4 was
+routed, and T4 after it, with R6's views and lane GDS:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsk_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst u_lane_yq/rd_count[1] 0.3369 ns (at most 0.1), u_lane_yi/rd_count[1] 0.3041 ns (at most 0.1)
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.004432 ns (at least 0), u_start/rd_count[22]$_DFF_P_/QN to u_lane_yq/rd_count[1]; 2 of 8549 endpoints miss
+           fail hold/func/FF: -0.003385 ns (at least 0), scan_in[0] to u_lane_xi/scan_in[0]; 4 of 8539 endpoints miss
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 3.122 % (at most 2.5), 21.9 mV at u_lane_yq (119.418, 32.929)
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN dsk_top (not signed off): 26 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's power is 255.1 mW at TT with the four lanes at R6's 58.0 mW,
+its own cells 26,722, coverage 99.8% of lines and 99.5% of branches,
+mutants 93.3% (90.0% in control). DRC, LVS, routing, equivalence and
+gate simulation pass. ``make check-cases`` ran whole: every own check
+fails on its bad input, the new ``top_ir`` case at 30.1%.
+
 4 Results
 =========
 
@@ -212,6 +238,8 @@ Lane power, TT              57.7 mW                 58.0 mW                 sign
 Lane IR drop                0.39%                   0.38%                   sign-off ``ir``
 Top scan outputs, func SS   -14.8 ps                met                     sign-off ``slack``
 Top converter hold, shift   -3.3 ps                 met                     sign-off ``slack``
+Top verdict                 OPEN (ir, slack,        OPEN (ir, a tool row;   sign-off
+                            levels)                 slack, electrical)
 Top setup, SS               register paths met      -4.4 ps at two lane     sign-off ``slack``
                                                     pins (``rd_count[1]``)
 Top hold, FF                +4.0 ps (func)          -3.4 ps at              sign-off ``slack``

@@ -36,5 +36,5 @@ T3   dsk_top   c2edd7f  sign-off   -14.8   -17.3   -3.3     0         0         
 R5   dsk_lane  ce4662d  sign-off   +13.1   0       +6.2     0         0 (router)  15,004 (die)  ``r5_r6_t4.rst``
 T4a  dsk_top   8ca51be  grt        +0.1    0       -2.1     0         not run     79,376 (die)  ``r5_r6_t4.rst``
 R6   dsk_lane  4f9f931  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r5_r6_t4.rst``
-T4   dsk_top   997eb6d  sign-off   -4.4    -5.2    -3.4     0         0 (router)  79,376 (die)  ``r5_r6_t4.rst``
+T4   dsk_top   997eb6d  sign-off   -4.4    -5.2    -3.4     0         0           79,376 (die)  ``r5_r6_t4.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================

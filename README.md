@@ -17,10 +17,11 @@ four times by the top `dsk_top`.
 The lane `dsk_lane` is **signed off**: run R6 (flow of 4f9f931) ends
 SIGNOFF PASS. The top `dsk_top` is **not signed off**. It is routed to GDS
 by run T4 (flow of 997eb6d on R5's views, merged with R6's lane), and its
-misses are two timing endpoints and one slew at the lanes' `rd_count[1]`
-pins, a 3.4 ps hold miss at `scan_in[0]`, and the static IR drop. The IR
-row is a tool item: sign-off draws each lane's whole current at one point
-in its centre, and the project's own check, which spreads that current over
+sign-off run is OPEN (26 passed, levels, DRC, LVS, equivalence and mutants
+among them). Its misses are one net, `rd_count[1]` to lanes YI and YQ
+(setup -4.4 ps and a slew of 0.337 ns at the lane pins), a 3.4 ps hold miss
+at `scan_in[0]`, and the static IR drop. The IR row is a tool item:
+sign-off draws each lane's whole current at one point in its centre, and the project's own check, which spreads that current over
 the lane's supply pins, stands in for it. The RTL is frozen at commit
 8d7de65 (specification, section 7). Figures below come from the runs
 named; the run records are in `runs/` (`r5_r6_t4.rst` for R5, R6 and T4).
@@ -30,7 +31,7 @@ Sign-off verdicts:
 | Level | Run | Verdict | Open classes |
 |---|---|---|---|
 | `dsk_lane` | R6 | PASS: 28 passed | none |
-| `dsk_top` | T4 | whole run under way at this commit; `--only slack,electrical` and the run's first checks give the classes at right | `slack` (setup -4.4 ps at `u_lane_yq/rd_count[1]`, hold -3.4 ps at `scan_in[0]`), `electrical` (slew 0.337 ns at `u_lane_yq/rd_count[1]` against the views' 0.1 ns), `ir` (tool: see below) |
+| `dsk_top` | T4 | OPEN: 26 passed; open: ir, slack, electrical | `slack` (setup -4.4 ps at `u_lane_yq/rd_count[1]`, hold -3.4 ps at `scan_in[0]`), `electrical` (slew 0.337 ns at `u_lane_yq/rd_count[1]` against the views' 0.1 ns), `ir` (a `tool:` row: 3.12% VSS at lane YQ's terminal in sign-off's model; the own check gives 1.02% VDD and 1.55% VSS) |
 
 The table gives the targets against the measured figures.
 
@@ -41,8 +42,8 @@ The table gives the targets against the measured figures.
 | Setup at SS, lane | slack at least 0 | +14.2 ps (func), +122.0 ps (shift) | sign-off of R6 |
 | Hold at SS and FF, lane | slack at least 0 | +32.4 ps and +8.3 ps | sign-off of R6 |
 | Slew, lane | at most 0.32 ns | 0.194 ns (SS), 0.147 ns (FF) | sign-off of R6 |
-| Setup at SS, top | slack at least 0 | -4.4 ps at two lane pins (`rd_count[1]` of YI and YQ, a 236 um net); every other path meets | sign-off of T4 |
-| Hold at SS and FF, top | slack at least 0 | -3.4 ps at FF at `scan_in[0]` (4 endpoints); the rest meets | sign-off of T4 |
+| Setup at SS, top | slack at least 0 | -4.4 ps at two lane pins (`rd_count[1]` of YI and YQ, a 236 um net), every other path meets (func); +396.6 ps (shift) | sign-off of T4 |
+| Hold at SS and FF, top | slack at least 0 | +27.6 ps at SS; -3.4 ps at FF at `scan_in[0]` (4 endpoints), the rest meets | sign-off of T4 |
 | Flat timing, both levels | slack at least 0 | func setup at SS: -68.5 ps from `u_start/rd_count[22]` to lane YQ (the same net); every other class meets, among them the converter words (+6.8 ps) and the lane clock chains' scan inputs; hold at SS and FF and all of shift met | `make check-flat-timing`, R6 and T4 |
 | Clock insertion, flat | at most 595 ps | core_clk 481.3 ps, lane clocks 214.1 ps (SS) | `make check-flat-clocks`, R6 and T4 |
 | Clock skew, flat | at most 100 ps | core_clk 72.2 ps, lane clocks 30.3 ps (SS); core_clk 50.4 ps at FF | `make check-flat-clocks`, R6 and T4 |
@@ -51,13 +52,13 @@ The table gives the targets against the measured figures.
 | Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T4 |
 | SLVT share | at most 28% of cells | 1.9% (top 0.4%, lane 2.1%) | `make check-slvt`, R6 and T4 |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.02% VDD and 1.55% VSS with each lane's current on its pins (own check, stands in for sign-off's `ir`, see below) | sign-off of R6; `make check-top-ir`, T4 |
-| Power at TT | | lane 58.0 mW on `test=workload` | sign-off of R6 |
+| Power at TT | | lane 58.0 mW; block 255.1 mW with its four lanes, on `test=workload` | sign-off of R6 and T4 |
 | Four-state reset | no control output unknown | 47 of 47 known | `make check-reset-x`, RTL of 8d7de65 |
 | Snapshot RAM enable | only to write a beat or read a held snapshot | 0 idle cycles enabled in `edges` and `taplink` | `make check-ram-enable`, RTL of 8d7de65 |
 | Scan shift, lane | every chain flushes | 4 chains, 5,944 flops | `make scan-sim-lane`, R6 |
-| Size | planned 22,000 per lane, 14,000 top | 54,836 per lane (routed) | R6 |
-| Bench coverage | 90% lines and branches | lane 98.9% and 98.0% | sign-off of R6 |
-| Mutants | 85% of all, 70% in control | lane 96.7%, 85.0% in control | sign-off of R6 |
+| Size | planned 22,000 per lane, 14,000 top | 54,836 per lane, 26,722 top, 214,679 in all (routed) | R6, T4 |
+| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R6 and T4 |
+| Mutants | 85% of all, 70% in control | lane 96.7%, 85.0% in control; top 93.3%, 90.0% | sign-off of R6 and T4 |
 
 Static IR drop at the top. Sign-off draws a hardened block's whole current
 at one terminal in its centre. For a lane that is 82 mA entering the few
@@ -84,8 +85,9 @@ Open items stand in `signoff/pending` with their figures. Keys without a
 colon are the project's own targets that miss. `make signoff` has not yet
 been run from a clean checkout in one invocation: R6 and T4 were built
 with the same targets, stage by stage, and T4's GDS was merged again after
-R6 replaced R5. The release run and `signoff run --release` wait for a
-top that passes. `make top-eco`, a repair round on the routed top, is in
+R6 replaced R5. `make handoff` collected R6's and T4's 20 views with a
+manifest (lane PASS, top OPEN). The release run and `signoff run --release`
+wait for a top that passes. `make top-eco`, a repair round on the routed top, is in
 trial (section 3.4 of the run record).
 
 ## Tools
