@@ -190,8 +190,30 @@ added four BUFx2, and detailed routing went from 268 to 0 violations in
 four passes. But the repair took HB1xp67 delay cells, which the top frees
 for hold, as long-wire buffers, 146 ps each at SS, and the flow's report
 then read -184.4 ps at ``rd_count[1]``. The HB cells are now barred while
-repair runs, and the new nets are estimated from placement. The second
-trial was still routing when this record was written.
+repair runs, and the new nets are estimated from placement.
+
+The second trial, T4e (``top_eco.tcl`` of 522962a on T4), added 12
+buffers on 10 nets for slew, one buffer for setup and four BUFx2 at lane
+pins for hold, and routed 35 nets again. Detailed routing went over the
+whole die, from 301 to 0 violations in five passes (about 65 minutes
+beside other runs). Sign-off then read:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/FF: 1 pins over; worst u_lane_yq/rd_count[1] 0.08171 ns (at most 0.07)
+   OPEN  ir           1 of 2 items passed
+   SIGNOFF OPEN dsk_top (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +4.7 ps at SS (``scan_in[4]`` into lane XQ) and hold +0.6 ps at
+FF. The slew at ``rd_count[1]`` fell from 0.337 ns to 0.082 ns at FF, 11.7 ps
+over the FF view's limit. Flat timing on R6 and T4e misses once in func
+setup at SS, -9.3 ps from ``u_start/rd_count[21]`` to lane YQ's regfile
+read address, where the top's own run reads the same bus with margin.
+``make top-eco`` runs by hand after ``make top-final``; ``make signoff``
+and ``make handoff`` still take the flow's result, so the hand-off views
+are T4's.
 
 3.5 Sign-off
 ------------
@@ -258,11 +280,11 @@ SLVT share                  1.3%                    1.9%                    ``ma
 5 Open
 ======
 
-* Top ``rd_count[1]`` (``dsk_top:slack``, ``dsk_top:electrical``,
-  ``flat_timing``): one net, section 3.3. The repair round of section
-  3.4 is the next step; its second trial bars the HB cells.
-* Top hold at ``scan_in[0]``: -3.4 ps at FF. The same round adds a BUFx2
-  where 30 ps of setup are left.
+* Top slew at ``u_lane_yq/rd_count[1]`` (``dsk_top:electrical``):
+  81.7 ps at FF against 70 ps after the repair round (T4e, section 3.4).
+* Flat timing (``flat_timing``): -9.3 ps on T4e into lane YQ's regfile
+  read address from ``rd_count[21]``.
+* The repair round is not yet part of ``make signoff``.
 * Top IR drop (``dsk_top:ir``): a ``tool:`` row, section 3.1. The own
   check passes on T4.
 * ``make signoff`` in one invocation from a clean checkout, the release

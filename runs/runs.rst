@@ -15,7 +15,8 @@ by 3.25 ps. T3a was a trial of the top on R4's tree-stage views, to global
 routing. T3's database had seven net names fixed after routing (``make
 top-port-nets``, no shape changed). R5 was stopped in sign-off on an
 equivalence failure that the flow had made; its timing is its flow's
-final report. T4 was built on R5's views and signed off with R6's. Timing is setup at SS
+final report. T4 was built on R5's views and signed off with R6's. T4e is T4
+after one repair round on its routed database (``make top-eco``). Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -37,4 +38,5 @@ R5   dsk_lane  ce4662d  sign-off   +13.1   0       +6.2     0         0 (router)
 T4a  dsk_top   8ca51be  grt        +0.1    0       -2.1     0         not run     79,376 (die)  ``r5_r6_t4.rst``
 R6   dsk_lane  4f9f931  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r5_r6_t4.rst``
 T4   dsk_top   997eb6d  sign-off   -4.4    -5.2    -3.4     0         0           79,376 (die)  ``r5_r6_t4.rst``
+T4e  dsk_top   522962a  sign-off   +4.7    0       +0.6     0         0           79,376 (die)  ``r5_r6_t4.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================

@@ -15,23 +15,26 @@ four times by the top `dsk_top`.
 ## Status
 
 The lane `dsk_lane` is **signed off**: run R6 (flow of 4f9f931) ends
-SIGNOFF PASS. The top `dsk_top` is **not signed off**. It is routed to GDS
-by run T4 (flow of 997eb6d on R5's views, merged with R6's lane), and its
-sign-off run is OPEN (26 passed, levels, DRC, LVS, equivalence and mutants
-among them). Its misses are one net, `rd_count[1]` to lanes YI and YQ
-(setup -4.4 ps and a slew of 0.337 ns at the lane pins), a 3.4 ps hold miss
-at `scan_in[0]`, and the static IR drop. The IR row is a tool item:
-sign-off draws each lane's whole current at one point in its centre, and the project's own check, which spreads that current over
-the lane's supply pins, stands in for it. The RTL is frozen at commit
-8d7de65 (specification, section 7). Figures below come from the runs
-named; the run records are in `runs/` (`r5_r6_t4.rst` for R5, R6 and T4).
+SIGNOFF PASS. The top `dsk_top` is **not signed off**. It was routed to GDS
+by run T4 (flow of 997eb6d on R5's views, merged with R6's lane) and then
+repaired in place by one round of `make top-eco` (run T4e, commit
+522962a), whose sign-off run is OPEN (27 passed; open: ir, electrical). Setup and
+hold now meet at the top (+4.7 ps and +0.6 ps). Left open are one pin's
+slew at FF (lane YQ's `rd_count[1]`, 81.7 ps against the 70 ps that the
+FF view allows) and the static IR drop. The IR row is a tool item:
+sign-off draws each lane's whole current at one point in its centre, and
+the project's own check, which spreads that current over the lane's
+supply pins, stands in for it. The RTL is frozen at commit 8d7de65
+(specification, section 7). Figures below come from the runs named; the
+run records are in `runs/` (`r5_r6_t4.rst` for R5, R6, T4 and T4e).
 
 Sign-off verdicts:
 
 | Level | Run | Verdict | Open classes |
 |---|---|---|---|
 | `dsk_lane` | R6 | PASS: 28 passed | none |
-| `dsk_top` | T4 | OPEN: 26 passed; open: ir, slack, electrical | `slack` (setup -4.4 ps at `u_lane_yq/rd_count[1]`, hold -3.4 ps at `scan_in[0]`), `electrical` (slew 0.337 ns at `u_lane_yq/rd_count[1]` against the views' 0.1 ns), `ir` (a `tool:` row: 3.12% VSS at lane YQ's terminal in sign-off's model; the own check gives 1.02% VDD and 1.55% VSS) |
+| `dsk_top` | T4e | OPEN: 27 passed; open: ir, electrical | `electrical` (slew 81.7 ps at `u_lane_yq/rd_count[1]` at FF against 70 ps), `ir` (a `tool:` row: sign-off's model reads 3.12% VSS at lane YQ's terminal; the own check gives 1.02% VDD and 1.55% VSS on T4) |
+| `dsk_top` | T4 | OPEN: 26 passed; open: ir, slack, electrical | before the repair round: setup -4.4 ps and slew 0.337 ns at `rd_count[1]`, hold -3.4 ps at `scan_in[0]` |
 
 The table gives the targets against the measured figures.
 
@@ -42,9 +45,9 @@ The table gives the targets against the measured figures.
 | Setup at SS, lane | slack at least 0 | +14.2 ps (func), +122.0 ps (shift) | sign-off of R6 |
 | Hold at SS and FF, lane | slack at least 0 | +32.4 ps and +8.3 ps | sign-off of R6 |
 | Slew, lane | at most 0.32 ns | 0.194 ns (SS), 0.147 ns (FF) | sign-off of R6 |
-| Setup at SS, top | slack at least 0 | -4.4 ps at two lane pins (`rd_count[1]` of YI and YQ, a 236 um net), every other path meets (func); +396.6 ps (shift) | sign-off of T4 |
-| Hold at SS and FF, top | slack at least 0 | +27.6 ps at SS; -3.4 ps at FF at `scan_in[0]` (4 endpoints), the rest meets | sign-off of T4 |
-| Flat timing, both levels | slack at least 0 | func setup at SS: -68.5 ps from `u_start/rd_count[22]` to lane YQ (the same net); every other class meets, among them the converter words (+6.8 ps) and the lane clock chains' scan inputs; hold at SS and FF and all of shift met | `make check-flat-timing`, R6 and T4 |
+| Setup at SS, top | slack at least 0 | +4.7 ps (func; T4 before the repair round: -4.4 ps at `rd_count[1]`) | sign-off of T4e |
+| Hold at SS and FF, top | slack at least 0 | +0.6 ps at FF (T4: -3.4 ps at `scan_in[0]`) | sign-off of T4e |
+| Flat timing, both levels | slack at least 0 | func setup at SS: -9.3 ps from `u_start/rd_count[21]` to lane YQ's regfile read address; every other class, hold at SS and FF and all of shift met (T4: -68.5 ps on the `rd_count[1]` net) | `make check-flat-timing`, R6 and T4e |
 | Clock insertion, flat | at most 595 ps | core_clk 481.3 ps, lane clocks 214.1 ps (SS) | `make check-flat-clocks`, R6 and T4 |
 | Clock skew, flat | at most 100 ps | core_clk 72.2 ps, lane clocks 30.3 ps (SS); core_clk 50.4 ps at FF | `make check-flat-clocks`, R6 and T4 |
 | Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.5 ps, 24.3 ps | `make check-gray-bus`, R6 |
@@ -87,8 +90,9 @@ been run from a clean checkout in one invocation: R6 and T4 were built
 with the same targets, stage by stage, and T4's GDS was merged again after
 R6 replaced R5. `make handoff` collected R6's and T4's 20 views with a
 manifest (lane PASS, top OPEN). The release run and `signoff run --release`
-wait for a top that passes. `make top-eco`, a repair round on the routed top, is in
-trial (section 3.4 of the run record).
+wait for a top that passes. `make top-eco`, the repair round that made T4e, runs by hand after
+`make top-final`; `make signoff` and `make handoff` still take the flow's
+result.
 
 ## Tools
 
@@ -115,7 +119,7 @@ placement with its floorplan checks, and early sign-off of both levels.
 | `make check-cases`, `make stamp-case`, `make handoff-case` | Each own check, the flow stamps and the hand-off on a bad input, which must fail |
 | `make handoff` | The hand-off views of both levels with their manifest (after `make signoff`) |
 | `make lane-eco` | Slew repair on the routed lane by splitting nets (tried on R4, not converged; R6 needs none) |
-| `make top-eco` | A repair round on the routed top: repair, legalization of changed cells alone, routing of their nets (in trial) |
+| `make top-eco` | A repair round on the routed top: repair, legalization of changed cells alone, routing of their nets (made T4e) |
 | `make check-top-ir` | The top's static drop with each lane's current spread over its supply pins (after both sign-off runs) |
 | `make top-ir-map` | The top's static drop from its last sign-off run as a picture |
 | `make lane-image`, `make top-image` | Pictures of the routed levels for `runs/` |
