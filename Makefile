@@ -26,6 +26,12 @@ TOP_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* INVxp*_ASAP7
 LANE_RESULTS = $(BUILD)/dsk_lane/results/asap7/dsk_lane/base
 LANE_ECO     = $(BUILD)/dsk_lane/results/asap7/dsk_lane/eco
 TOP_RESULTS  = $(BUILD)/dsk_top/results/asap7/dsk_top/base
+# The top's repair round on its routed database (make top-eco) writes the
+# variant eco, which sign-off, the checks and the hand-off read
+TOP_ECO      = $(BUILD)/dsk_top/results/asap7/dsk_top/eco
+CHECK_TOP_RESULTS   ?= $(TOP_ECO)
+SCAN_TOP_FINAL      ?= $(TOP_ECO)/6_final.v
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO)
 CI_RESULTS   = $(BUILD)/dsk_lane/results/asap7/dsk_lane/ci
 TOP_CI_SYNTH = $(BUILD)/dsk_top/results/asap7/dsk_top/ci/1_2_yosys.v
 LANE_VIEWS   = $(BUILD)/dsk_lane/views
@@ -138,7 +144,7 @@ lane-image:
 	convert $(BUILD)/dsk_lane/route.png -resize 1000x -colors 64 PNG8:runs/route_dsk_lane.png
 
 top-image:
-	QT_QPA_PLATFORM=offscreen DSK_ODB=$(TOP_RESULTS)/6_final.odb DSK_IMAGE=$(BUILD)/dsk_top/route.png \
+	QT_QPA_PLATFORM=offscreen DSK_ODB=$(TOP_ECO)/6_final.odb DSK_IMAGE=$(BUILD)/dsk_top/route.png \
 	    openroad -exit -no_init flow/scripts/route_image.tcl > $(BUILD)/dsk_top/route_image.log 2>&1
 	convert $(BUILD)/dsk_top/route.png -resize 1000x -colors 64 PNG8:runs/route_dsk_top.png
 
@@ -184,12 +190,15 @@ top: top-final
 
 # A repair round on the routed top (top_eco.tcl), then the flow's final
 # report and GDS of the repaired database as the variant eco, which the
-# top's sign-off reads
-TOP_ECO = $(BUILD)/dsk_top/results/asap7/dsk_top/eco
-
+# top's sign-off reads. A round with nothing to repair keeps the routing.
+.PHONY: top-eco-round
 top-eco: top-final
-	rm -rf $(TOP_ECO) $(BUILD)/dsk_top/logs/asap7/dsk_top/eco $(BUILD)/dsk_top/reports/asap7/dsk_top/eco \
-	    $(BUILD)/dsk_top/objects/asap7/dsk_top/eco
+	$(STAMP) --stamp $(TOP_STAMPS)/eco.json --inputs $(TOP_ECO_INPUTS) \
+	    --outputs $(call final_files,$(TOP_ECO)) --clean $(call eco_folders,dsk_top) \
+	    -- $(MAKE) --no-print-directory top-eco-round
+
+top-eco-round:
+	rm -rf $(call eco_folders,dsk_top)
 	mkdir -p $(TOP_ECO) $(BUILD)/dsk_top/logs/asap7/dsk_top/eco
 	DSK_ECO_IN=$(TOP_RESULTS) DSK_ECO_OUT=$(TOP_ECO) DSK_LANE_VIEWS=$(LANE_VIEWS) \
 	    DSK_THREADS=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
@@ -199,7 +208,7 @@ top-eco: top-final
 	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 # The levels check reads the lane's own sign-off run
-top-signoff: lane-signoff top-final
+top-signoff: lane-signoff top-eco
 	signoff run signoff/dsk_top.toml
 
 clean-top:
@@ -296,7 +305,7 @@ signoff: lane-views
 	@status=0; \
 	( signoff run signoff/dsk_lane.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_dsk_lane.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_dsk_lane.status ) & \
-	$(MAKE) --no-print-directory top-final || top=1; \
+	$(MAKE) --no-print-directory top-final top-eco || top=1; \
 	wait; cat $(BUILD)/signoff_dsk_lane.log; \
 	[ "$$(cat $(BUILD)/signoff_dsk_lane.status)" = 0 ] || status=1; \
 	[ -z "$$top" ] || { echo "make signoff: the top's flow failed"; exit 1; }; \

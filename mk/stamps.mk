@@ -21,6 +21,7 @@ config_sources = $(shell $(MAKE) -s --no-print-directory -f $(1) --eval '.PHONY:
 # Folders of one level's base variant, and its final results
 flow_folders = $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)/asap7/$(1)/base)
 final_files  = $(addprefix $(1)/6_final.,odb spef v sdc gds)
+eco_folders  = $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)/asap7/$(1)/eco)
 
 # ==========================================================================
 # Inputs
@@ -48,6 +49,10 @@ TOP_FLOW_SCRIPTS = top_outline top_pins top_macros top_pdn top_clock_tree top_cl
 TOP_FLOW_INPUTS  = $(call config_sources,flow/dsk_top/config.mk) flow/dsk_top/config.mk \
                    $(patsubst %,flow/scripts/%.tcl,$(TOP_FLOW_SCRIPTS)) 'constraints/dsk_top_*.sdc' \
                    $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.gds
+
+# The repair round reads the routed top, the views and the SDC; the final
+# report and GDS that follow it take the top's config and scripts
+TOP_ECO_INPUTS   = $(TOP_FLOW_INPUTS) $(call final_files,$(TOP_RESULTS)) flow/scripts/top_eco.tcl
 
 # ==========================================================================
 # Bad inputs

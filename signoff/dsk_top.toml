@@ -6,9 +6,11 @@
 include = "signoff/dsk_top.limits.toml"
 design  = "designs/dsk_top.json"
 
+# The top is signed off after its repair round on the routed database
+# (make top-eco), which writes the variant eco
 [vars]
 stage   = "6_final"
-variant = "base"
+variant = "eco"
 views   = "build/dsk_lane/views"
 
 [files]

@@ -14,7 +14,9 @@
 # setup; scan_in[0] missed hold by 2.0 ps with 38 ps of setup left, under
 # the flow's 40 ps guard for a BUFx2. Repair runs once more on the routed
 # database, new and resized cells alone are legalized, and only the nets
-# that they touch are routed again.
+# that they touch are routed again. With 20% of slew margin, T4e's new net
+# to those pins was estimated under 56 ps at FF and routed at 81.7 ps, so
+# slew is repaired with 40% to spare, as at the flow's global route.
 
 set results $::env(DSK_ECO_IN)
 set out     $::env(DSK_ECO_OUT)
@@ -76,7 +78,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final.spef
 }
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
 unset_dont_use [get_lib_cells */HB*]
 # The new nets have no parasitics until they are routed, and the old ones
@@ -127,12 +129,18 @@ dict for {name net} $touched {
 }
 utl::info FLW 244 "Top eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -verbose 1 -output_drc $out/eco_route_drc.rpt -drc_report_iter_step 1
-set handle [open $out/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-if {$violations > 0 || ![design_is_routed]} {
-    error "top eco: $violations routing violations remain, see $out/eco_route_drc.rpt"
+# A round with nothing to repair keeps the routed wires as they are: the
+# detailed router would otherwise run its passes over the whole die.
+if {[dict size $touched]} {
+    detailed_route -verbose 1 -output_drc $out/eco_route_drc.rpt -drc_report_iter_step 1
+    set handle [open $out/eco_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    if {$violations > 0 || ![design_is_routed]} {
+        error "top eco: $violations routing violations remain, see $out/eco_route_drc.rpt"
+    }
+} else {
+    utl::info FLW 245 "Top eco: nothing to repair, routing kept"
 }
 
 # ---- Fill ------------------------------------------------------------------
