@@ -67,11 +67,120 @@ close $means
 
 write_timing_model -library_name dsk_lane_$corner -cell_name dsk_lane $views/dsk_lane_$corner.lib
 
-# Each data input declares the edge it was written at, which the top's
-# repair and sign-off then hold it to
 set handle [open $views/dsk_lane_$corner.lib]
 set liberty [read $handle]
 close $handle
+
+# ---- Derated input constraints ---------------------------------------------
+
+# write_timing_model leaves out the SDC's derates: its setup and hold arcs
+# are those of the nominal delays, with or without set_timing_derate. The
+# lane's path from rd_count[1] to u_valid/read_ok needs 304.0 ps of setup
+# at SS with its derates, where the arc read 265.2 ps, so the top's own
+# runs saw 38.7 ps more slack there than flat timing. Each input's setup
+# and hold arc is moved by the change in its worst path between the
+# derated and the nominal analysis, edge by edge. The inputs keep the SDC's
+# delays, which count from a register's clock, so the change in that
+# arrival is taken out again, and common clock paths are not credited:
+# the top launches these paths from outside the lane. The top derates the
+# lane's clock-to-output arcs as cell delays itself.
+
+# Constraint values of the model's input pins: pin, related clock pin,
+# type and edge
+set keys {}
+set pin {}
+foreach line [split $liberty "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+        set group_related $related
+    } elseif {[regexp {timing_type : (\w+);} $line -> group_type]} {
+    } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]
+              && $group_type in {setup_rising hold_rising}} {
+        lappend keys [list $pin $group_related $group_type $edge]
+    }
+}
+
+# Each constraint as its worst path gives it, up to a constant: for setup
+# the data path less its required time, for hold the required time less
+# the data path. A value whose paths the SDC does not time (the hold of a
+# reset into the other clock, which the SDC leaves untimed between the
+# clocks) keeps its nominal value and is listed.
+proc view_constraints {keys derated} {
+    if {!$derated} {
+        set_timing_derate -early 1.0
+        set_timing_derate -late 1.0
+        set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeregfile_64x64]
+        set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeregfile_64x64]
+    }
+    set ::sta_crpr_enabled 0
+    set constraints {}
+    foreach key $keys {
+        lassign $key name related type edge
+        set kind [dict get {setup_rising max hold_rising min} $type]
+        set paths [find_timing_paths -${edge}_from [get_ports $name] -to [get_clocks $related] \
+                       -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+            continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set input [get_property [lindex [get_property $path points] 0] arrival]
+        dict set constraints $key [expr {$kind eq "max" ? -$slack - $input : $input - $slack}]
+    }
+    set ::sta_crpr_enabled 1
+    return $constraints
+}
+
+set derated [view_constraints $keys 1]
+set nominal [view_constraints $keys 0]
+
+# The nominal values move by what the derates add
+set lines {}
+set pin {}
+set moved 0
+set kept {}
+set largest 0.0
+set largest_at none
+foreach line [split $liberty "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+        set group_related $related
+    } elseif {[regexp {timing_type : (\w+);} $line -> group_type]} {
+    } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> group_edge]} {
+    } elseif {[regexp {^(\s*values\(")([-0-9.e]+)("\);.*)$} $line -> head value tail]
+              && $group_type in {setup_rising hold_rising}} {
+        set key [list $pin $group_related $group_type $group_edge]
+        if {[dict exists $derated $key] != [dict exists $nominal $key]} {
+            error "lane views: $key is timed in only one of the two analyses"
+        }
+        if {[dict exists $derated $key]} {
+            set shift [expr {[dict get $derated $key] - [dict get $nominal $key]}]
+            set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
+            if {$shift > $largest} {
+                set largest $shift
+                set largest_at $key
+            }
+            incr moved
+        } else {
+            lappend kept $key
+        }
+    }
+    lappend lines $line
+}
+set liberty [join $lines "\n"]
+if {$moved + [llength $kept] != [llength $keys]} {
+    error "lane views: [llength $keys] constraint values, $moved moved and [llength $kept] kept"
+}
+puts [format "Derated input constraints: %d of %d values moved, at most %.1f ps (%s)" \
+          $moved [llength $keys] $largest $largest_at]
+foreach key $kept {
+    puts "Derated input constraints: no timed path, kept nominal: $key"
+}
+
+# Each data input declares the edge it was written at, which the top's
+# repair and sign-off then hold it to
 set limited 0
 foreach port $data_inputs {
     set port [get_full_name $port]
