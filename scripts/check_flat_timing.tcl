@@ -58,6 +58,44 @@ for {set t 0} {$t < 4} {incr t} {
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$t]
 }
 
+# The specification counts the hold of the converter words and of the lane
+# clock chains' scan inputs from the lane clock's edge at the port, as the
+# top's SDC does at each lane's pin when it reads the views. Flat, the SDC
+# sees the lanes' registers and counts its minimum from its reference
+# register's clock instead, which starts hold later by the whole insertion
+# of the lane clock (about 100 ps at FF and 180 ps at SS). Before each
+# hold analysis the minimum takes back that register's early arrival at the
+# corner analysed. A second minimum on the same reference adds to the
+# first rather than replacing it, and the least one holds, so FF, whose
+# arrival is the earlier, is analysed first.
+set ::taken_back {}
+proc port_hold_budget {corner} {
+    for {set t 0} {$t < 4} {incr t} {
+        set edge [at_mean_arrival lane_clk$t]
+        if {[llength $edge] < 4} {
+            continue
+        }
+        set vertex [lindex [[lindex $edge 3] vertices] 0]
+        set early {}
+        dict for {key time} [::clock_arrival::edges $vertex rise min] {
+            if {$key eq [list lane_clk$t $corner rise]} {
+                set early [sta::time_sta_ui $time]
+            }
+        }
+        if {$early eq {}} {
+            give_up "no early arrival of lane_clk$t at [get_full_name [lindex $edge 3]] at $corner"
+        }
+        if {[dict exists $::taken_back $t] && $early < [dict get $::taken_back $t]} {
+            give_up "lane_clk$t arrives earlier at $corner than at a corner analysed before"
+        }
+        dict set ::taken_back $t $early
+        puts [format "INFO  hold at %s counts from lane_clk%d's edge at the port: %.1f ps taken back at %s" \
+                  $corner $t $early [get_full_name [lindex $edge 3]]]
+        set ports [get_ports "adc${t}_data\[*\] adc${t}_valid scan_in\[[expr {4 * $t}]\]"]
+        set_input_delay {*}$edge -min [expr {-$early}] -add_delay $ports
+    }
+}
+
 if {[info exists ::env(DSK_CASE)]} {
     source $::env(DSK_CASE)
 }
@@ -101,9 +139,12 @@ proc classes {delay corner} {
     return [list [llength $paths] $worst]
 }
 
-set analyses {{setup max slow} {hold min slow} {hold min fast}}
+set analyses {{setup max slow} {hold min fast} {hold min slow}}
 foreach analysis $analyses {
     lassign $analysis check delay corner
+    if {$check eq "hold" && $::clock_tree_built} {
+        port_hold_budget $corner
+    }
     lassign [classes $delay $corner] count worst
     puts ""
     puts "$check, $corner corner, mode $mode: $count endpoints"
