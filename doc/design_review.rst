@@ -134,4 +134,12 @@ C7    moderate  The lane clock chains' scan inputs had C1's fault     Their setu
                 set before the pin-referenced maximum, took the pin   minimum of both takes back the clock's early
                 reference too and started 17 ps late: func passed     arrival at the lane pin, so that hold counts from
                 what shift failed by 3.3 ps.                          the port's edge in both modes.
+C8    moderate  The lane's views held nominal setup and hold arcs:    Each input's setup and hold value moves by the        ``make check-flat-timing``,
+                ``write_timing_model`` writes the same file with and  change in its worst path between the derated and      T6's own timing at global
+                without the SDC's derates. At SS, ``rd_count[1]``     the nominal analysis, edge by edge (646 of 649        route (-3.0 ps setup at
+                needs 304.0 ps of setup where its arc read 265.2 ps,  values at SS, +1.7 to +38.7 ps). The top derates      ``rd_count``, which flat
+                so the top and its sign-off saw up to 38.7 ps of      the lane's clock-to-output arcs as cell delays        timing had missed on T4e
+                setup and about 20 ps of hold that flat timing did    itself.                                               while the top passed it)
+                not: flat missed by -9.3 ps on T4e where the top
+                passed.
 ====  ========  ====================================================  ====================================================  ==============================

@@ -480,8 +480,12 @@ so the three corner files of each level are equal.
 
 The lane's Liberty views are written from the routed lane with the flow's
 SPEF, one corner per session, from the functional SDC without its port
-driver, which the top's own buffers replace. The regfile has a typical
-view only, so the SS and FF views take its timing from TT. The SDC files
+driver, which the top's own buffers replace. ``write_timing_model`` leaves
+out the SDC's derates, so each input's setup and hold value is moved by
+what the derates add to its worst path (up to 38.7 ps of setup at SS);
+the clock-to-output arcs are nominal and take the chip's cell derate.
+The regfile has a typical view only, so the SS and FF views take its
+timing from TT. The SDC files
 source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, and
 read two switches from the environment: ``DSK_SCAN_FREE``, which only the
 flow sets, and ``DSK_VIEWS``, which leaves out the port driver. The top
