@@ -20,10 +20,12 @@ by their views or flat. The behaviour at the ports is given in the DSK
 Skew Aligner Interface Datasheet, and the structure and margins in the DSK
 Skew Aligner Specification.
 
-The lane is signed off by run R6. The top is not: its closing run T4 has
-the open items of section 9. Sections 3.2, 6.2, 6.3 and 9 give their
-figures; the other tables still give those of earlier runs, each beside
-the run that made it. The pins of the lanes' lane clock chains moved
+The lane is signed off by run R7, which reproduces R6. The top is not: its
+closing run T5e, of the same ``make signoff`` from a clean checkout, has
+the open items of section 9, and T6e, the top built on the lane views that
+carry the SDC's derates, has not been through sign-off. Sections 3.2 and 9
+give their figures; the other tables still give those of earlier runs,
+each beside the run that made it. The pins of the lanes' lane clock chains moved
 after T2 (sections 2.2 and 2.3). The corners are those of ASAP7: SS at
 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
 
@@ -150,11 +152,11 @@ their difference.
 =============  =======  ==================  ========  ==================  ========  ===========
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
-``core_clk``   26,451   409.1 to 481.3      72.2      240.6 to 291.0      50.4      R6 and T4
-``lane_clk0``  246      183.2 to 213.5      30.3      101.9 to 123.3      21.4      R6 and T4
-``lane_clk1``  246      183.8 to 214.1      30.3      102.4 to 123.7      21.3      R6 and T4
-``lane_clk2``  246      183.2 to 213.5      30.3      101.8 to 123.2      21.4      R6 and T4
-``lane_clk3``  246      183.3 to 213.6      30.3      101.9 to 123.3      21.4      R6 and T4
+``core_clk``   26,451   404.8 to 477.8      73.0      237.6 to 294.3      56.7      R7 and T5e
+``lane_clk0``  246      183.3 to 213.5      30.3      101.9 to 123.3      21.4      R7 and T5e
+``lane_clk1``  246      183.8 to 214.1      30.3      102.4 to 123.7      21.3      R7 and T5e
+``lane_clk2``  246      183.3 to 213.5      30.3      101.9 to 123.2      21.4      R7 and T5e
+``lane_clk3``  246      183.3 to 213.6      30.3      101.9 to 123.3      21.4      R7 and T5e
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
@@ -507,19 +509,20 @@ that miss.
 =================================  =========  ====================================================================  ===========
 Item                               Kind       Figure                                                                Run
 =================================  =========  ====================================================================  ===========
-Top setup at SS, ``rd_count[1]``   sign-off   -4.4 ps at ``u_lane_yq/rd_count[1]`` and ``u_lane_yi/rd_count[1]``,   T4
-                                              one net of 236 um from the east column to the lanes' west edge
-Top slew at the same pins          sign-off   0.337 ns (YQ) and 0.304 ns (YI) at SS against the 0.1 ns that the      T4
-                                              lane views declare
-Top hold at FF, ``scan_in[0]``     sign-off   -3.4 ps in both modes, 4 endpoints                                    T4
-Top static IR drop                 tool       Sign-off draws each lane's current at one terminal in its centre:      T4
-                                              3.12% ``VSS`` there (``VDD`` 2.00%). The own check with the lanes'
-                                              currents on their pins gives 1.02% and 1.55% (section 6.2)
-Flat setup at SS, ``func``         own        -68.5 ps from ``u_start/rd_count[22]`` into lane YQ, through the      R6 and T4
-                                              same net
+Top hold at FF, top path           sign-off   -0.075 ps from ``u_estimator/u_update/difference[1]`` to              T5e
+                                              ``g_out[3].u_out/out_data[57]/SI``, both modes
+Top clock slew at TT               sign-off   85.9 ps at one ``g_out[2]`` flop, 85 um from its leaf buffer,         T5e
+                                              against 60 ps
+Top static IR drop                 tool       Sign-off draws each lane's current at one terminal in its centre:     T5e
+                                              3.12% ``VSS`` there. The own check with the lanes' currents on their
+                                              pins stands in (section 6.2)
+Flat setup at SS, ``func``         own        -13.5 ps from ``u_start/rd_count[21]`` into lane YQ's regfile read    R7 and T5e
+                                              address; the top's own run, on views without derates, passed it
+Flat hold at FF, scan inputs       own        -1.7 to -4.4 ps at the four lane clock chains' ``scan_in`` on the     R7 and T6e
+                                              top run built on the derated views, whose flat setup meets
 =================================  =========  ====================================================================  ===========
 
-The converter words (+6.8 ps flat at SS) and the lane clock chains' scan
+The converter words (+6.7 ps flat at SS on T5e, +31.2 ps on T6e) and the lane clock chains' scan
 inputs meet flat setup. The top counts their setup budget from the lane's
 clock pin plus the late arrival of the lane's reference register, which
 each view's ``dsk_lane_CORNER_clocks.tcl`` gives, and their hold budget

@@ -143,3 +143,144 @@ The first is the class of section 3: the top reads +5.6 ps into lane YQ's
 ``rd_count[0]``, whose setup arc lacks 33.8 ps (rising) and 34.9 ps
 (falling) of derate; the rest of the 30.1 ps gap is the view's 100 ps input
 edge, slower than the pin's. Every class of shift mode meets.
+
+4.3 Repair round (T5e)
+----------------------
+
+``make top-eco`` on T5 repaired 24 nets against the 40% slew margin with
+30 buffers, 3 setup endpoints and 3 hold endpoints at lane pins (34 cells
+new or resized, 61 nets routed again). Detailed routing went over the
+whole die from 485 violations to 93, 85 and 0. The flow's report on T5e:
+
+.. code-block:: text
+
+   setup  slow          3.7          0.0          0  u_start/rd_count[21]$_DFF_P_/QN -> u_lane_yq/rd_count[0]
+   hold   fast         -0.1         -0.1          1  u_estimator/u_update/difference[1]$_DFF_P_/QN -> g_out[3].u_out/out_data[57]$_DFF_P_/SI
+
+Flat timing on R7 and T5e: func setup at SS -13.5 ps at the same
+``rd_count`` path into lane YQ's regfile, and hold at FF -0.4 ps on the
+top's own path above; the lane clock chains' scan inputs meet, and every
+class of shift mode meets. Flat clocks, Gray buses, latency, SLVT share,
+utilization and channels, four-state reset and the snapshot RAM enable
+pass (figures in section 7).
+
+One ``core_clk`` leaf of T5's tree, ``clknet_leaf_72_core_clk_regs``
+(BUFx24 at (237, 44)), drives a flop of ``g_out[2]`` at (236, 129), 85 um
+away, beside five flops and a load inverter next to it: 83.7 ps at TT on
+T5 and 85.9 ps on T5e, against sign-off's 60 ps for a clock pin at TT. The
+same count on T6 (every register clock pin at TT) finds none over
+56.9 ps. The cause in the tree's clustering was not found.
+
+5 Top on the derated views (T6)
+===============================
+
+T6 took the top from its RTL through ``make top-eco`` on the views of
+section 3 (commit f6a9de1 with the flat check of 2e83bbe, 8 threads,
+3 h 20 min beside T5 and its sign-off). With up to 20 ps more hold asked
+at the lane inputs, the hold mend after the tree put 3,490 delay cells at
+lane pins (T5: 1,747). Global route: setup -3.0 ps at SS
+(``rd_count[21]`` into lane YQ's ``rd_count[0]``), hold -8.0 ps at FF
+(the four lane clock chains' ``scan_in``), no slew or load violator, no
+overflow. Detailed routing went from 5,562 violations to 0 in seven
+passes. The flow's reports:
+
+.. code-block:: text
+
+   T6   setup  slow         -3.7         -3.7          1  u_start/rd_count[21]$_DFF_P_/QN -> u_lane_yq/rd_count[0]
+   T6   hold   fast        -10.9        -36.3          4  scan_in[0] -> u_lane_xi/scan_in[0]
+   T6e  setup  slow          1.8          0.0          0  u_start/rd_count[24]$_DFF_P_/QN -> u_lane_yq/rd_count[3]
+   T6e  hold   fast         -9.5        -30.4          4  scan_in[0] -> u_lane_xi/scan_in[0]
+
+The repair round (T6e) repaired 16 nets for slew with 17 buffers, 2 setup
+endpoints and 12 hold cells at lane pins (31 cells, 61 nets routed again;
+426 violations to 0 in seven passes).
+
+Flat timing on R7 and T6e, with hold counted from the port's edge: func
+setup at SS meets in every class, the ``rd_count`` class at +11.1 ps
+(``rd_count[24]`` into lane YQ's regfile) and the converter words at
++31.2 ps; hold at SS meets; hold at FF misses only at the lane clock
+chains' scan inputs:
+
+.. code-block:: text
+
+   FAIL  port to lane lane_clk0 to lane_clk0        -4.4  scan_in[0] -> u_lane_xi/u_write/write_data[100]$_DFF_P_/SI
+   FAIL  port to lane lane_clk1 to lane_clk1        -2.3  scan_in[4] -> u_lane_xq/u_write/write_data[100]$_DFF_P_/SI
+   FAIL  port to lane lane_clk2 to lane_clk2        -1.7  scan_in[8] -> u_lane_yi/u_write/write_data[100]$_DFF_P_/SI
+   FAIL  port to lane lane_clk3 to lane_clk3        -2.5  scan_in[12] -> u_lane_yq/u_write/write_data[100]$_DFF_P_/SI
+
+These are the budget window of T4's section 3.2. On T6, ``scan_in[0]``
+to lane XI carries seven BUFx2 (78.5 ps at FF) and keeps 25.6 ps of setup
+at SS; the top's own hold, on an FF view taken at an ideal edge, asks
+11.8 ps more, and flat timing 4.4 ps. A BUFx2 adds 11.2 ps at FF and
+28.3 ps at SS, more than the setup left, so the mend, which adds whole
+buffers, stops. A smaller step (a weaker cell in place of one BUFx2, or
+a longer wire) is the next repair to try. Every class of shift mode
+meets flat. T6e has not been through sign-off.
+
+6 Flat timing side by side
+==========================
+
+The path that flat timing missed, from ``u_start/rd_count[21]`` through
+lane YQ's ``rd_count[0]`` pin, at SS in func mode:
+
+=====================  ========================  ====================
+Run                    Top's own run (views)     Flat
+=====================  ========================  ====================
+T5 (nominal views)     +5.6 ps                   -24.5 ps
+T5e (nominal views)    +3.7 ps                   -13.5 ps
+T6 (derated views)     -3.7 ps                   met (class +11.1 ps
+                                                 on T6e)
+=====================  ========================  ====================
+
+The top's run saw the derates of its own path, its clock to the lane pin
+and the lane's clock-to-output arcs, but not those of the lane's input
+path and the lane's capture clock. Between T5's two columns, 33.8 ps
+(rising) and 34.9 ps (falling) is the setup arc's missing derate; the rest
+is the view's 100 ps input edge, slower than the edge at the pin, which
+keeps the top's figure a few picoseconds below flat with the corrected
+views.
+
+7 Results
+=========
+
+==========================  ======================  ======================  ==========================
+Figure                      R6 / T4e                R7 / T5e                Source
+==========================  ======================  ======================  ==========================
+Lane verdict                PASS, 28 passed         PASS, 29 passed         sign-off
+Lane setup, func SS         +14.2 ps                +14.2 ps                sign-off ``slack``
+Lane hold, FF               +8.3 ps                 +8.3 ps                 sign-off ``slack``
+Lane power, TT              58.0 mW                 58.0 mW                 sign-off ``power``
+Lane IR drop                0.38%                   0.38%                   sign-off ``ir``
+Top setup, SS               +4.7 ps                 met (+3.7 ps, flow)     sign-off ``slack``
+Top hold, FF                +0.6 ps                 -0.075 ps               sign-off ``slack``
+Top slew                    81.7 ps at FF against   met                     sign-off ``electrical``
+                            70 ps, ``rd_count[1]``
+Top clock slew, TT          met                     85.9 ps against 60 ps   sign-off ``clocks``
+Flat, ``rd_count`` class    -9.3 ps                 -13.5 ps (T6e: +11.1)   ``make check-flat-timing``
+Flat, converter words       +6.8 ps                 +6.7 ps (T6e: +31.2)    ``make check-flat-timing``
+Flat core_clk skew, SS      72.2 ps                 73.0 ps                 ``make check-flat-clocks``
+Flat core_clk insertion SS  481.3 ps                477.8 ps                ``make check-flat-clocks``
+Flat lane clock skew, SS    30.3 ps                 30.3 ps                 ``make check-flat-clocks``
+==========================  ======================  ======================  ==========================
+
+8 Open
+======
+
+* Top hold at FF (``dsk_top:slack``): -0.075 ps on one top path into a
+  scan input, left by T5e's repair round. On the derated views (T6e) the
+  top misses instead at the lane clock chains' ``scan_in`` (-9.5 ps by
+  the flow's report, -1.7 to -4.4 ps flat), where whole BUFx2 steps do
+  not fit the setup left (section 5).
+* Top clock slew at TT (``dsk_top:clocks``): one flop of T5's tree 85 um
+  from its leaf buffer (section 4.3); T6's tree has none over 56.9 ps.
+* Top IR drop (``dsk_top:ir``): a ``tool:`` row; sign-off reads 3.12% at
+  lane YQ's terminal on T5e as on T4.
+* ``electrical`` failed in T5e's sign-off on a pending row for T4e's slew
+  that sign-off reads when it starts, not when it checks: every slew and
+  load item passed, and the row was removed during the run.
+* Flat timing (``flat_timing``): T5e as in section 4.3; T6e section 5.
+* T6e has not been through sign-off. The next whole ``make signoff``
+  builds the top on the derated views from its RTL, and the hold window at
+  the lane clock chains' scan inputs needs a finer repair first.
+* Release 1.0, ``make handoff`` on a passing run and ``signoff run
+  --release`` wait for a top that passes.

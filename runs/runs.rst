@@ -16,7 +16,12 @@ routing. T3's database had seven net names fixed after routing (``make
 top-port-nets``, no shape changed). R5 was stopped in sign-off on an
 equivalence failure that the flow had made; its timing is its flow's
 final report. T4 was built on R5's views and signed off with R6's. T4e is T4
-after one repair round on its routed database (``make top-eco``). Timing is setup at SS
+after one repair round on its routed database (``make top-eco``). R7, T5
+and T5e are one ``make signoff`` from a clean checkout; T5's figures are
+its flow's report, T5e's setup and hold its flow's report, whose hold
+sign-off read as -0.075 ps. T6 and T6e are the top on the derated lane
+views (commit f6a9de1), by their flow's reports, with the flat check of
+2e83bbe. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -39,4 +44,9 @@ T4a  dsk_top   8ca51be  grt        +0.1    0       -2.1     0         not run   
 R6   dsk_lane  4f9f931  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r5_r6_t4.rst``
 T4   dsk_top   997eb6d  sign-off   -4.4    -5.2    -3.4     0         0           79,376 (die)  ``r5_r6_t4.rst``
 T4e  dsk_top   522962a  sign-off   +4.7    0       +0.6     0         0           79,376 (die)  ``r5_r6_t4.rst``
+R7   dsk_lane  a99372e  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r7_t5_t6.rst``
+T5   dsk_top   a99372e  route      +5.6    0       -1.4     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
+T5e  dsk_top   a99372e  sign-off   +3.7    0       -0.1     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
+T6   dsk_top   f6a9de1  route      -3.7    -3.7    -10.9    0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
+T6e  dsk_top   f6a9de1  route      +1.8    0       -9.5     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================

@@ -14,46 +14,57 @@ four times by the top `dsk_top`.
 
 ## Status
 
-The lane `dsk_lane` is **signed off**: run R6 (flow of 4f9f931) ends
-SIGNOFF PASS. The top `dsk_top` is **not signed off**. It was routed to GDS
-by run T4 (flow of 997eb6d on R5's views, merged with R6's lane) and then
-repaired in place by one round of `make top-eco` (run T4e, commit
-522962a), whose sign-off run is OPEN (27 passed; open: ir, electrical). Setup and
-hold now meet at the top (+4.7 ps and +0.6 ps). Left open are one pin's
-slew at FF (lane YQ's `rd_count[1]`, 81.7 ps against the 70 ps that the
-FF view allows) and the static IR drop. The IR row is a tool item:
-sign-off draws each lane's whole current at one point in its centre, and
-the project's own check, which spreads that current over the lane's
-supply pins, stands in for it. The RTL is frozen at commit 8d7de65
-(specification, section 7). Figures below come from the runs named; the
-run records are in `runs/` (`r5_r6_t4.rst` for R5, R6, T4 and T4e).
+The lane `dsk_lane` is **signed off**. Run R7, the lane of one `make
+signoff` from a clean checkout of commit a99372e with an empty build
+folder, ends SIGNOFF PASS (29 passed) and reproduces R6 to the cell.
+The top `dsk_top` is **not signed off**. T5, the top of the same
+invocation, was routed and repaired by `make top-eco` (T5e) within it; its
+sign-off run is not a pass (section below and `runs/r7_t5_t6.rst`).
+
+T5 was built on lane views whose input setup and hold arcs lacked the
+SDC's derates: `write_timing_model` writes the same arcs with and without
+them (design review C8). The top's own runs and its sign-off read those
+views, so they saw up to 38.7 ps more setup slack at the lanes' inputs
+than flat timing, which misses on T5e by -13.5 ps from `u_start/rd_count`
+into lane YQ's regfile. The views now carry the derates (commit
+f6a9de1), and flat timing now counts the hold of the converter words and
+the lane clock chains' scan inputs from the port's edge, as the
+specification does (commit 2e83bbe). T6 is the top from its RTL on the
+corrected views, in a build of its own on 8 threads: the top's own run then
+sees the `rd_count` class that flat timing sees, and flat setup meets
+at SS in both modes. T6 has not been through sign-off.
+
+The RTL is frozen at commit 8d7de65 (specification, section 7). Figures
+below come from the runs named; the run records are in `runs/`
+(`r7_t5_t6.rst` for R7, T5, T5e and T6).
 
 Sign-off verdicts:
 
 | Level | Run | Verdict | Open classes |
 |---|---|---|---|
+| `dsk_lane` | R7 | PASS: 29 passed | none |
 | `dsk_lane` | R6 | PASS: 28 passed | none |
-| `dsk_top` | T4e | OPEN: 27 passed; open: ir, electrical | `electrical` (slew 81.7 ps at `u_lane_yq/rd_count[1]` at FF against 70 ps), `ir` (a `tool:` row: sign-off's model reads 3.12% VSS at lane YQ's terminal; the own check gives 1.02% VDD and 1.55% VSS on T4) |
-| `dsk_top` | T4 | OPEN: 26 passed; open: ir, slack, electrical | before the repair round: setup -4.4 ps and slew 0.337 ns at `rd_count[1]`, hold -3.4 ps at `scan_in[0]` |
+| `dsk_top` | T5e | not a pass: electrical, slack and clocks failed, ir open; 22 checks passed by this commit, with DRC, levels, goals and record still running | `slack`: hold -0.075 ps at FF on one top path into a scan input; `clocks`: 85.9 ps clock slew at TT against 60 ps at one flop 85 um from its leaf buffer; `electrical`: every slew and load item passed, and the check failed on T4e's pending row, which sign-off read as it started; `ir`: the `tool:` row, 3.12% VSS at lane YQ's terminal |
+| `dsk_top` | T4e | OPEN: 27 passed; open: ir, electrical | slew 81.7 ps at `u_lane_yq/rd_count[1]` at FF against 70 ps; `ir` as above |
 
 The table gives the targets against the measured figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 samples per core cycle | 64.00 | bench `test=workload`, sign-off of R6 |
+| Throughput | 64 samples per core cycle | 64.00 | bench `test=workload`, sign-off of R7 |
 | Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency`, RTL of 8d7de65 |
-| Setup at SS, lane | slack at least 0 | +14.2 ps (func), +122.0 ps (shift) | sign-off of R6 |
-| Hold at SS and FF, lane | slack at least 0 | +32.4 ps and +8.3 ps | sign-off of R6 |
-| Slew, lane | at most 0.32 ns | 0.194 ns (SS), 0.147 ns (FF) | sign-off of R6 |
-| Setup at SS, top | slack at least 0 | +4.7 ps (func; T4 before the repair round: -4.4 ps at `rd_count[1]`) | sign-off of T4e |
-| Hold at SS and FF, top | slack at least 0 | +0.6 ps at FF (T4: -3.4 ps at `scan_in[0]`) | sign-off of T4e |
-| Flat timing, both levels | slack at least 0 | func setup at SS: -9.3 ps from `u_start/rd_count[21]` to lane YQ's regfile read address; every other class, hold at SS and FF and all of shift met (T4: -68.5 ps on the `rd_count[1]` net) | `make check-flat-timing`, R6 and T4e |
-| Clock insertion, flat | at most 595 ps | core_clk 481.3 ps, lane clocks 214.1 ps (SS) | `make check-flat-clocks`, R6 and T4 |
-| Clock skew, flat | at most 100 ps | core_clk 72.2 ps, lane clocks 30.3 ps (SS); core_clk 50.4 ps at FF | `make check-flat-clocks`, R6 and T4 |
-| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.5 ps, 24.3 ps | `make check-gray-bus`, R6 |
-| Partition utilization | 54% +- 3 | 56.1% routed | `make check-channels`, R6 |
-| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T4 |
-| SLVT share | at most 28% of cells | 1.9% (top 0.4%, lane 2.1%) | `make check-slvt`, R6 and T4 |
+| Setup at SS, lane | slack at least 0 | +14.2 ps (func), +122.0 ps (shift) | sign-off of R7 (R6 the same) |
+| Hold at SS and FF, lane | slack at least 0 | +32.4 ps and +8.3 ps | sign-off of R7 |
+| Slew, lane | at most 0.32 ns | 0.194 ns (SS), 0.147 ns (FF) | sign-off of R6 (R7 passes the same items) |
+| Setup at SS, top | slack at least 0 | met, +3.7 ps by the flow's report, on views without the derates; T6e +1.8 ps on the derated views (flow's report) | sign-off of T5e; flow of T6e |
+| Hold at SS and FF, top | slack at least 0 | -0.075 ps at FF, one top path into a scan input (`difference[1]` to `out_data[57]/SI`); T6e -9.5 ps at the lane clock chains' `scan_in` by the flow's report | sign-off of T5e; flow of T6e |
+| Flat timing, both levels | slack at least 0 | T5e: func setup at SS -13.5 ps from `u_start/rd_count[21]` to lane YQ's regfile read address, hold at FF -0.4 ps on the top path above; shift met. T6e: setup met (the `rd_count` class +11.1 ps), hold at FF -1.7 to -4.4 ps at the four lane clock chains' `scan_in`; shift met | `make check-flat-timing` (hold from the port's edge), R7 with T5e and with T6e |
+| Clock insertion, flat | at most 595 ps | core_clk 477.8 ps, lane clocks 214.1 ps (SS) | `make check-flat-clocks`, R7 and T5e |
+| Clock skew, flat | at most 100 ps | core_clk 73.0 ps, lane clocks 30.3 ps (SS); core_clk 56.7 ps at FF | `make check-flat-clocks`, R7 and T5e |
+| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.5 ps, 24.3 ps | `make check-gray-bus`, R7 |
+| Partition utilization | 54% +- 3 | 56.1% routed | `make check-channels`, R7 |
+| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T5e |
+| SLVT share | at most 28% of cells | 1.9% (top 0.4%, lane 2.1%) | `make check-slvt`, R7 and T5e |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.02% VDD and 1.55% VSS with each lane's current on its pins (own check, stands in for sign-off's `ir`, see below) | sign-off of R6; `make check-top-ir`, T4 |
 | Power at TT | | lane 58.0 mW; block 255.1 mW with its four lanes, on `test=workload` | sign-off of R6 and T4 |
 | Four-state reset | no control output unknown | 47 of 47 known | `make check-reset-x`, RTL of 8d7de65 |
@@ -85,14 +96,15 @@ levels. A later RTL change needs a reason from a report, a review finding
 or a failing test, given in its commit.
 
 Open items stand in `signoff/pending` with their figures. Keys without a
-colon are the project's own targets that miss. `make signoff` has not yet
-been run from a clean checkout in one invocation: R6 and T4 were built
-with the same targets, stage by stage, and T4's GDS was merged again after
-R6 replaced R5. `make handoff` collected R6's and T4's 20 views with a
-manifest (lane PASS, top OPEN). The release run and `signoff run --release`
-wait for a top that passes. `make top-eco`, the repair round that made T4e, runs by hand after
-`make top-final`; `make signoff` and `make handoff` still take the flow's
-result.
+colon are the project's own targets that miss. One `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS="-j 6"` from a clean checkout of a99372e with
+an empty build folder built R7, its views, T5 and T5e, and ran both
+sign-off runs and the project checks in one invocation (runs/r7_t5_t6.rst
+gives its times). T6 was built after it with the same targets on the
+corrected views and has not been through sign-off; the next whole run
+takes the top from its RTL again on those views. The release run,
+`make handoff` on it and `signoff run --release` wait for a top that
+passes; the hand-off views of the last collection are R6's and T4's.
 
 ## Tools
 
@@ -119,7 +131,7 @@ placement with its floorplan checks, and early sign-off of both levels.
 | `make check-cases`, `make stamp-case`, `make handoff-case` | Each own check, the flow stamps and the hand-off on a bad input, which must fail |
 | `make handoff` | The hand-off views of both levels with their manifest (after `make signoff`) |
 | `make lane-eco` | Slew repair on the routed lane by splitting nets (tried on R4, not converged; R6 needs none) |
-| `make top-eco` | A repair round on the routed top: repair, legalization of changed cells alone, routing of their nets (made T4e) |
+| `make top-eco` | A repair round on the routed top: repair, legalization of changed cells alone, routing of their nets; part of `make signoff`, and read by its sign-off, checks and hand-off (made T5e and T6e) |
 | `make check-top-ir` | The top's static drop with each lane's current spread over its supply pins (after both sign-off runs) |
 | `make top-ir-map` | The top's static drop from its last sign-off run as a picture |
 | `make lane-image`, `make top-image` | Pictures of the routed levels for `runs/` |
