@@ -10,7 +10,7 @@ loop filter, and an AHB-Lite slave carries gains, overrides and status. The
 design is ASAP7, built hierarchically: the lane partition `dsk_lane` is placed
 four times by the top `dsk_top`.
 
-![Routed top with its four lanes](runs/route_dsk_top.png)
+![Routed top with its four lanes, run T5e](runs/route_dsk_top.png)
 
 ## Status
 
