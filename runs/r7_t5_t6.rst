@@ -282,5 +282,11 @@ Flat lane clock skew, SS    30.3 ps                 30.3 ps                 ``ma
 * T6e has not been through sign-off. The next whole ``make signoff``
   builds the top on the derated views from its RTL, and the hold window at
   the lane clock chains' scan inputs needs a finer repair first.
+* T5e's sign-off ended ``SIGNOFF FAIL dsk_top (not signed off): 26
+  passed; failed: slack, clocks, electrical; open: ir`` (setup +3.7 ps
+  func and +400.3 ps shift at SS, power 255.1 mW, coverage 99.8% and
+  99.5%, mutants 93.3%, DRC and ``levels`` passed). The invocation's
+  ``make checks`` and shift simulations ran after it; the same checks
+  had been run on T5e beside it with the same scripts (section 4.3).
 * Release 1.0, ``make handoff`` on a passing run and ``signoff run
   --release`` wait for a top that passes.

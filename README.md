@@ -19,7 +19,8 @@ signoff` from a clean checkout of commit a99372e with an empty build
 folder, ends SIGNOFF PASS (29 passed) and reproduces R6 to the cell.
 The top `dsk_top` is **not signed off**. T5, the top of the same
 invocation, was routed and repaired by `make top-eco` (T5e) within it; its
-sign-off run is not a pass (section below and `runs/r7_t5_t6.rst`).
+sign-off run ends SIGNOFF FAIL (26 passed; failed: slack, clocks,
+electrical; open: ir), below and in `runs/r7_t5_t6.rst`.
 
 T5 was built on lane views whose input setup and hold arcs lacked the
 SDC's derates: `write_timing_model` writes the same arcs with and without
@@ -44,7 +45,7 @@ Sign-off verdicts:
 |---|---|---|---|
 | `dsk_lane` | R7 | PASS: 29 passed | none |
 | `dsk_lane` | R6 | PASS: 28 passed | none |
-| `dsk_top` | T5e | not a pass: electrical, slack and clocks failed, ir open; 22 checks passed by this commit, with DRC, levels, goals and record still running | `slack`: hold -0.075 ps at FF on one top path into a scan input; `clocks`: 85.9 ps clock slew at TT against 60 ps at one flop 85 um from its leaf buffer; `electrical`: every slew and load item passed, and the check failed on T4e's pending row, which sign-off read as it started; `ir`: the `tool:` row, 3.12% VSS at lane YQ's terminal |
+| `dsk_top` | T5e | FAIL: 26 passed; failed: slack, clocks, electrical; open: ir | `slack`: hold -0.075 ps at FF on one top path into a scan input; `clocks`: 85.9 ps clock slew at TT against 60 ps at one flop 85 um from its leaf buffer; `electrical`: every slew and load item passed, and the check failed on T4e's pending row, which sign-off read as it started; `ir`: the `tool:` row, 3.12% VSS at lane YQ's terminal |
 | `dsk_top` | T4e | OPEN: 27 passed; open: ir, electrical | slew 81.7 ps at `u_lane_yq/rd_count[1]` at FF against 70 ps; `ir` as above |
 
 The table gives the targets against the measured figures.
@@ -56,7 +57,7 @@ The table gives the targets against the measured figures.
 | Setup at SS, lane | slack at least 0 | +14.2 ps (func), +122.0 ps (shift) | sign-off of R7 (R6 the same) |
 | Hold at SS and FF, lane | slack at least 0 | +32.4 ps and +8.3 ps | sign-off of R7 |
 | Slew, lane | at most 0.32 ns | 0.194 ns (SS), 0.147 ns (FF) | sign-off of R6 (R7 passes the same items) |
-| Setup at SS, top | slack at least 0 | met, +3.7 ps by the flow's report, on views without the derates; T6e +1.8 ps on the derated views (flow's report) | sign-off of T5e; flow of T6e |
+| Setup at SS, top | slack at least 0 | +3.7 ps (func), +400.3 ps (shift), on views without the derates; T6e +1.8 ps on the derated views (flow's report) | sign-off of T5e; flow of T6e |
 | Hold at SS and FF, top | slack at least 0 | -0.075 ps at FF, one top path into a scan input (`difference[1]` to `out_data[57]/SI`); T6e -9.5 ps at the lane clock chains' `scan_in` by the flow's report | sign-off of T5e; flow of T6e |
 | Flat timing, both levels | slack at least 0 | T5e: func setup at SS -13.5 ps from `u_start/rd_count[21]` to lane YQ's regfile read address, hold at FF -0.4 ps on the top path above; shift met. T6e: setup met (the `rd_count` class +11.1 ps), hold at FF -1.7 to -4.4 ps at the four lane clock chains' `scan_in`; shift met | `make check-flat-timing` (hold from the port's edge), R7 with T5e and with T6e |
 | Clock insertion, flat | at most 595 ps | core_clk 477.8 ps, lane clocks 214.1 ps (SS) | `make check-flat-clocks`, R7 and T5e |
@@ -66,13 +67,13 @@ The table gives the targets against the measured figures.
 | Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T5e |
 | SLVT share | at most 28% of cells | 1.9% (top 0.4%, lane 2.1%) | `make check-slvt`, R7 and T5e |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.02% VDD and 1.55% VSS with each lane's current on its pins (own check, stands in for sign-off's `ir`, see below) | sign-off of R6; `make check-top-ir`, T4 |
-| Power at TT | | lane 58.0 mW; block 255.1 mW with its four lanes, on `test=workload` | sign-off of R6 and T4 |
+| Power at TT | | lane 58.0 mW; block 255.1 mW with its four lanes, on `test=workload` | sign-off of R7 and T5e |
 | Four-state reset | no control output unknown | 47 of 47 known | `make check-reset-x`, RTL of 8d7de65 |
 | Snapshot RAM enable | only to write a beat or read a held snapshot | 0 idle cycles enabled in `edges` and `taplink` | `make check-ram-enable`, RTL of 8d7de65 |
 | Scan shift, lane | every chain flushes | 4 chains, 5,944 flops | `make scan-sim-lane`, R6 |
 | Size | planned 22,000 per lane, 14,000 top | 54,836 per lane, 26,722 top, 214,679 in all (routed) | R6, T4 |
-| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R6 and T4 |
-| Mutants | 85% of all, 70% in control | lane 96.7%, 85.0% in control; top 93.3%, 90.0% | sign-off of R6 and T4 |
+| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R7 and T5e |
+| Mutants | 85% of all, 70% in control | lane 96.7%, 85.0% in control; top 93.3%, 90.0% | sign-off of R7 and T5e |
 
 Static IR drop at the top. Sign-off draws a hardened block's whole current
 at one terminal in its centre. For a lane that is 82 mA entering the few
