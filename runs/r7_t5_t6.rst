@@ -285,8 +285,11 @@ Flat lane clock skew, SS    30.3 ps                 30.3 ps                 ``ma
 * T5e's sign-off ended ``SIGNOFF FAIL dsk_top (not signed off): 26
   passed; failed: slack, clocks, electrical; open: ir`` (setup +3.7 ps
   func and +400.3 ps shift at SS, power 255.1 mW, coverage 99.8% and
-  99.5%, mutants 93.3%, DRC and ``levels`` passed). The invocation's
-  ``make checks`` and shift simulations ran after it; the same checks
-  had been run on T5e beside it with the same scripts (section 4.3).
+  99.5%, mutants 93.3%, DRC and ``levels`` passed) at 17:18, 6 h 3 min
+  after the invocation started. Its ``make checks`` and shift simulations
+  were still running when this record was written, and their verdicts
+  are not recorded; the same checks, but for the top's IR check and the
+  shift simulations, had been run on T5e beside it with the same scripts
+  (section 4.3).
 * Release 1.0, ``make handoff`` on a passing run and ``signoff run
   --release`` wait for a top that passes.

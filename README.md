@@ -99,9 +99,10 @@ or a failing test, given in its commit.
 Open items stand in `signoff/pending` with their figures. Keys without a
 colon are the project's own targets that miss. One `make signoff
 NUM_CORES=8 SIGNOFF_FLAGS="-j 6"` from a clean checkout of a99372e with
-an empty build folder built R7, its views, T5 and T5e, and ran both
-sign-off runs and the project checks in one invocation (runs/r7_t5_t6.rst
-gives its times). T6 was built after it with the same targets on the
+an empty build folder built R7, its views, T5 and T5e and ran both
+sign-off runs in one invocation, 6 h 3 min to the top's verdict; its
+project checks and shift simulations had not finished when these records
+were written (runs/r7_t5_t6.rst). T6 was built after it with the same targets on the
 corrected views and has not been through sign-off; the next whole run
 takes the top from its RTL again on those views. The release run,
 `make handoff` on it and `signoff run --release` wait for a top that
