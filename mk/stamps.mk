@@ -52,7 +52,8 @@ TOP_FLOW_INPUTS  = $(call config_sources,flow/dsk_top/config.mk) flow/dsk_top/co
 
 # The repair round reads the routed top, the views and the SDC; the final
 # report and GDS that follow it take the top's config and scripts
-TOP_ECO_INPUTS   = $(TOP_FLOW_INPUTS) $(call final_files,$(TOP_RESULTS)) flow/scripts/top_eco.tcl
+TOP_ECO_INPUTS   = $(TOP_FLOW_INPUTS) $(call final_files,$(TOP_RESULTS)) flow/scripts/top_eco.tcl \
+                   flow/scripts/hold_window.tcl
 
 # ==========================================================================
 # Bad inputs
