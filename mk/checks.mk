@@ -12,7 +12,8 @@ export FLOW_HOME
 
 CHECKS_BUILD       := $(CURDIR)/build/checks
 CHECK_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base
-CHECK_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base
+# The top's sign-off reads its repair round, the flow variant eco
+CHECK_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/eco
 CHECK_LANE_ODB     ?= $(CHECK_LANE_RESULTS)/6_final.odb
 CHECK_TOP_ODB      ?= $(CHECK_TOP_RESULTS)/6_final.odb
 CHECK_LANE_SPEF    ?= $(CHECK_LANE_RESULTS)/6_final.spef

@@ -10,7 +10,8 @@ HANDOFF_DIR          ?= $(CURDIR)/build/handoff
 HANDOFF_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base
 HANDOFF_LANE_VIEWS   ?= $(CURDIR)/build/dsk_lane/views
 HANDOFF_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/dsk_lane
-HANDOFF_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base
+# The top's repair round (variant eco), which its sign-off reads
+HANDOFF_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/eco
 HANDOFF_TOP_SIGNOFF  ?= $(CURDIR)/build/signoff/dsk_top
 HANDOFF_CONSTRAINTS  ?= $(CURDIR)/constraints
 HANDOFF_CASES        ?= $(CURDIR)/build/checks/cases/handoff

@@ -19,9 +19,10 @@ SCAN_TOP_ODB  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base/3_place.odb
 SCAN_VIEWS    ?= $(CURDIR)/build/dsk_lane/views
 
 # The shift simulations run on the flow's final netlists, whose chains were
-# stitched in the flow and then met the tree, hold repair and routing
+# stitched in the flow and then met the tree, hold repair and routing; the
+# top's is that of its repair round (variant eco), which sign-off reads
 SCAN_LANE_FINAL ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base/6_final.v
-SCAN_TOP_FINAL  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base/6_final.v
+SCAN_TOP_FINAL  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/eco/6_final.v
 
 SCAN_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(SCAN_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 SCAN_LANE_LIBS := $(SCAN_CELL_LIBS) $(SCAN_NLDM)/fakeregfile_64x64.lib
