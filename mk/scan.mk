@@ -75,10 +75,14 @@ scan-sim-top: $(SCAN_TOP_FINAL) $(SCAN_LANE_FINAL)
 	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_TOP_FINAL) --top dsk_top \
 	    --block $(SCAN_LANE_FINAL) --out $(SCAN_BUILD)/sim_top
 
-# The cut chain must fail, and on chain 2
-scan-sim-cut: $(SCAN_LANE)/dsk_lane.v
+# The cut chain must fail, and on chain 2. The cut is made in the routed
+# lane, whose chains the flow stitched: stitching its placed database again
+# gave scan outputs with two drivers.
+SCAN_LANE_FINAL_ODB ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base/6_final.odb
+
+scan-sim-cut: $(SCAN_LANE_FINAL_ODB)
 	mkdir -p $(SCAN_CUT)
-	DSK_SCAN_ODB=$(SCAN_LANE)/dsk_lane.odb DSK_SCAN_CUT=$(SCAN_CUT)/dsk_lane.v \
+	DSK_SCAN_ODB=$(SCAN_LANE_FINAL_ODB) DSK_SCAN_CUT=$(SCAN_CUT)/dsk_lane.v \
 	    openroad -exit -no_init tests/cases/scan_cut_chain.tcl > $(SCAN_CUT)/cut.log 2>&1
 	if $(PYTHON) scripts/scan_shift_sim.py $(SCAN_CUT)/dsk_lane.v --top dsk_lane \
 	        --out $(SCAN_BUILD)/sim_cut > $(SCAN_CUT)/result.txt; then \
