@@ -1247,6 +1247,8 @@ module dsk_top_tb;
         int          kind;
         int          own_before [4];
         int          target_before [4];
+        int          low_exits [4];
+        int          high_exits [4];
         int          overrides [6];
         real         lag [4];
         overrides[0] = 32'h6420;
@@ -1313,6 +1315,10 @@ module dsk_top_tb;
         wait_locked(4'hF, 600, "XI and YI enabled again");
         wait_settled(4'hF, 3000, "XI and YI enabled again");
 
+        // The checkers do not count a realignment made while they seek, so
+        // the counts start again once XI and YI are followed
+        realign_restart();
+
         // Loop-driven slewing: first pass finds every lag 0
         equalizer_lag = 0;
         for (int t = 0; t < tributaries; t++) begin
@@ -1325,10 +1331,15 @@ module dsk_top_tb;
 
         // Tracking passes whose errors slew the delays up and down across
         // samples and words; the last two make every tributary but XI leave
-        // the fine range at both ends.
+        // the fine range at both ends. XI follows T_0 alone and never slews.
+        for (int t = 0; t < tributaries; t++) begin
+            low_exits[t] = 0;
+            high_exits[t] = 0;
+        end
         for (int step = 0; step < 6; step++) begin
             for (int t = 0; t < tributaries; t++) begin
                 own_before[t] = realign_own[t];
+                target_before[t] = core_target(t);
             end
             case (step)
                 0: begin lag[1] = 1.5;  lag[2] = -1.0; lag[3] = 0.5;  end
@@ -1347,12 +1358,7 @@ module dsk_top_tb;
             wait_pass(kind);
             check_estimator($sformatf("tracking pass %0d", step));
             wait_settled(4'hF, 6000, $sformatf("slewing after tracking pass %0d", step));
-            for (int t = 1; t < tributaries; t++) begin
-                if (realign_own[t] != own_before[t]) begin
-                    note($sformatf("tributary %0d left the fine range and realigned", t));
-                    u_estimator.step();
-                end
-            end
+            fine_range_exits(own_before, target_before, low_exits, high_exits);
         end
 
         // YQ under override keeps its correction through a pass, and takes
@@ -1402,13 +1408,39 @@ module dsk_top_tb;
             end
         end
         wait_settled(4'hF, 6000, "slewing down below 0x4000");
+        fine_range_exits(own_before, target_before, low_exits, high_exits);
+
+        // Every slewing tributary left the fine range at both ends, each
+        // exit a realignment counted in LANE_t
+        realign_counts("slewing out of the fine range");
         for (int t = 1; t < tributaries; t++) begin
-            if (realign_own[t] != own_before[t]) begin
-                note($sformatf("tributary %0d left the fine range and realigned", t));
-                u_estimator.step();
+            if (low_exits[t] == 0 || high_exits[t] == 0) begin
+                fail($sformatf("tributary %0d left the fine range %0d times below FINE_MIN and %0d times above FINE_MAX, at least once at each end is needed",
+                               t, low_exits[t], high_exits[t]));
             end
         end
         cycles(300);
+    endtask
+
+    // A realignment of its own during a slew is the exit from the fine range
+    // at the end toward which the lane slewed, since the lane then stands
+    // at its target.
+    task automatic fine_range_exits(input int own_before [4], input int target_before [4],
+                                    inout int low_exits [4], inout int high_exits [4]);
+        for (int t = 1; t < tributaries; t++) begin
+            if (realign_own[t] != own_before[t]) begin
+                if (core_target(t) < target_before[t]) begin
+                    low_exits[t]++;
+                    note($sformatf("tributary %0d slewed down from 0x%04h, left the fine range below FINE_MIN and realigned to 0x%04h",
+                                   t, target_before[t], core_target(t)));
+                end else begin
+                    high_exits[t]++;
+                    note($sformatf("tributary %0d slewed up from 0x%04h, left the fine range above FINE_MAX and realigned to 0x%04h",
+                                   t, target_before[t], core_target(t)));
+                end
+                u_estimator.step();
+            end
+        end
     endtask
 
     // Realignments counted in LANE_t against those the checkers saw, over
@@ -1432,6 +1464,13 @@ module dsk_top_tb;
             lane_realigns[t] = int'(data[23:16]);
             seen_realigns[t] = realign_seen[t];
         end
+    endtask
+
+    task automatic realign_restart();
+        for (int t = 0; t < tributaries; t++) begin
+            lane_realigns[t] = -1;
+        end
+        realign_counts("count restart");
     endtask
 
     // Acquisition, tracking, skew steps and a lagging equalizer
