@@ -139,7 +139,7 @@ C8    moderate  The lane's views held nominal setup and hold arcs:    Each input
                 without the SDC's derates. At SS, ``rd_count[1]``     the nominal analysis, edge by edge (646 of 649        route (-3.0 ps setup at
                 needs 304.0 ps of setup where its arc read 265.2 ps,  values at SS, +1.7 to +38.7 ps). The top derates      ``rd_count``, which flat
                 so the top and its sign-off saw up to 38.7 ps of      the lane's clock-to-output arcs as cell delays        timing had missed on T4e
-                setup and about 20 ps of hold that flat timing did    itself.                                               while the top passed it)
-                not: flat missed by -9.3 ps on T4e where the top
-                passed.
+                setup and about 20 ps of hold that flat timing did    itself.                                               while the top passed it),
+                not: flat missed by -9.3 ps on T4e where the top                                                            and flat timing and sign-off
+                passed.                                                                                                     of T6w (+15.1 ps and +4.5 ps)
 ====  ========  ====================================================  ====================================================  ==============================

@@ -20,12 +20,12 @@ by their views or flat. The behaviour at the ports is given in the DSK
 Skew Aligner Interface Datasheet, and the structure and margins in the DSK
 Skew Aligner Specification.
 
-The lane is signed off by run R7, which reproduces R6. The top is not: its
-closing run T5e, of the same ``make signoff`` from a clean checkout, has
-the open items of section 9, and T6e, the top built on the lane views that
-carry the SDC's derates, has not been through sign-off. Sections 3.2 and 9
-give their figures; the other tables still give those of earlier runs,
-each beside the run that made it. The pins of the lanes' lane clock chains moved
+The lane is signed off by run R7. The top's closing run T6w, built on
+the lane views that carry the SDC's derates, passes every sign-off check
+but the static IR drop, which sign-off takes with each lane's current at
+one point (section 9). Sections 3.2 and 9 give its figures; the other
+tables still give those of earlier runs, each beside the run that made
+it. The pins of the lanes' lane clock chains moved
 after T2 (sections 2.2 and 2.3). The corners are those of ASAP7: SS at
 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
 
@@ -152,11 +152,11 @@ their difference.
 =============  =======  ==================  ========  ==================  ========  ===========
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
-``core_clk``   26,451   404.8 to 477.8      73.0      237.6 to 294.3      56.7      R7 and T5e
-``lane_clk0``  246      183.3 to 213.5      30.3      101.9 to 123.3      21.4      R7 and T5e
-``lane_clk1``  246      183.8 to 214.1      30.3      102.4 to 123.7      21.3      R7 and T5e
-``lane_clk2``  246      183.3 to 213.5      30.3      101.9 to 123.2      21.4      R7 and T5e
-``lane_clk3``  246      183.3 to 213.6      30.3      101.9 to 123.3      21.4      R7 and T5e
+``core_clk``   26,451   412.1 to 478.9      66.8      243.8 to 302.8      59.0      R7 and T6w
+``lane_clk0``  246      183.3 to 213.5      30.3      101.9 to 123.3      21.4      R7 and T6w
+``lane_clk1``  246      183.8 to 214.1      30.3      102.4 to 123.7      21.3      R7 and T6w
+``lane_clk2``  246      183.3 to 213.5      30.3      101.9 to 123.2      21.4      R7 and T6w
+``lane_clk3``  246      183.3 to 213.6      30.3      101.9 to 123.3      21.4      R7 and T6w
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
@@ -171,10 +171,10 @@ with the largest distance of a port register from its mean.
 =====================================  =========  =========  ================  =====
 Clock and registers                    Mean SS    Mean FF    Spread SS         Run
 =====================================  =========  =========  ================  =====
-``core_clk``, top port registers       410.5 ps   255.5 ps   40.4 ps           T2
-``hclk``, top port registers           247.4 ps   147.6 ps   18.8 ps           T2
-``core_clk``, lane port registers      288.0 ps   168.8 ps   4.5 ps            R3
-``lane_clk``, lane port registers      193.8 ps   111.8 ps   11.9 ps           R3
+``core_clk``, top port registers       409.7 ps   254.6 ps   38.0 ps           T6w
+``hclk``, top port registers           251.1 ps   150.4 ps   20.3 ps           T6w
+``core_clk``, lane port registers      283.5 ps   166.3 ps   9.3 ps            R7
+``lane_clk``, lane port registers      192.5 ps   111.2 ps   14.7 ps           R7
 =====================================  =========  =========  ================  =====
 
 The lane figures count from the lane's own clock pins. In the top's run,
@@ -373,18 +373,18 @@ the power of each memory is that of its typical Liberty view with a fixed
 =========  ==================  ========================  ========================  =====
 Level      Share               VDD                       VSS                       Run
 =========  ==================  ========================  ========================  =====
-dsk_lane   0.5% (3.5 mV)       0.380% (2.66 mV)          not reported apart        R6
-dsk_top    2.5% (17.5 mV)      1.02% (7.1 mV)            1.55% (10.9 mV)           T4
+dsk_lane   0.5% (3.5 mV)       0.355% (2.49 mV)          0.380% (2.66 mV)          R7
+dsk_top    2.5% (17.5 mV)      1.26% (8.8 mV)            1.53% (10.7 mV)           T6w
 =========  ==================  ========================  ========================  =====
 
 The lane's drop is sign-off's, measured from its M6 pins. The top's is the
 project's own check (``make check-top-ir``): the solver and resistances of
-sign-off, the power of each instance from T4's sign-off run, each lane at
-R6's 58.0 mW drawn through sinks every 2.7 um along its M6 pins, and the
+sign-off, the power of each instance from T6w's sign-off run, each lane at
+R7's 58.0 mW drawn through sinks every 2.7 um along its M6 pins, and the
 feed points of section 6.1. Sign-off itself draws each lane's whole current
 at one terminal in the lane's centre, and reads 2.00% (``VDD``) and 3.12%
 (``VSS``) there, at lane YQ; that row stays open as a tool item
-(section 9). ``runs/ir_dsk_top.png`` maps sign-off's drop.
+(section 9). ``runs/ir_dsk_top.png`` maps sign-off's drop on T6w.
 
 6.3 Power on the workload
 -------------------------
@@ -502,27 +502,19 @@ these names.
 9 Known limits and open items
 =============================
 
-The table gives the open items with their figures. Those of sign-off keep
-the block from being signed off. The others are the project's own targets
-that miss.
+The table gives the open item with its figure, which keeps the top from
+a sign-off pass. Every project target meets on R7 and T6w.
 
 =================================  =========  ====================================================================  ===========
 Item                               Kind       Figure                                                                Run
 =================================  =========  ====================================================================  ===========
-Top hold at FF, top path           sign-off   -0.075 ps from ``u_estimator/u_update/difference[1]`` to              T5e
-                                              ``g_out[3].u_out/out_data[57]/SI``, both modes
-Top clock slew at TT               sign-off   85.9 ps at one ``g_out[2]`` flop, 85 um from its leaf buffer,         T5e
-                                              against 60 ps
-Top static IR drop                 tool       Sign-off draws each lane's current at one terminal in its centre:     T5e
+Top static IR drop                 tool       Sign-off draws each lane's current at one terminal in its centre:     T6w
                                               3.12% ``VSS`` there. The own check with the lanes' currents on their
-                                              pins stands in (section 6.2)
-Flat setup at SS, ``func``         own        -13.5 ps from ``u_start/rd_count[21]`` into lane YQ's regfile read    R7 and T5e
-                                              address; the top's own run, on views without derates, passed it
-Flat hold at FF, scan inputs       own        -1.7 to -4.4 ps at the four lane clock chains' ``scan_in`` on the     R7 and T6e
-                                              top run built on the derated views, whose flat setup meets
+                                              pins stands in (section 6.2): 1.26% ``VDD`` and 1.53% ``VSS``
 =================================  =========  ====================================================================  ===========
 
-The converter words (+6.7 ps flat at SS on T5e, +31.2 ps on T6e) and the lane clock chains' scan
+Flat timing meets on R7 and T6w in both modes. The converter words
+(+31.2 ps at SS) and the lane clock chains' scan
 inputs meet flat setup. The top counts their setup budget from the lane's
 clock pin plus the late arrival of the lane's reference register, which
 each view's ``dsk_lane_CORNER_clocks.tcl`` gives, and their hold budget

@@ -21,7 +21,9 @@ and T5e are one ``make signoff`` from a clean checkout; T5's figures are
 its flow's report, T5e's setup and hold its flow's report, whose hold
 sign-off read as -0.075 ps. T6 and T6e are the top on the derated lane
 views (commit f6a9de1), by their flow's reports, with the flat check of
-2e83bbe. Timing is setup at SS
+2e83bbe. T6w is T6 after the repair round with the hold window at the
+lane clock chains, signed off within one ``make signoff`` from a clean
+checkout of 1df3f6d whose build folder held R7 and T6. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -49,4 +51,5 @@ T5   dsk_top   a99372e  route      +5.6    0       -1.4     0         0 (router)
 T5e  dsk_top   a99372e  sign-off   +3.7    0       -0.1     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
 T6   dsk_top   f6a9de1  route      -3.7    -3.7    -10.9    0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
 T6e  dsk_top   f6a9de1  route      +1.8    0       -9.5     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
+T6w  dsk_top   1df3f6d  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``t6w_signoff.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================

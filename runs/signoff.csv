@@ -24,17 +24,17 @@ dsk_top,bench_latency_t1,49
 dsk_top,bench_latency_t2,49
 dsk_top,bench_latency_t3,49
 dsk_top,bench_samples_per_cycle,64
-dsk_top,cell_area_um2,3681.01
+dsk_top,cell_area_um2,3841.07
 dsk_top,core_area_um2,78768.3
 dsk_top,die_area_um2,79375.9
 dsk_top,excepted_endpoints,1640
 dsk_top,exceptions,14
-dsk_top,hold_slack_ns,0.000646
+dsk_top,hold_slack_ns,0.003402
 dsk_top,max_delays_ns,0.8
 dsk_top,period_ns,0.889
-dsk_top,power_mw,255.095
-dsk_top,setup_slack_ns,0.004738
+dsk_top,power_mw,255.848
+dsk_top,setup_slack_ns,0.004495
 dsk_top,synth_cells,21132
 dsk_top,throughput_gsps,71.991
 dsk_top,timed_endpoints,18240
-dsk_top,wire_length_um,145996
+dsk_top,wire_length_um,148511
