@@ -19,7 +19,7 @@ import tempfile
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 MODES = ("func", "shift")
-RUN_ROW = re.compile(r"^([A-Z]\d+)\s+(dsk_\w+)\s+([0-9a-f]{7,40})\s+(\S+)")
+RUN_ROW = re.compile(r"^([A-Z]\d+[a-z]?)\s+(dsk_\w+)\s+([0-9a-f]{7,40})\s+(\S+)")
 
 # Sign-off notes that make a figure an estimate, by the check that writes
 # them. Slack at TT is left out: the memories' own views are typical.
