@@ -434,8 +434,8 @@ shift    1            1              Every scan flop takes its scan input, every
 =======  ===========  =============  ================================================================
 
 A pattern flushed through every chain of the final netlists passed on all
-4 lane chains (R3) and all 20 top chains (T2) (``make scan-sim-lane`` and
-``make scan-sim-top``). Capture is not constrained. No SDC times
+4 lane chains (5,944 flops, R7) and all 20 top chains (27,645 flops, T6w)
+(``make scan-sim-lane`` and ``make scan-sim-top``). Capture is not constrained. No SDC times
 ``scan_en`` at 0 with ``test_mode`` at 1, so at-speed capture is not covered.
 
 8 Hand-off views
@@ -450,25 +450,27 @@ figures of both levels with their estimate marks, and ``notes.txt`` the
 verdicts and the notes on parasitics, estimates and memories. The target stops
 with a message and writes nothing when an input is missing, or when the
 GDS, a lane view or an SDC is not the file that the sign-off run read,
-which it checks by checksum. The table lists the views.
+which it checks by checksum. The table lists the views of the last
+collection, made from R7 and T6w with T6w's second sign-off run, whose
+verdict (OPEN, on the IR tool item) ``notes.txt`` repeats.
 
 ==============================  ========  =========  ==========  ===========  ================================
 File                            Level     View       Corner or   Run          Estimate
                                                      mode
 ==============================  ========  =========  ==========  ===========  ================================
-``dsk_lane.lef``                dsk_lane  LEF        all         R3
-``dsk_lane.v``                  dsk_lane  netlist    all         R3
-``dsk_lane_slow.lib``           dsk_lane  Liberty    SS          R3           regfile timing from TT only
-``dsk_lane_typical.lib``        dsk_lane  Liberty    TT          R3
-``dsk_lane_fast.lib``           dsk_lane  Liberty    FF          R3           regfile timing from TT only
-``dsk_lane_func.sdc``           dsk_lane  SDC        func        R3
-``dsk_lane_shift.sdc``          dsk_lane  SDC        shift       R3
-``dsk_lane_{SS,TT,FF}.spef``    dsk_lane  SPEF       each        R3
-``dsk_top.gds``                 dsk_top   GDS        all         T2
-``dsk_top.v``                   dsk_top   netlist    all         T2
-``dsk_top_func.sdc``            dsk_top   SDC        func        T2
-``dsk_top_shift.sdc``           dsk_top   SDC        shift       T2
-``dsk_top_{SS,TT,FF}.spef``     dsk_top   SPEF       each        T2
+``dsk_lane.lef``                dsk_lane  LEF        all         R7
+``dsk_lane.v``                  dsk_lane  netlist    all         R7
+``dsk_lane_slow.lib``           dsk_lane  Liberty    SS          R7           regfile timing from TT only
+``dsk_lane_typical.lib``        dsk_lane  Liberty    TT          R7
+``dsk_lane_fast.lib``           dsk_lane  Liberty    FF          R7           regfile timing from TT only
+``dsk_lane_func.sdc``           dsk_lane  SDC        func        R7
+``dsk_lane_shift.sdc``          dsk_lane  SDC        shift       R7
+``dsk_lane_{SS,TT,FF}.spef``    dsk_lane  SPEF       each        R7
+``dsk_top.gds``                 dsk_top   GDS        all         T6w
+``dsk_top.v``                   dsk_top   netlist    all         T6w
+``dsk_top_func.sdc``            dsk_top   SDC        func        T6w
+``dsk_top_shift.sdc``           dsk_top   SDC        shift       T6w
+``dsk_top_{SS,TT,FF}.spef``     dsk_top   SPEF       each        T6w
 ==============================  ========  =========  ==========  ===========  ================================
 
 The SPEF handed off is sign-off's own extraction of the final database,
