@@ -602,12 +602,12 @@ netlists and extracted parasitics.
 ==================================  ==========================  =================================
 Figure                              Measured                    Run
 ==================================  ==========================  =================================
-``core_clk`` insertion, skew        481.3 ps, 72.2 ps           R6 and T4, ``make check-flat-clocks``
-Lane clock insertion, skew          214.1 ps, 30.3 ps           R6 and T4, ``make check-flat-clocks``
-Lane utilization, routed            56.1%                       R6, ``make check-channels``
-Channels between lanes              8.08 to 8.15 um             T4, ``make check-channels``
-Lane static drop                    0.38%                       R6, sign-off
-Top static drop, VDD and VSS        1.02% and 1.55%             T4, ``make check-top-ir``
+``core_clk`` insertion, skew        478.9 ps, 66.8 ps           R7 and T6w, ``make check-flat-clocks``
+Lane clock insertion, skew          214.1 ps, 30.3 ps           R7 and T6w, ``make check-flat-clocks``
+Lane utilization, routed            56.1%                       R7, ``make check-channels``
+Channels between lanes              8.08 to 8.15 um             T6w, ``make check-channels``
+Lane static drop                    0.38%                       R7, sign-off
+Top static drop, VDD and VSS        1.26% and 1.53%             T6w, ``make check-top-ir``
 ==================================  ==========================  =================================
 
 8 Sizing
