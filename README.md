@@ -38,7 +38,10 @@ the shift check, which no longer built; that case is mended (commit
 49d5e4b). No single invocation has yet built both levels from an empty
 build folder and ended with these verdicts.
 
-The RTL is frozen at commit 8d7de65 (specification, section 7). Figures
+The RTL is frozen at commit 8d7de65 (specification, section 7). The
+testbench gained checks in its `delays` run after T6w (commit 83649d6);
+bench, coverage and mutants of both levels on it give the same coverage
+and mutation figures as T6w's sign-off. Figures
 below come from the runs named; the run records are in `runs/`
 (`t6w_signoff.rst` for T6w, `r7_t5_t6.rst` for R7, T5 and T6).
 
