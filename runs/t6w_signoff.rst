@@ -50,10 +50,10 @@ same hold into SLVT therefore frees setup.
 takes each lane pin that misses hold and has less setup than the guard.
 The one-load buffers on its worst hold path become SLVT BUFx2, SLVT BUFx2
 are added at the pin while the setup floor (8 ps) allows, and single
-buffers go back to LVT and then RVT for the last picoseconds. On T6e's
-database, with the same parasitics, it gave the figures below; in T6w's
-repair round, on T6's routed top, the same four pins took 28 swaps and 17
-added buffers.
+buffers go back to LVT and then RVT for the last picoseconds. Tried
+first on T6e's routed database, it gave +5.0 to +11.7 ps of hold and 18.9
+to 32.4 ps of setup at the four pins. In T6w's repair round, on T6's
+routed top, the same pins took 28 swaps and 17 added buffers.
 
 The table gives each pin's slack before and after the step in T6w's
 repair round, by the round's own timing on the lane views.
