@@ -207,6 +207,9 @@ the invocation).
 6 Open
 ======
 
+* ``signoff run --release`` on the lane, on the same build with the
+  bench of commit 83649d6, ended ``SIGNOFF PASS dsk_lane: 28 passed``.
+  The top's release run waits for its IR row.
 * Top IR drop (``dsk_top:ir``): the ``tool:`` row, 3.12% on ``VSS`` by
   sign-off's one-terminal lane model; 1.53% by the own check. The top's
   verdict stays SIGNOFF OPEN, and release 1.0 with ``signoff run

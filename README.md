@@ -121,7 +121,7 @@ gives the candidate.
 |---|---|
 | Version | 1.0 candidate, not released |
 | Commit | 1df3f6d for the design and flow (T6w), e52a055 for the checks that judged it |
-| `dsk_lane` | SIGNOFF PASS, 28 passed (R7); `signoff run --release`: LANE_RELEASE |
+| `dsk_lane` | SIGNOFF PASS, 28 passed (R7); `signoff run --release` on R7's build with the bench of 83649d6: SIGNOFF PASS, 28 passed |
 | `dsk_top` | SIGNOFF OPEN, 27 passed; open: ir (T6w) |
 | Hand-off | `make handoff` on T6w's build: the lane's LEF, netlist, Liberty at SS, TT and FF with their clock arrivals, SDC for `func` and `shift` and SPEF for each corner; the top's GDS, netlist, SDC and SPEF; `manifest.csv`, `SHA256SUMS`, `figures.csv` and `notes.txt` (integration notes, section 8) |
 | Open | `dsk_top:ir`: 3.12% on VSS by sign-off's one-terminal lane model against 2.5%, a `tool:` row; 1.53% by `make check-top-ir` |
