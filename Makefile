@@ -5,6 +5,11 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES        ?= 4
+# Threads of every flow stage and of the top's repair round, pinned: the
+# detailed router and the placer give another database at another count.
+# Twelve leave three of the machine's fifteen cores to the sign-off run
+# that goes beside the top's flow.
+FLOW_THREADS     := 12
 BUILD            := $(CURDIR)/build
 PLATFORM_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -13,7 +18,7 @@ PLATFORM_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+       NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_lane/config.mk WORK_HOME=$(BUILD)/dsk_lane
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_top/config.mk WORK_HOME=$(BUILD)/dsk_top \
        DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -80,15 +85,16 @@ lane-final:
 	    --outputs $(call final_files,$(LANE_RESULTS)) --clean $(call flow_folders,dsk_lane) \
 	    -- $(LANE) finish
 
-# Views of an earlier stage (DSK_VIEW_STAGE) never pass for the routed lane's
+# Views of an earlier stage (DSK_VIEW_STAGE) never pass for the routed lane's.
+# Each corner is written in a session of its own, the three side by side.
 lane-views: lane-final
 	$(STAMP) --stamp $(LANE_STAMPS)/views.json --inputs $(LANE_VIEW_INPUTS) \
 	    --outputs $(LANE_VIEW_FILES) --variable DSK_VIEW_STAGE=$(DSK_VIEW_STAGE) \
-	    -- sh -c 'mkdir -p $(LANE_VIEWS) && for corner in slow typical fast; do \
+	    -- sh -c 'mkdir -p $(LANE_VIEWS) && pids= && for corner in slow typical fast; do \
 	        DSK_VIEW_CORNER=$$corner DSK_RESULTS=$(LANE_RESULTS) DSK_VIEWS_DIR=$(LANE_VIEWS) \
 	        openroad -exit -no_init flow/scripts/lane_views.tcl \
-	            > $(LANE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	    done'
+	            > $(LANE_VIEWS)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status'
 
 lane: lane-views
 
@@ -98,7 +104,7 @@ lane: lane-views
 # in its trial (R4), so the hand-off is still the flow's result.
 lane-eco: lane-final
 	mkdir -p $(LANE_ECO) $(BUILD)/dsk_lane/logs/asap7/dsk_lane/eco
-	DSK_ECO_IN=$(LANE_RESULTS) DSK_ECO_OUT=$(LANE_ECO) DSK_THREADS=$(NUM_CORES) \
+	DSK_ECO_IN=$(LANE_RESULTS) DSK_ECO_OUT=$(LANE_ECO) DSK_THREADS=$(FLOW_THREADS) \
 	    openroad -exit -no_init flow/scripts/lane_slew_split.tcl \
 	    > $(BUILD)/dsk_lane/logs/asap7/dsk_lane/eco/6_0_eco.log 2>&1
 	cp $(LANE_ECO)/6_1_fill.sdc $(LANE_ECO)/6_final.sdc
@@ -201,7 +207,7 @@ top-eco-round:
 	rm -rf $(call eco_folders,dsk_top)
 	mkdir -p $(TOP_ECO) $(BUILD)/dsk_top/logs/asap7/dsk_top/eco
 	DSK_ECO_IN=$(TOP_RESULTS) DSK_ECO_OUT=$(TOP_ECO) DSK_LANE_VIEWS=$(LANE_VIEWS) \
-	    DSK_THREADS=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	    DSK_THREADS=$(FLOW_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	    openroad -exit -no_init flow/scripts/top_eco.tcl > $(BUILD)/dsk_top/logs/asap7/dsk_top/eco/6_0_eco.log 2>&1
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/1_2_yosys.v
@@ -295,21 +301,14 @@ ci:
 # Sign-off
 # ==========================================================================
 
-# Every level from a clean checkout to GDS with its sign-off run, then the
-# project's own checks and the scan shift simulations
+# Every level from a clean checkout to GDS with its sign-off run, and the
+# project's own checks and the scan shift simulations, as
+# scripts/make_signoff.sh arranges them: the lane's sign-off beside the
+# top's flow, the checks and simulations beside the top's sign-off. Its
+# jobs fill the cores that the flow beside it leaves free.
 .PHONY: signoff
-# The lane's sign-off runs beside the top's flow, which needs only the
-# lane's views. Each sign-off run and check then runs whatever the one
-# before it gave, and the target fails if any of them did.
-signoff: lane-views
-	@status=0; \
-	( signoff run signoff/dsk_lane.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_dsk_lane.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff_dsk_lane.status ) & \
-	$(MAKE) --no-print-directory top-final top-eco || top=1; \
-	wait; cat $(BUILD)/signoff_dsk_lane.log; \
-	[ "$$(cat $(BUILD)/signoff_dsk_lane.status)" = 0 ] || status=1; \
-	[ -z "$$top" ] || { echo "make signoff: the top's flow failed"; exit 1; }; \
-	signoff run signoff/dsk_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) scan-sim-lane scan-sim-top scan-sim-cut || status=1; \
-	exit $$status
+LANE_SIGNOFF_JOBS := 3
+TOP_SIGNOFF_JOBS  := 10
+signoff:
+	MAKE='$(MAKE)' BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) LANE_SIGNOFF_JOBS=$(LANE_SIGNOFF_JOBS) \
+	    TOP_SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' sh scripts/make_signoff.sh

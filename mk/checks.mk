@@ -38,8 +38,13 @@ CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenR
 .PHONY: check-flat-clocks check-ram-enable check-top-ir
 .PHONY: check-cases
 
-checks: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
-        check-flat-clocks check-ram-enable check-top-ir
+checks: checks-beside check-top-ir
+
+# Those that do not read the top's sign-off run, which make signoff runs
+# beside it
+.PHONY: checks-beside
+checks-beside: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
+               check-flat-clocks check-ram-enable
 
 # ==========================================================================
 # Checks

@@ -8,7 +8,7 @@
 # ADOPT_STAMPS=1 stamps results that were built before the stamps existed,
 # without running the flow. It is only right when no input has changed
 # since that run.
-STAMP = python3 scripts/content_stamp.py --ignore NUM_CORES=$(NUM_CORES) $(if $(ADOPT_STAMPS),--adopt)
+STAMP = python3 scripts/content_stamp.py --variable FLOW_THREADS=$(FLOW_THREADS) $(if $(ADOPT_STAMPS),--adopt)
 
 LANE_STAMPS = $(BUILD)/dsk_lane/stamps
 TOP_STAMPS  = $(BUILD)/dsk_top/stamps
