@@ -53,3 +53,20 @@ T6   dsk_top   f6a9de1  route      -3.7    -3.7    -10.9    0         0 (router)
 T6e  dsk_top   f6a9de1  route      +1.8    0       -9.5     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
 T6w  dsk_top   1df3f6d  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``t6w_signoff.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
+
+Sign-off verdicts
+=================
+
+The table gives the verdict of each sign-off run of the closing runs, as
+printed.
+
+=========  ==============================  ===================================================  ==========================================================
+Level      Run                             Verdict                                              Open or failed
+=========  ==============================  ===================================================  ==========================================================
+dsk_lane   R7                              PASS, 29 passed                                      none
+dsk_lane   R7, in T6w's invocation         PASS, 28 passed (``lock`` not applicable there)      none
+dsk_lane   R7, ``--release``               PASS, 28 passed                                      none
+dsk_top    T5e                             FAIL, 26 passed; failed: slack, clocks, electrical   hold -0.075 ps at FF, 85.9 ps clock slew at TT; ir
+dsk_top    T6w, in the invocation          FAIL, 27 passed; failed: record; open: ir            cell area 3,841.1 um2 against 3,681 recorded from T4e
+dsk_top    T6w, with ``--record``          OPEN, 27 passed; open: ir                            ir: 3.12% on VSS at lane YQ's terminal, a ``tool:`` row
+=========  ==============================  ===================================================  ==========================================================

@@ -7,7 +7,9 @@
 # (dsk_lane or dsk_top) and DSK_DB set. DSK_DB is a database (.odb), or a
 # DEF that is read over the LEF files listed in DSK_LEFS.
 
-set utilization_target    54.0
+# The outline was sized for 54% at the floorplan. The 3-point band is this
+# check's own tolerance for what taps, scan and repair add.
+set utilization_outline   54.0
 set utilization_tolerance 3.0
 set channel_limit         12.0
 set failures 0
@@ -92,8 +94,9 @@ puts [format "INFO  %s core %.1f um2, standard cells %.1f um2, macros %.1f um2" 
     $level $core_area $cell_area $macro_area]
 
 if {$level eq "dsk_lane"} {
-    verdict "utilization" [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-        [format "%.1f%%, target %.0f%% +- %.0f" $utilization $utilization_target $utilization_tolerance]
+    verdict "utilization" [expr {abs($utilization - $utilization_outline) <= $utilization_tolerance}] \
+        [format "%.1f%%, outline %.0f%% at the floorplan, own tolerance +- %.0f points" \
+             $utilization $utilization_outline $utilization_tolerance]
     if {$failures} {
         puts "check_channels: $failures failed"
         exit 1

@@ -31,6 +31,8 @@ FIGURES = re.compile(r"^((setup|hold)_slack_\w+_(SS|TT|FF)_ns|clock_arrival_\w+_
                      r"port_skew_ns|power_mw|macro_power_mw|ir_drop_pct|ir_drop_mv|die_(area_um2|\w+_um))$")
 GDS_STRUCTURE = 0x0606
 GDS_REFERENCE = 0x1206
+GDS_ARRAY     = 0x0B00
+GDS_COLUMNS   = 0x1302
 
 MEMORY_ESTIMATE = "timing of the regfile from its typical view only"
 
@@ -207,8 +209,10 @@ def figure_rows(level, report, run):
 
 
 def gds_undefined(path):
-    """Cells that a GDS places but does not define, with their counts."""
-    defined, placed = set(), {}
+    """Cells that a GDS places but does not define, with their counts in the
+    flattened layout of its top structure."""
+    children, structure = {}, None
+    array = False
     with open(path, "rb") as handle:
         data = handle.read()
     position = 0
@@ -216,14 +220,39 @@ def gds_undefined(path):
         length, record = struct.unpack(">HH", data[position:position + 4])
         if length < 4:
             break
-        if record in (GDS_STRUCTURE, GDS_REFERENCE):
-            name = data[position + 4:position + length].rstrip(b"\0").decode()
-            if record == GDS_STRUCTURE:
-                defined.add(name)
-            else:
-                placed[name] = placed.get(name, 0) + 1
+        body = data[position + 4:position + length]
+        if record == GDS_STRUCTURE:
+            structure = body.rstrip(b"\0").decode()
+            children[structure] = {}
+        elif record == GDS_ARRAY:
+            array = True
+        elif record == GDS_REFERENCE:
+            name = body.rstrip(b"\0").decode()
+            children[structure][name] = children[structure].get(name, 0) + 1
+            placed = name
+        elif record == GDS_COLUMNS and array:
+            columns, rows = struct.unpack(">hh", body[:4])
+            children[structure][placed] += columns * rows - 1
+            array = False
         position += length
-    return {name: count for name, count in sorted(placed.items()) if name not in defined}
+
+    # The top is the one structure that no other places
+    referenced = {name for placed in children.values() for name in placed}
+    tops = [name for name in children if name not in referenced]
+    if len(tops) != 1:
+        raise HandoffError(f"{path}: {len(tops)} top structures ({', '.join(tops)})")
+
+    counts = {}
+
+    def visit(name, multiple):
+        for child, count in children[name].items():
+            if child in children:
+                visit(child, multiple * count)
+            else:
+                counts[child] = counts.get(child, 0) + multiple * count
+
+    visit(tops[0], 1)
+    return dict(sorted(counts.items()))
 
 
 # ---- Output ----------------------------------------------------------------
