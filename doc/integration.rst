@@ -381,10 +381,55 @@ The lane's drop is sign-off's, measured from its M6 pins. The top's is the
 project's own check (``make check-top-ir``): the solver and resistances of
 sign-off, the power of each instance from T6w's sign-off run, each lane at
 R7's 58.0 mW drawn through sinks every 2.7 um along its M6 pins, and the
-feed points of section 6.1. Sign-off itself draws each lane's whole current
-at one terminal in the lane's centre, and reads 2.00% (``VDD``) and 3.12%
-(``VSS``) there, at lane YQ; that row stays open as a tool item
-(section 9). ``runs/ir_dsk_top.png`` maps sign-off's drop on T6w.
+feed points of section 6.1. ``runs/ir_dsk_top.png`` maps sign-off's drop
+on T6w.
+
+Sign-off reads 2.00% (``VDD``) and 3.12% (``VSS``) at lane YQ, and that item
+stays open as a tool item (section 9). Its solver joins a lane's pins of
+one net through a single terminal node at the centre of the pin group
+(x 119.418 um in YQ), with one link to each of the 12 M6 pin straps, so
+the lane's whole 82.9 mA enters the grid within 0.14 um of that column and
+nowhere else along the 230 um straps. The top's grid has the same V6 cuts
+on both nets over each lane (1,020 stacks of 28 cuts), more V7 and V8
+cuts on ``VSS``, a via stack at every crossing and every feed point on a
+strap of its own net, so no weakness of the ``VSS`` path was found. The
+difference between the rails has two causes, of about equal share at YQ
+(7.8 mV in all):
+
+* The centre column lies on a ``VDD`` M7 strap, but between two ``VSS``
+  M7 straps, 0.778 um west and 1.922 um east. The ``VSS`` current runs
+  along the 0.288 um pin straps to those stacks and loses 6.2 mV before
+  M7, against 1.5 mV on ``VDD``.
+* The pads alternate, so the nearest fed ``VSS`` strap lies 25.7 um from
+  YQ's centre column and the nearest ``VDD`` one 10.3 um. In XQ and YI the
+  polarity is the other way, and ``VSS`` reads 2.50% and 2.49% there.
+
+With the current on the pins, as the own check draws it, YQ's ``VSS`` pins
+read 1.26% and its ``VDD`` pins 0.74%, because YQ's farthest pin point lies
+86.5 um from a ``VSS`` feed and 54.2 um from a ``VDD`` one. The check's
+worst top cells sit at the die's edge, 40.7 um from a ``VSS`` feed
+(``scan_out_buffer_16``) and 33.3 um from a ``VDD`` one. The table gives
+each lane.
+
+=====  ================  =========================  ==========================  ======================
+Lane   Pad near centre   Sign-off ``VSS``, ``VDD``  Own check at pins,          Entry to nearest feed,
+                                                    ``VSS``, ``VDD``            ``VSS``, ``VDD``
+=====  ================  =========================  ==========================  ======================
+XI     ``VDD``           3.04%, 1.92%               1.23%, 0.67%                24.8 um, 10.5 um
+XQ     ``VSS``           2.50%, 1.98%               0.68%, 0.62%                12.7 um, 10.5 um
+YI     ``VSS``           2.49%, 1.99%               0.68%, 0.61%                12.7 um, 10.5 um
+YQ     ``VDD``           3.12%, 2.00%               1.26%, 0.74%                25.7 um, 10.5 um
+=====  ================  =========================  ==========================  ======================
+
+The chip must feed the block at least at the points of section 6.1: 16 um
+pads centred at x = 37.376 + 50i um and y = 44.45 + 50j um of the top's
+die, ``VDD`` where i + j is even and ``VSS`` where it is odd, each feeding
+the M9 straps of its net under its whole footprint. With that pattern every
+lane pin stays within 1.26% and the block within 1.53%. No phase of a
+50 um pattern puts a ``VSS`` pad near the centre of all four lanes (the
+lanes stand 73.15 um apart), and XQ and YI, which have one, still read
+2.50% in sign-off, so no feed pattern brings sign-off's one-terminal
+figure under 2.5%.
 
 6.3 Power on the workload
 -------------------------
@@ -510,9 +555,9 @@ a sign-off pass. Every project target meets on R7 and T6w.
 =================================  =========  ====================================================================  ===========
 Item                               Kind       Figure                                                                Run
 =================================  =========  ====================================================================  ===========
-Top static IR drop                 tool       Sign-off draws each lane's current at one terminal in its centre:     T6w
-                                              3.12% ``VSS`` there. The own check with the lanes' currents on their
-                                              pins stands in (section 6.2): 1.26% ``VDD`` and 1.53% ``VSS``
+Top static IR drop                 tool       Sign-off joins each lane's pins at one terminal on its centre         T6w
+                                              column: 3.12% ``VSS`` at YQ. The own check with the lanes' currents
+                                              on their pins stands in (section 6.2): 1.26% ``VDD``, 1.53% ``VSS``
 =================================  =========  ====================================================================  ===========
 
 Flat timing meets on R7 and T6w in both modes. The converter words
