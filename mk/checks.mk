@@ -35,7 +35,7 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenROAD|OpenSTA|Features|License|This |under |Components)'
 
 .PHONY: checks check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
-.PHONY: check-flat-clocks check-ram-enable check-top-ir
+.PHONY: check-flat-clocks check-ram-enable check-farrow-gate check-top-ir
 .PHONY: check-cases
 
 checks: checks-beside check-top-ir
@@ -44,7 +44,7 @@ checks: checks-beside check-top-ir
 # beside it
 .PHONY: checks-beside
 checks-beside: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
-               check-flat-clocks check-ram-enable
+               check-flat-clocks check-ram-enable check-farrow-gate
 
 # ==========================================================================
 # Checks
@@ -88,6 +88,10 @@ check-reset-x:
 # The snapshot RAM's chip enable only where the specification asks for it
 check-ram-enable:
 	DSK_WORK=$(CHECKS_BUILD)/ram_enable/rtl scripts/check_ram_enable.sh
+
+# Each lane's Farrow clock gate closed while the lane does not run
+check-farrow-gate:
+	DSK_WORK=$(CHECKS_BUILD)/farrow_gate/rtl scripts/check_farrow_gate.sh
 
 # Every mode runs, and the target fails if any of them does
 check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
@@ -142,6 +146,8 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	    openroad -exit -no_init scripts/check_gray_bus.tcl)
 	$(call expect_fail,ram_enable,^FAIL  ram_enable edges: .*snapshot RAM enabled with no beat,\
 	    DSK_WORK=$(CHECKS_BUILD)/ram_enable/case scripts/check_ram_enable.sh tests/cases/check_ram_enable)
+	$(call expect_fail,farrow_gate,^FAIL  farrow_gate delays: .*Farrow clock gate enabled while the lane does not run,\
+	    DSK_WORK=$(CHECKS_BUILD)/farrow_gate/case scripts/check_farrow_gate.sh tests/cases/check_farrow_gate)
 	$(call expect_fail,latency,^FAIL  latency XI,\
 	    python3 scripts/check_latency.py --override tests/cases/check_latency --work $(CHECKS_BUILD)/latency/case)
 	$(call expect_fail,top_ir,^FAIL  ir VDD,\

@@ -86,7 +86,7 @@ placement with its floorplan checks, and early sign-off of both levels.
 | `make signoff` | Both levels to GDS with their sign-off runs, the project's own checks and the shift simulations, independent steps side by side on 12 flow threads; each step's verdict and wall time in `build/steps/summary.txt` |
 | `make lane-views` | The lane's LEF and Liberty views for the top |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
-| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, flat timing, flat clocks and the top's IR drop |
+| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow clock gates, flat timing, flat clocks and the top's IR drop |
 | `make check-cases`, `make stamp-case`, `make handoff-case` | Each own check, the flow stamps and the hand-off on a bad input, which must fail |
 | `make handoff` | The hand-off views of both levels with their manifest (after `make signoff`) |
 | `make lane-eco` | Slew repair on the routed lane by splitting nets (tried on R4, not converged; R6 needs none) |
