@@ -122,7 +122,8 @@
       "+test=drift",
       "+test=start",
       "+test=collide",
-      "+test=edges"
+      "+test=edges",
+      "+test=reference"
     ]
   },
   "spec": "doc/spec.rst",

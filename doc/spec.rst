@@ -89,6 +89,12 @@ asynchronous reset, so every register other than a reset synchronizer takes
 a synchronous reset, and datapath registers take none. Every functional
 clock gate is forced open while its domain is in reset.
 
+Outside reset, the Farrow clock gates of a lane are closed in every cycle in
+which the lane does not run: before the start, while the lane is disabled in
+``CONTROL``, and after a lane reset until its read side rejoins the read
+count. A disable closes them in the cycle after ``lane_enable`` falls at the
+lane port, because the lane registers it.
+
 4 Lane partition
 ================
 
@@ -604,6 +610,7 @@ Figure                              Measured                    Run
 ==================================  ==========================  =================================
 ``core_clk`` insertion, skew        478.9 ps, 66.8 ps           R7 and T6w, ``make check-flat-clocks``
 Lane clock insertion, skew          214.1 ps, 30.3 ps           R7 and T6w, ``make check-flat-clocks``
+Lane utilization, floorplan         54.0%                       Outline derivation, section 7
 Lane utilization, routed            56.1%                       R7, ``make check-channels``
 Channels between lanes              8.08 to 8.15 um             T6w, ``make check-channels``
 Lane static drop                    0.38%                       R7, sign-off
@@ -674,6 +681,9 @@ Run              Covers
                  against the loop, a lane restart during a pass
 ``edges``        Tap beats on the edges of both resets, AHB requests that meet a
                  transfer or the core's own updates
+``reference``    XI moved by ``OVERRIDE_0`` and ``BASE_DELAY`` to f = 1 and
+                 f = 46, across word boundaries both ways and into the clamps,
+                 with the three invalid words of each realignment
 ===============  ================================================================
 
 9.2 Own checks
@@ -689,10 +699,14 @@ Check                               Target
                                     bit-to-bit spread at most 250 ps
 ``make check-latency``              At most 16 cycles, equal on all tributaries
 ``make check-slvt``                 SLVT at most 28% of cells
-``make check-channels``             Lane utilization 54%, channels at most 12 um
+``make check-channels``             Lane utilization within 3 points of the
+                                    outline's 54% (the check's own tolerance),
+                                    channels at most 12 um
 ``make check-reset-x``              No control output unknown after reset (Icarus)
 ``make check-ram-enable``           Snapshot RAM enabled only to write a beat
                                     taken or to read while the link is stopped
+``make check-farrow-gate``          Lane Farrow clock gates closed outside reset
+                                    while the lane does not run
 ``make check-flat-timing``          Setup and hold across both levels, flat
 ``make check-flat-clocks``          Insertion at most 595 ps and skew at most
                                     100 ps in each clock, flat, with every

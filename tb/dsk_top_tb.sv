@@ -332,6 +332,9 @@ module dsk_top_tb;
                 kind = CHANGE_REALIGN;
             end else if (new_target[t] != old_target[t]) begin
                 kind = CHANGE_EITHER;
+            end else if (old_origin != new_origin && !shadow_override[t][31]) begin
+                // T_0 moved but the clamp holds the target
+                kind = CHANGE_EITHER;
             end
             if (kind >= 0) begin
                 change_add(t, new_target[t], kind, first, last);
@@ -1471,6 +1474,231 @@ module dsk_top_tb;
             lane_realigns[t] = -1;
         end
         realign_counts("count restart");
+    endtask
+
+    // XI moved by OVERRIDE_0 and BASE_DELAY to both ends of the fine range
+    localparam int REFERENCE_STEPS = 29;
+    localparam int REFERENCE_DWELL = 150;
+
+    localparam int SOURCE_OVERRIDE = 0;
+    localparam int SOURCE_BASE     = 1;
+
+    // Runs of invalid words of XI at the port
+    bit reference_watch;
+    int reference_gap;
+    int reference_gaps;
+
+    always @(negedge core_clk) begin
+        if (reference_watch) begin
+            if (out_valid[0] !== 1'b1) begin
+                reference_gap++;
+            end else if (reference_gap > 0) begin
+                reference_gaps++;
+                if (reference_gap != 3) begin
+                    fail($sformatf("tributary 0: a realignment cleared out_valid for %0d words, section 3.4 gives three",
+                                   reference_gap));
+                end
+                reference_gap = 0;
+            end
+        end
+    end
+
+    logic [11:0] reference_address [REFERENCE_STEPS];
+    logic [31:0] reference_data [REFERENCE_STEPS];
+    int          reference_count;
+
+    function automatic void reference_add(input logic [11:0] address, input logic [31:0] data);
+        if (reference_count < REFERENCE_STEPS) begin
+            reference_address[reference_count] = address;
+            reference_data[reference_count] = data;
+        end
+        reference_count++;
+    endfunction
+
+    int reference_done;
+    int reference_realigns;
+    int reference_ends [2][2];
+    int reference_words [2][2];
+
+    task automatic reference_step(input logic [11:0] address, input logic [31:0] data);
+        int          source;
+        int          old_target;
+        int          new_target;
+        int          old_coarse;
+        int          new_coarse;
+        int          expected;
+        int          seen_before;
+        longint      words_before;
+        logic [31:0] lane_before;
+        logic [31:0] lane_after;
+        int          counted;
+        string       what;
+        bit          good;
+
+        source = (address == REG_BASE_DELAY) ? SOURCE_BASE : SOURCE_OVERRIDE;
+        old_target = core_target(0);
+        reg_read(REG_LANE, lane_before);
+        reg_write(address, data);
+        new_target = target_of(0, shadow_base, shadow_override[0], shadow_override[0]);
+        what = $sformatf("%s 0x%08h, XI from 0x%04h to 0x%04h",
+                         (source == SOURCE_BASE) ? "BASE_DELAY" : "OVERRIDE_0", data, old_target, new_target);
+
+        // Realignments of XI that the interface requires: 1, none, or -1
+        // where it leaves the choice between a realignment and a slew
+        if (core_override[0][31] != shadow_override[0][31]) begin
+            expected = shadow_override[0][31] ? 1 : -1;
+        end else if (shadow_override[0][31] && core_override[0][15:0] != shadow_override[0][15:0]) begin
+            expected = 1;
+        end else if (base_of(core_base, core_override[0]) != base_of(shadow_base, shadow_override[0])) begin
+            expected = -1;
+        end else begin
+            expected = 0;
+        end
+
+        seen_before = realign_seen[0];
+        reference_gap = 0;
+        reference_gaps = 0;
+        reference_watch = 1'b1;
+        commit();
+        wait_settled(4'hF, 4000, what);
+        words_before = words_valid[0];
+        cycles(REFERENCE_DWELL);
+        reference_watch = 1'b0;
+        reg_read(REG_LANE, lane_after);
+
+        good = 1'b1;
+        if (reference_gap != 0) begin
+            fail($sformatf("%s: out_valid of XI still low %0d words into the new delay", what, reference_gap));
+            good = 1'b0;
+        end
+        if ((expected >= 0 && reference_gaps != expected) || (expected < 0 && reference_gaps > 1)) begin
+            fail($sformatf("%s: %0d runs of invalid words on XI, expected %s", what, reference_gaps,
+                           (expected < 0) ? "at most one" : $sformatf("%0d", expected)));
+            good = 1'b0;
+        end
+        if (realign_seen[0] - seen_before != reference_gaps) begin
+            fail($sformatf("%s: the checker followed %0d realignments of XI, the port showed %0d",
+                           what, realign_seen[0] - seen_before, reference_gaps));
+            good = 1'b0;
+        end
+        counted = int'(lane_after[23:16]) - int'(lane_before[23:16]);
+        if (counted != reference_gaps) begin
+            fail($sformatf("%s: LANE_0 counted %0d realignments, the port showed %0d", what, counted, reference_gaps));
+            good = 1'b0;
+        end
+        if (lane_after[15:0] !== 16'(new_target)) begin
+            fail($sformatf("%s: LANE_0 shows target 0x%04h", what, lane_after[15:0]));
+            good = 1'b0;
+        end
+        if (check_mode[0] != CHECK_LOCKED || !lock_settled[0] || lock_delay[0] != new_target
+            || words_valid[0] - words_before < REFERENCE_DWELL - 1) begin
+            fail($sformatf("%s: XI not followed at the new delay, %0d output words checked", what,
+                           words_valid[0] - words_before));
+            good = 1'b0;
+        end
+        if (!good) begin
+            return;
+        end
+
+        old_coarse = coarse_of(old_target);
+        new_coarse = coarse_of(new_target);
+        if (new_target == old_target && reference_gaps == 0) begin
+            reference_done++;
+            note($sformatf("%s: no realignment", what));
+            return;
+        end
+        if (fine_of(new_target, new_coarse) == FINE_MIN) begin
+            reference_ends[source][0]++;
+        end
+        if (fine_of(new_target, new_coarse) == FINE_MAX) begin
+            reference_ends[source][1]++;
+        end
+        if (new_coarse < old_coarse) begin
+            reference_words[source][0]++;
+        end
+        if (new_coarse > old_coarse) begin
+            reference_words[source][1]++;
+        end
+        reference_realigns += reference_gaps;
+        reference_done++;
+        note($sformatf("%s: c %0d to %0d, f %0d, %0d realignment", what, old_coarse, new_coarse,
+                       fine_of(new_target, new_coarse), reference_gaps));
+    endtask
+
+    task automatic run_reference();
+
+        // Steps, each with the d, c and f of XI's new target
+        reference_count = 0;
+        reference_add(REG_OVERRIDE,     32'h8000_6000);   // 384  23  16  in place
+        reference_add(REG_OVERRIDE,     32'h8000_0040);   //   1   0   1
+        reference_add(REG_OVERRIDE,     32'h8000_003F);   //   1   0   1  clamped, in place
+        reference_add(REG_OVERRIDE,     32'h8000_007F);   //   1   0   1
+        reference_add(REG_OVERRIDE,     32'h8000_0080);   //   2   0   2
+        reference_add(REG_OVERRIDE,     32'h8000_0040);   //   1   0   1
+        reference_add(REG_OVERRIDE,     32'h8000_07FF);   //  31   0  31
+        reference_add(REG_OVERRIDE,     32'h8000_0800);   //  32   1  16
+        reference_add(REG_OVERRIDE,     32'h8000_07FF);   //  31   0  31
+        reference_add(REG_OVERRIDE,     32'h8000_C780);   // 798  47  46
+        reference_add(REG_OVERRIDE,     32'h8000_FFFF);   // 798  47  46  clamped, in place
+        reference_add(REG_OVERRIDE,     32'h8000_C77F);   // 797  47  45
+        reference_add(REG_OVERRIDE,     32'h8000_C780);   // 798  47  46
+        reference_add(REG_OVERRIDE,     32'h8000_C000);   // 768  47  16
+        reference_add(REG_OVERRIDE,     32'h8000_BFFF);   // 767  46  31
+        reference_add(REG_OVERRIDE,     32'h8000_C000);   // 768  47  16
+        reference_add(REG_OVERRIDE,     32'h8000_C780);   // 798  47  46
+        reference_add(REG_OVERRIDE,     32'h8000_0040);   //   1   0   1
+        reference_add(REG_BASE_DELAY,   32'h0000_1234);   //   1   0   1  no move
+        reference_add(REG_OVERRIDE,     32'h0000_0000);   //  72   3  24  release
+        reference_add(REG_BASE_DELAY,   32'h0000_0040);   //   1   0   1
+        reference_add(REG_BASE_DELAY,   32'h0000_0041);   //   1   0   1
+        reference_add(REG_BASE_DELAY,   32'h0000_C780);   // 798  47  46
+        reference_add(REG_BASE_DELAY,   32'h0000_FFFF);   // 798  47  46  clamped, in place
+        reference_add(REG_BASE_DELAY,   32'h0000_C77F);   // 797  47  45
+        reference_add(REG_BASE_DELAY,   32'h0000_0800);   //  32   1  16
+        reference_add(REG_BASE_DELAY,   32'h0000_07FF);   //  31   0  31
+        reference_add(REG_BASE_DELAY,   32'h0000_0800);   //  32   1  16
+        reference_add(REG_BASE_DELAY,   32'h0000_6000);   // 384  23  16
+
+        reference_done = 0;
+        reference_realigns = 0;
+        for (int s = 0; s < 2; s++) begin
+            for (int e = 0; e < 2; e++) begin
+                reference_ends[s][e] = 0;
+                reference_words[s][e] = 0;
+            end
+        end
+
+        start_default(1'b0);
+        wait_settled(4'hF, 2000, "start");
+        realign_counts("start");
+        for (int i = 0; i < reference_count && i < REFERENCE_STEPS; i++) begin
+            reference_step(reference_address[i], reference_data[i]);
+        end
+        realign_counts("steps of XI");
+
+        // Every step must have been reached and checked
+        note($sformatf("XI: %0d of %0d steps checked, %0d realignments, f = 1 by OVERRIDE_0 %0d and by BASE_DELAY %0d, f = 46 by OVERRIDE_0 %0d and by BASE_DELAY %0d, coarse down %0d and up %0d",
+                       reference_done, reference_count, reference_realigns, reference_ends[SOURCE_OVERRIDE][0],
+                       reference_ends[SOURCE_BASE][0], reference_ends[SOURCE_OVERRIDE][1],
+                       reference_ends[SOURCE_BASE][1],
+                       reference_words[SOURCE_OVERRIDE][0] + reference_words[SOURCE_BASE][0],
+                       reference_words[SOURCE_OVERRIDE][1] + reference_words[SOURCE_BASE][1]));
+        if (reference_count != REFERENCE_STEPS || reference_done != REFERENCE_STEPS) begin
+            fail($sformatf("XI: %0d of %0d steps reached and checked", reference_done, REFERENCE_STEPS));
+        end
+        for (int s = 0; s < 2; s++) begin
+            for (int e = 0; e < 2; e++) begin
+                if (reference_ends[s][e] == 0 || reference_words[s][e] == 0) begin
+                    fail($sformatf("XI: no checked step by %s to f = %0d or across a word %s",
+                                   (s == SOURCE_BASE) ? "BASE_DELAY" : "OVERRIDE_0",
+                                   (e == 0) ? FINE_MIN : FINE_MAX, (e == 0) ? "downwards" : "upwards"));
+                end
+            end
+        end
+        if (reference_realigns < 18) begin
+            fail($sformatf("XI: %0d realignments seen, the override steps alone require 18", reference_realigns));
+        end
+        cycles(100);
     endtask
 
     // Acquisition, tracking, skew steps and a lagging equalizer
@@ -2638,6 +2866,7 @@ module dsk_top_tb;
             "start":     run_start();
             "collide":   run_collide();
             "edges":     run_edges();
+            "reference": run_reference();
             default:     fail($sformatf("unknown test %s", test));
         endcase
 
