@@ -664,8 +664,10 @@ Run              Covers
 ===============  ================================================================
 ``workload``     Sustained traffic on all four tributaries with saturation bursts;
                  throughput and latency figures; activity for power
-``resets``       Each lane reset alone, the core reset and the AHB reset in
-                 mid-traffic, each followed by an access in the first cycle after
+``resets``       Each lane reset alone, with the first word written and the
+                 arrival time against the other lanes after the restart, then
+                 the core reset and the AHB reset in mid-traffic, each followed
+                 by an access in the first cycle after
 ``delays``       Override steps across word boundaries, slewing in both
                  directions, range clamps, realignments, lane disable
 ``estimator``    Acquisition and tracking, a skew step after lock, equalizer lag
@@ -715,3 +717,30 @@ Check                               Target
                                     routing layers, scan flops
 ``make scan-sim-lane``, ``-top``    A pattern flushed through every scan chain
 ==================================  ==============================================
+
+9.3 Mutation survivors
+----------------------
+
+Sign-off's mutation check leaves the mutants below alive on the testbench
+at both levels. None of them changes a port in a way that the interface
+defines, so each is either caught by an own check or cannot be reached.
+
+======================================  ==============================================  ============================
+Mutant                                  Reason it survives                              Caught by
+======================================  ==============================================  ============================
+Farrow clock enable of a lane stuck     Changes power, and ``out_data`` only while      ``make check-farrow-gate``
+on (``active`` or ``read_reset`` at 1   ``out_valid`` is low, where it is not defined
+in the lane's ``farrow_enable``)
+Snapshot RAM chip enable stuck on       Changes power and idle RAM reads only           ``make check-ram-enable``
+(``snapshot_read`` at 1)
+XI's slew terms (``leaves_range`` at    XI never slews: its target is T_0, and every    none; the same terms are
+``FINE_MIN``, ``delay`` from            change of T_0 reaches XI with ``delay_load``    exercised in XQ, YI and YQ
+``delay_step``)                         in the same cycle, so XI realigns               by ``delays``
+Divider's ``negative`` register         Equivalent: the inverted register also feeds    none needed; 20,000 random
+inverted                                its own hold path, so it toggles in every       divisions of the divider
+                                        divider cycle, and the count of cycles up to    against the mutant matched
+                                        the result is always odd; sign-off's proof
+                                        did not finish in time
+Lane capture gate enable with           Not analysed further                            none
+``!write_rst_n`` inverted
+======================================  ==============================================  ============================

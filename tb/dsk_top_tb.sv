@@ -1176,19 +1176,99 @@ module dsk_top_tb;
         end
     endtask
 
+    // The driver leaves the words taken at the 6th to 8th lane clock edges
+    // after a release open, because its edge count can be one off. Where no
+    // lane edge lies within 20 ps of the release the count is exact, so the
+    // 6th word is marked as never written and the 7th and 8th as taken.
+    task automatic restart_first_word(input int trib, input realtime released);
+        longint first;
+        int     slot;
+        int     edge_number;
+        bit     close;
+        bit     valid;
+        cycles(16);
+        first = word_next[trib] - 24;
+        close = 1'b0;
+        for (longint word = first; word < word_next[trib]; word++) begin
+            slot = int'(word % HISTORY);
+            if (word_time[trib][slot] > released - 0.02 && word_time[trib][slot] < released + 0.02) begin
+                close = 1'b1;
+            end
+        end
+        if (close || mark_mode[trib] != MARK_NORMAL) begin
+            note($sformatf("lane %0d: first word after the release left open", trib));
+            return;
+        end
+
+        edge_number = 0;
+        for (longint word = first; word < word_next[trib]; word++) begin
+            slot = int'(word % HISTORY);
+            if (word_time[trib][slot] > released) begin
+                edge_number++;
+                valid = word >= valid_from[trib] && word != valid_gap[trib];
+                if (word_mark[trib][slot] == WORD_UNKNOWN && edge_number >= 6 && edge_number <= 8) begin
+                    word_mark[trib][slot] = (edge_number > 6 && valid) ? WORD_VALID : WORD_INVALID;
+                end
+            end
+        end
+        if (edge_number < 9) begin
+            fail($sformatf("lane %0d: only %0d words taken since the release", trib, edge_number));
+        end
+    endtask
+
+    // Words that two lanes hold at one buffer address must have been taken
+    // within two words of each other. With equal delays the lanes read the
+    // same address in the same cycle.
+    task automatic restart_arrival(input int trib);
+        longint word;
+        longint other_word;
+        real    skew;
+        real    largest;
+        word = word_next[trib] - 8;
+        largest = 0.0;
+        for (int other = 0; other < tributaries; other++) begin
+            if (other != trib) begin
+                if (lock_delay[other] != lock_delay[trib]) begin
+                    fail($sformatf("after the restart of lane %0d: delays differ, arrival times not compared", trib));
+                end
+                other_word = word - lock_offset[trib] + lock_offset[other];
+                skew = (word_time[trib][int'(word % HISTORY)] - word_time[other][int'(other_word % HISTORY)]) / period_ns;
+                largest = (skew > largest) ? skew : largest;
+                largest = (-skew > largest) ? -skew : largest;
+                if (skew > 2.0 || skew < -2.0) begin
+                    fail($sformatf("after the restart of lane %0d: its words arrive %0.2f words from those of lane %0d at the same buffer address, more than two",
+                                   trib, skew, other));
+                end
+            end
+        end
+        note($sformatf("lane %0d: arrival times at one buffer address within %0.2f words of the other lanes", trib, largest));
+    endtask
+
     // Each reset alone in mid-traffic, with an access right after it
     task automatic run_resets();
         logic [31:0] data;
         int kind;
+
+        // Fixed lane phases. XI takes its words half a word after XQ, so the
+        // two-word limit after a restart of XI is met with half a word to
+        // spare, and a restart that maps arrival one word later breaks it.
+        lane_phase[0] = 0.90 * period_ns;
+        lane_phase[1] = 0.38 * period_ns;
+        lane_phase[2] = 0.72 * period_ns;
+        lane_phase[3] = 0.46 * period_ns;
+        note($sformatf("lane phases %0.3f %0.3f %0.3f %0.3f ns", lane_phase[0], lane_phase[1], lane_phase[2],
+                       lane_phase[3]));
         start_default(1'b0);
         wait_settled(4'hF, 2000, "start");
 
         // Lane resets
         for (int t = 0; t < tributaries; t++) begin
             lane_reset_pulse(t, 40 + 12 * t);
+            restart_first_word(t, $realtime);
             wait_locked(4'hF, 600, $sformatf("restart of lane %0d", t));
             wait_settled(4'hF, 2000, $sformatf("restart of lane %0d", t));
             note($sformatf("lane %0d back with word offset %0d", t, lock_offset[t]));
+            restart_arrival(t);
             restart_status(t);
             cycles(300);
         end
