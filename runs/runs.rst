@@ -23,7 +23,9 @@ sign-off read as -0.075 ps. T6 and T6e are the top on the derated lane
 views (commit f6a9de1), by their flow's reports, with the flat check of
 2e83bbe. T6w is T6 after the repair round with the hold window at the
 lane clock chains, signed off within one ``make signoff`` from a clean
-checkout of 1df3f6d whose build folder held R7 and T6. Timing is setup at SS
+checkout of 1df3f6d whose build folder held R7 and T6. R8 and T7e are one
+``make signoff`` from an empty build folder at 12 flow threads (commit
+f7d15c8); they repeat R7 and T6w exactly. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -52,6 +54,8 @@ T5e  dsk_top   a99372e  sign-off   +3.7    0       -0.1     0         0 (router)
 T6   dsk_top   f6a9de1  route      -3.7    -3.7    -10.9    0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
 T6e  dsk_top   f6a9de1  route      +1.8    0       -9.5     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
 T6w  dsk_top   1df3f6d  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``t6w_signoff.rst``
+R8   dsk_lane  f7d15c8  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r8_t7_signoff.rst``
+T7e  dsk_top   f7d15c8  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r8_t7_signoff.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts
@@ -69,4 +73,6 @@ dsk_lane   R7, ``--release``               PASS, 28 passed                      
 dsk_top    T5e                             FAIL, 26 passed; failed: slack, clocks, electrical   hold -0.075 ps at FF, 85.9 ps clock slew at TT; ir
 dsk_top    T6w, in the invocation          FAIL, 27 passed; failed: record; open: ir            cell area 3,841.1 um2 against 3,681 recorded from T4e
 dsk_top    T6w, with ``--record``          OPEN, 27 passed; open: ir                            ir: 3.12% on VSS at lane YQ's terminal, a ``tool:`` row
+dsk_lane   R8                              PASS, 29 passed                                      none
+dsk_top    T7e                             OPEN, 29 passed; open: ir                            ir, as in T6w
 =========  ==============================  ===================================================  ==========================================================

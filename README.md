@@ -10,47 +10,50 @@ loop filter, and an AHB-Lite slave carries gains, overrides and status. The
 design is ASAP7, built hierarchically: the lane partition `dsk_lane` is placed
 four times by the top `dsk_top`.
 
-![Routed top with its four lanes, run T6w](runs/route_dsk_top.png)
+![Routed top with its four lanes, run T6w, which T7e repeats](runs/route_dsk_top.png)
 
 ## Status
 
-The lane `dsk_lane` is **signed off** (SIGNOFF PASS, run R7). The top
+The lane `dsk_lane` is **signed off** (SIGNOFF PASS, run R8). The top
 `dsk_top` passes every sign-off check but `ir`, its static drop, which
-sign-off reads as 3.12% on VSS against 2.5% because it draws each lane's
-whole current at one terminal in the lane's centre. That item is a
+sign-off reads as 3.12% on VSS against 2.5% because its solver joins each
+lane's pins at one terminal on the lane's centre column. That item is a
 `tool:` row in `signoff/pending`, and `make check-top-ir`, which spreads
 each lane's current over its supply pins, stands in for it at 1.53%. The
-top's verdict is SIGNOFF OPEN, so the block is **not signed off** as a
-whole, and release 1.0 has not been made.
+top's verdict is SIGNOFF OPEN (run T7e), so the block is **not signed
+off** as a whole, and release 1.0 has not been made.
 
-The figures below come from run T6w (design and flow of commit 1df3f6d,
-checks of e52a055) and from R7. Every project check passes on them. T6w
-reused R7's lane and T6's routed top through their content stamps, so no
-single `make signoff` from an empty build folder has yet ended with these
-verdicts. The run table, the verdicts of every sign-off run and the run
-records are in `runs/` (`runs.rst`, `t6w_signoff.rst`). The RTL is frozen
-at commit 8d7de65 (specification, section 7).
+R8 and T7e are one `make signoff` and one `make handoff` from an empty
+build folder, on a clean checkout of commit f7d15c8 beside the locked
+limits, in 4 h 32 min on 12 flow threads. They repeat R7 and T6w exactly,
+and every project check passed in them. Later commits added the bench run
+`reference`, exact checks after a lane restart, `make check-farrow-gate`
+and the hand-off's memory count, which that run did not include; the
+mutation figures below come from the later bench. The run table, every
+sign-off verdict and the run records are in `runs/` (`runs.rst`,
+`r8_t7_signoff.rst`). The RTL is frozen at commit 8d7de65 (specification,
+section 7).
 
 The table gives the targets against the measured figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 samples per core cycle | 64.00 (71.99 GS/s) | sign-off of R7 and T6w, `test=workload` |
-| Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency`, T6w |
-| Setup at SS | slack at least 0 | lane +14.2 ps, top +4.5 ps (func); shift +122.0 and +404.1 ps | sign-off of R7 and T6w |
-| Hold at SS and FF | slack at least 0 | lane +32.4 and +8.3 ps, top +28.9 and +3.4 ps | sign-off of R7 and T6w |
-| Clock slew, top | at most 60 ps at TT | 56.2 ps | sign-off of T6w |
-| Flat timing, both levels | slack at least 0 | setup +14.3 ps, hold +3.0 ps (FF) and +30.7 ps (SS); shift met | `make check-flat-timing`, R7 and T6w |
-| Clock insertion and skew, flat | at most 595 ps and 100 ps | core_clk 478.9 and 66.8 ps, lane clocks 214.1 and 30.3 ps (SS) | `make check-flat-clocks`, R7 and T6w |
-| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.5 ps, 24.3 ps | `make check-gray-bus`, R7 |
-| Partition utilization | 54.0% at the floorplan (outline derivation) | 56.1% routed, within the check's own 3-point tolerance | `make check-channels`, R7 |
-| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T6w |
-| SLVT share | at most 28% of cells | 1.9% (top 0.5%, lane 2.1%) | `make check-slvt`, R7 and T6w |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.26% VDD, 1.53% VSS (own check); sign-off 3.12% VSS (`tool:` row) | sign-off of R7, `make check-top-ir` on T6w |
-| Power at TT | | lane 58.0 mW, block 255.9 mW on `test=workload` | sign-off of R7 and T6w |
-| Scan shift | every chain flushes | lane 4 chains, 5,944 flops; top 20 chains, 27,645 flops | `make scan-sim-lane`, `make scan-sim-top`, R7 and T6w |
-| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R7 and T6w |
-| Mutants | 85% of all, 70% in control | lane 96.7% and 85.0%, top 93.3% and 90.0% | sign-off of R7 and T6w |
+| Throughput | 64 samples per core cycle | 64.00 (71.99 GS/s) | sign-off of R8 and T7e, `test=workload` |
+| Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency`, T7e |
+| Setup at SS | slack at least 0 | lane +14.2 ps, top +4.5 ps (func); shift +122.0 and +404.1 ps | sign-off of R8 and T7e |
+| Hold at SS and FF | slack at least 0 | lane +32.4 and +8.3 ps, top +28.9 and +3.4 ps | sign-off of R8 and T7e |
+| Clock slew, top | at most 60 ps at TT | 56.2 ps | sign-off of T7e |
+| Flat timing, both levels | slack at least 0 | setup +14.3 ps, hold +3.0 ps (FF) and +30.7 ps (SS); shift met | `make check-flat-timing`, R8 and T7e |
+| Clock insertion and skew, flat | at most 595 ps and 100 ps | core_clk 478.9 and 66.8 ps, lane clocks 214.1 and 30.3 ps (SS) | `make check-flat-clocks`, R8 and T7e |
+| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.5 ps, 24.3 ps | `make check-gray-bus`, R8 |
+| Partition utilization | 54.0% at the floorplan (outline derivation) | 56.1% routed, within the check's own 3-point tolerance | `make check-channels`, R8 |
+| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T7e |
+| SLVT share | at most 28% of cells | 1.9% (top 0.5%, lane 2.1%) | `make check-slvt`, R8 and T7e |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.26% VDD, 1.53% VSS (own check); sign-off 3.12% VSS (`tool:` row) | sign-off of R8, `make check-top-ir` on T7e |
+| Power at TT | | lane 58.0 mW, block 255.8 mW on `test=workload` | sign-off of R8 and T7e |
+| Scan shift | every chain flushes | lane 4 chains, 5,944 flops; top 20 chains, 27,645 flops | `make scan-sim-lane`, `make scan-sim-top`, R8 and T7e |
+| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R8 and T7e |
+| Mutants | 85% of all, 70% in control | lane 100% and 85.0%, top 93.3% and 90.0% | CI run of commit 1be010c (R8 and T7e: lane 96.7% and 85.0%) |
 
 ## Release notes
 
@@ -59,10 +62,10 @@ Release 1.0 has not been made. The table gives the candidate.
 | Item | State |
 |---|---|
 | Version | 1.0 candidate, not released |
-| Commit | 1df3f6d for the design and flow (T6w), e52a055 for the checks that judged it |
-| `dsk_lane` | SIGNOFF PASS, 28 passed (R7); `signoff run --release` on R7's build: SIGNOFF PASS, 28 passed |
-| `dsk_top` | SIGNOFF OPEN, 27 passed; open: ir (T6w) |
-| Hand-off | `make handoff` on T6w's build: 20 files with `manifest.csv`, `SHA256SUMS`, `figures.csv` and `notes.txt` (integration notes, section 8) |
+| Commit | f7d15c8 for the run R8 and T7e; later commits change the bench, add a check and mend the hand-off's notes |
+| `dsk_lane` | SIGNOFF PASS, 29 passed (R8); `signoff run --release` on R7's build, which R8 repeats: SIGNOFF PASS, 28 passed |
+| `dsk_top` | SIGNOFF OPEN, 29 passed; open: ir (T7e) |
+| Hand-off | `make handoff` after R8 and T7e: 20 files with `manifest.csv`, `SHA256SUMS`, `figures.csv` and `notes.txt` (integration notes, section 8) |
 | Open | `dsk_top:ir`, 3.12% on VSS by sign-off's one-terminal lane model against 2.5%, a `tool:` row; 1.53% by `make check-top-ir` |
 
 ## Tools
