@@ -4,11 +4,9 @@
 # ==========================================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES        ?= 4
-# Threads of every flow stage and of the top's repair round, pinned: the
-# detailed router and the placer give another database at another count.
-# Twelve leave three of the machine's fifteen cores to the sign-off run
-# that goes beside the top's flow.
+# Threads of every flow stage and of the top's repair round, pinned so that
+# a rebuild repeats its database. Twelve leave three of the machine's
+# fifteen cores to the sign-off run that goes beside the top's flow.
 FLOW_THREADS     := 12
 BUILD            := $(CURDIR)/build
 PLATFORM_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
