@@ -16,7 +16,7 @@ tributary index t = 0 to 3) on their own lane clocks and delivers them on
 are time aligned. The delays are steered by a skew estimator that reads the
 equalizer's tap magnitudes, and are controlled and observed over AHB-Lite.
 Everything needed to verify the block from its ports is given here. The
-internal structure is in the specification (``doc/spec.rst``).
+internal structure is in the DSK Skew Aligner Specification.
 
 Every value in this document is given once. A number that is a parameter of
 the RTL has its parameter name in parentheses.
@@ -177,6 +177,24 @@ follows it as follows.
   and when it starts or restarts. The active delay then takes the (clamped)
   target at once, c = min(47, max(0, floor(d/16) - 1)) and f = d - 16c.
   Realignments are counted in status (``LANE_t``).
+
+The top asserts ``delay_load`` to lane t for one ``core_clk`` cycle, in the
+cycle in which that lane's new ``delay_target`` arrives, on each of these
+events and on no other:
+
+* a committed change of T_0 (section 4.3), to XI and to each of XQ, YI and
+  YQ that is not under override; a ``COMMIT`` that leaves T_0 as it was
+  loads no lane;
+* a committed override of lane t that is set, released, or changed in its
+  delay while it stays set;
+* an acquisition step of lane t (section 4.3).
+
+The load does not depend on whether the clamped target moves. A lane whose
+target stays at an end of the delay range when T_0 changes, and a lane whose
+override is released (its target does not move, section 4.4), realign all
+the same, with three invalid output words and a count in ``LANE_t``.
+Tracking updates move the target without ``delay_load``, and the lane
+slews.
 
 3.4 Output
 ----------

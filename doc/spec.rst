@@ -20,8 +20,8 @@ estimator measures the residual skew of XQ, YI and YQ against XI from the
 equalizer's tap-magnitude profiles and steers each tributary's delay through
 its own loop filter. An AHB-Lite slave carries gains, overrides and status.
 
-The behaviour at the ports and registers is specified in
-``doc/interface.rst``. This document gives the structure, the sizes and the
+The behaviour at the ports and registers is specified in the DSK Skew
+Aligner Interface Datasheet. This document gives the structure, the sizes and the
 margins that follow from it. The kit is ASAP7 and the flow is
 OpenROAD-flow-scripts with the project's own Tcl stages.
 
@@ -102,7 +102,8 @@ lane port, because the lane registers it.
 ------------
 
 The lane data path runs west to east. The table gives its stages. The
-latency count of ``doc/interface.rst`` starts at the read stage.
+latency count of the interface datasheet (section 3.4) starts at the read
+stage.
 
 =====  ============  ========  ===============================================================
 Cycle  Stage         Clock     Function
@@ -225,7 +226,7 @@ inside the four-word delay buffer for every output sample of a word.
 With 4 taps the table is the cubic Lagrange interpolator through x[a+1] to
 x[a-2]. Its exact coefficients are multiples of 1/6. The values 1/6 and 1/3
 are rounded jointly to 12/64 and 20/64 so that the conditions above hold
-exactly. The table is given in ``doc/interface.rst``.
+exactly. The table is given in the interface datasheet, section 3.2.
 
 With 5 and 6 taps the sub-filters are designed by least squares over
 mu = 0 to 63 and the band up to 0.8 pi (0.4 fs, the signal band at 1.25
@@ -652,9 +653,9 @@ the estimator with its loop settings. Its self-test (``python3 -m
 model.selftest``) holds the generated coefficient package and the vectors in
 ``tests/cases/`` to the design.
 
-The testbench (``tb/``) is written from ``doc/interface.rst``. It checks every
-sample of every valid output word against its own computation of section
-3.2, follows the delay update rule and the valid marks word by word, and
+The testbench (``tb/``) is written from the interface datasheet. It checks
+every sample of every valid output word against its own computation of
+section 3.2, follows the delay update rule and the valid marks word by word, and
 compares the estimator's corrections, lags and state after every pass with
 an exact model of section 4. The lane partition is tested where it stands.
 The runs are the following.
@@ -741,6 +742,50 @@ inverted                                its own hold path, so it toggles in ever
                                         divider cycle, and the count of cycles up to    against the mutant matched
                                         the result is always odd; sign-off's proof
                                         did not finish in time
-Lane capture gate enable with           Not analysed further                            none
-``!write_rst_n`` inverted
+Lane capture gate enable with           Changes power and the reset rule only: the      none yet; a gate check like
+``!write_rst_n`` inverted               gate opens in every lane cycle outside reset    ``make check-farrow-gate``
+                                        and closes in reset unless the start is seen.   on ``u_capture_gate`` (open
+                                        The buffer writes only while the lane runs,     in reset, closed between the
+                                        and the capture registers load at the start     reset's release and the
+                                        edge either way, so every written word is       start) would fail in every
+                                        equal (section 9.4)                             bench run
 ======================================  ==============================================  ============================
+
+9.4 Known limits of the bench and the checks
+--------------------------------------------
+
+These are weaknesses found by reading the design and its checks. None is
+a failing test; each is work for a later release.
+
+* Lane capture gate. In ``dsk_lane_write`` the capture gate's enable is
+  ``running | start_seen | !write_rst_n``. With the last term inverted, the
+  enable is high in every cycle outside reset, so the 128 capture registers
+  and their clock branch toggle in every lane cycle between the write
+  side's reset release and the start, where the design holds them. In a
+  core or lane reset the gate then stays closed unless the synchronized
+  start is already high, against the rule of section 3 that every
+  functional clock gate is forced open while its domain is in reset. The
+  capture registers have no reset and feed only the buffer's write data,
+  which the buffer takes only while the lane runs. ``wr_start`` is a level
+  held until reset, so from the start on the enable is high in both
+  designs, and the registers load at the edge that starts the lane either
+  way: the words in the buffer, ``out_data``, ``out_valid`` and the status
+  are unchanged, which is why the bench cannot see the mutant. Scan shift
+  forces the gate open in both. A gate check in the manner of ``make
+  check-farrow-gate``, bound into each lane's write side, would catch it;
+  it is not written yet.
+* ``delay_load`` where the clamped target does not move. The interface
+  datasheet (section 3.3) now states when the top asserts ``delay_load``,
+  including the realignment of a lane whose clamped target does not move
+  (a change of T_0 at a range end, an override release). The bench still
+  accepts a slew or a realignment for an override release, for a change of
+  T_0 with or without a move of the clamped target, and for an acquisition
+  step, and requires a realignment only for an override that is set or
+  changed, and for XI in the ``reference`` run. A design that slewed in
+  those cases would pass it.
+* Farrow gate check. ``make check-farrow-gate`` watches each lane's
+  ``farrow_enable``, the signal that drives its six Farrow clock gates, not
+  the enable pin of each gate, so a fault between that signal and one gate
+  would pass it. XQ and YQ are never disabled through ``CONTROL`` in a
+  bench run; their gates are checked closed before the start and while
+  the lane restarts, but not after a ``CONTROL`` disable.
