@@ -25,7 +25,11 @@ views (commit f6a9de1), by their flow's reports, with the flat check of
 lane clock chains, signed off within one ``make signoff`` from a clean
 checkout of 1df3f6d whose build folder held R7 and T6. R8 and T7e are one
 ``make signoff`` from an empty build folder at 12 flow threads (commit
-f7d15c8); they repeat R7 and T6w exactly. Timing is setup at SS
+f7d15c8); they repeat R7 and T6w exactly. R9 and T8e are the release run
+of release 1.0, one ``make signoff`` and one ``make handoff`` from an empty
+build folder (commit 8c4ef94, whose design and flow files are 33bf36a's);
+R9 repeats R8 exactly, and T8e differs from T7e from the top's global
+route on. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -56,6 +60,8 @@ T6e  dsk_top   f6a9de1  route      +1.8    0       -9.5     0         0 (router)
 T6w  dsk_top   1df3f6d  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``t6w_signoff.rst``
 R8   dsk_lane  f7d15c8  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r8_t7_signoff.rst``
 T7e  dsk_top   f7d15c8  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r8_t7_signoff.rst``
+R9   dsk_lane  8c4ef94  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r9_t8_release.rst``
+T8e  dsk_top   8c4ef94  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r9_t8_release.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts
@@ -75,4 +81,8 @@ dsk_top    T6w, in the invocation          FAIL, 27 passed; failed: record; open
 dsk_top    T6w, with ``--record``          OPEN, 27 passed; open: ir                            ir: 3.12% on VSS at lane YQ's terminal, a ``tool:`` row
 dsk_lane   R8                              PASS, 29 passed                                      none
 dsk_top    T7e                             OPEN, 29 passed; open: ir                            ir, as in T6w
+dsk_lane   R9                              PASS, 29 passed                                      none
+dsk_lane   R9, ``--release``               PASS, 29 passed                                      none
+dsk_top    T8e                             OPEN, 29 passed; open: ir                            ir, as in T6w
+dsk_top    T8e, ``--release``              FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
 =========  ==============================  ===================================================  ==========================================================

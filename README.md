@@ -10,63 +10,95 @@ loop filter, and an AHB-Lite slave carries gains, overrides and status. The
 design is ASAP7, built hierarchically: the lane partition `dsk_lane` is placed
 four times by the top `dsk_top`.
 
-![Routed top with its four lanes, run T6w, which T7e repeats](runs/route_dsk_top.png)
+![Routed top with its four lanes, run T8e](runs/route_dsk_top.png)
 
 ## Status
 
-The lane `dsk_lane` is **signed off** (SIGNOFF PASS, run R8). The top
-`dsk_top` passes every sign-off check but `ir`, its static drop, which
-sign-off reads as 3.12% on VSS against 2.5% because its solver joins each
-lane's pins at one terminal on the lane's centre column. That item is a
-`tool:` row in `signoff/pending`, and `make check-top-ir`, which spreads
-each lane's current over its supply pins, stands in for it at 1.53%. The
-top's verdict is SIGNOFF OPEN (run T7e), so the block is **not signed
-off** as a whole, and release 1.0 has not been made.
+Release 1.0 is built from commit 8c4ef94 by the release run R9 (the lane)
+and T8e (the top after its repair round); that commit changes only the
+specification and the interface datasheet against 33bf36a. The run is one
+`make signoff` and one `make handoff` from an empty build folder on a clean
+checkout beside the locked limits, in 1 h 53 min on 12 flow threads. The
+figures below are that run's.
 
-R8 and T7e are one `make signoff` and one `make handoff` from an empty
-build folder, on a clean checkout of commit f7d15c8 beside the locked
-limits, in 4 h 32 min on 12 flow threads. They repeat R7 and T6w exactly,
-and every project check passed in them. Later commits added the bench run
-`reference`, exact checks after a lane restart, `make check-farrow-gate`
-and the hand-off's memory count, which that run did not include; the
-mutation figures below come from the later bench. The run table, every
-sign-off verdict and the run records are in `runs/` (`runs.rst`,
-`r8_t7_signoff.rst`). The RTL is frozen at commit 8d7de65 (specification,
-section 7).
+The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R9). The top `dsk_top`
+passes every sign-off check but `ir`, its static drop, which sign-off reads
+as 3.12% on VSS against 2.5% because its solver joins each lane's pins at
+one terminal on the lane's centre column (sign-off 1.6d, run again on T8e
+with the same figure). That item is a `tool:` row in
+`signoff/pending`, and `make check-top-ir`, which spreads each lane's
+current over its supply pins, stands in for it at 1.54%. The top's verdict
+is SIGNOFF OPEN (T8e), so the block as a whole is **not signed off**. The
+run table, every sign-off verdict and the run records are in `runs/`
+(`runs.rst`, `r9_t8_release.rst`). The RTL is frozen at commit 8d7de65
+(specification, section 7).
 
-The table gives the targets against the measured figures.
+The table gives the targets against the measured figures, all from the
+release run R9 and T8e of commit 8c4ef94.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Throughput | 64 samples per core cycle | 64.00 (71.99 GS/s) | sign-off of R8 and T7e, `test=workload` |
-| Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency`, T7e |
-| Setup at SS | slack at least 0 | lane +14.2 ps, top +4.5 ps (func); shift +122.0 and +404.1 ps | sign-off of R8 and T7e |
-| Hold at SS and FF | slack at least 0 | lane +32.4 and +8.3 ps, top +28.9 and +3.4 ps | sign-off of R8 and T7e |
-| Clock slew, top | at most 60 ps at TT | 56.2 ps | sign-off of T7e |
-| Flat timing, both levels | slack at least 0 | setup +14.3 ps, hold +3.0 ps (FF) and +30.7 ps (SS); shift met | `make check-flat-timing`, R8 and T7e |
-| Clock insertion and skew, flat | at most 595 ps and 100 ps | core_clk 478.9 and 66.8 ps, lane clocks 214.1 and 30.3 ps (SS) | `make check-flat-clocks`, R8 and T7e |
-| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.5 ps, 24.3 ps | `make check-gray-bus`, R8 |
-| Partition utilization | 54.0% at the floorplan (outline derivation) | 56.1% routed, within the check's own 3-point tolerance | `make check-channels`, R8 |
-| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels`, T7e |
-| SLVT share | at most 28% of cells | 1.9% (top 0.5%, lane 2.1%) | `make check-slvt`, R8 and T7e |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.26% VDD, 1.53% VSS (own check); sign-off 3.12% VSS (`tool:` row) | sign-off of R8, `make check-top-ir` on T7e |
-| Power at TT | | lane 58.0 mW, block 255.8 mW on `test=workload` | sign-off of R8 and T7e |
-| Scan shift | every chain flushes | lane 4 chains, 5,944 flops; top 20 chains, 27,645 flops | `make scan-sim-lane`, `make scan-sim-top`, R8 and T7e |
-| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off of R8 and T7e |
-| Mutants | 85% of all, 70% in control | lane 100% and 85.0%, top 93.3% and 90.0% | CI run of commit 1be010c (R8 and T7e: lane 96.7% and 85.0%) |
+| Throughput | 64 samples per core cycle | 64.00 (71.99 GS/s) | sign-off, `test=workload` |
+| Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency` |
+| Setup at SS | slack at least 0 | lane +14.2 ps, top +4.5 ps (func); shift +122.0 and +402.9 ps | sign-off |
+| Hold at SS and FF | slack at least 0 | lane +32.4 and +8.3 ps, top +28.3 and +3.4 ps | sign-off |
+| Clock slew, top | at most 60 ps at TT | 54.4 ps | sign-off |
+| Flat timing, both levels | slack at least 0 | setup +14.3 ps, hold +1.6 ps (FF) and +26.6 ps (SS); shift met | `make check-flat-timing` |
+| Clock insertion and skew, flat | at most 595 ps and 100 ps | core_clk 478.0 and 68.4 ps, lane clocks 214.1 and 30.3 ps (SS) | `make check-flat-clocks` |
+| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 104.5 ps, 24.3 ps | `make check-gray-bus` |
+| Partition utilization | 54.0% at the floorplan (outline derivation) | 56.1% routed, within the check's own 3-point tolerance | `make check-channels` |
+| Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels` |
+| SLVT share | at most 28% of cells | 1.9% (top 0.5%, lane 2.1%) | `make check-slvt` |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.27% VDD, 1.54% VSS (own check); sign-off 3.12% VSS (`tool:` row) | sign-off, `make check-top-ir` |
+| Power at TT | | lane 58.0 mW, block 255.8 mW on `test=workload` | sign-off |
+| Scan shift | every chain flushes | lane 4 chains, 5,944 flops; top 20 chains, 27,645 flops | `make scan-sim-lane`, `make scan-sim-top` |
+| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off |
+| Mutants | 85% of all, 70% in control | lane 100% and 85.0%, top 93.3% and 90.0% | sign-off |
 
 ## Release notes
 
-Release 1.0 has not been made. The table gives the candidate.
-
 | Item | State |
 |---|---|
-| Version | 1.0 candidate, not released |
-| Commit | f7d15c8 for the run R8 and T7e; later commits change the bench, add a check and mend the hand-off's notes |
-| `dsk_lane` | SIGNOFF PASS, 29 passed (R8); `signoff run --release` on R7's build, which R8 repeats: SIGNOFF PASS, 28 passed |
-| `dsk_top` | SIGNOFF OPEN, 29 passed; open: ir (T7e) |
-| Hand-off | `make handoff` after R8 and T7e: 20 files with `manifest.csv`, `SHA256SUMS`, `figures.csv` and `notes.txt` (integration notes, section 8) |
-| Open | `dsk_top:ir`, 3.12% on VSS by sign-off's one-terminal lane model against 2.5%, a `tool:` row; 1.53% by `make check-top-ir` |
+| Version | 1.0 |
+| Built commit | 8c4ef94, by the release run R9 and T8e; the tag `v1.0` is on a later commit whose design, RTL, bench, constraint, flow, script and sign-off files equal 8c4ef94's (`git diff --stat 8c4ef94 v1.0` lists only `doc/`, `runs/` and this README) |
+| `dsk_lane` | SIGNOFF PASS, 29 passed (R9); `signoff run --release`: SIGNOFF PASS, 29 passed |
+| `dsk_top` | SIGNOFF OPEN (not signed off), 29 passed; open: ir (T8e); `signoff run --release`: SIGNOFF FAIL (not signed off), 29 passed; failed: ir, since `--release` fails an open item |
+| Hand-off | `make handoff`: 20 views in `build/handoff` (LEF, netlists, Liberty and clock arrivals of three corners, SDC of both modes, SPEF of three corners, the top's GDS) with `manifest.csv`, `SHA256SUMS`, `figures.csv` and `notes.txt` (integration notes, section 8); the checksums are in `runs/r9_t8_release.rst` |
+
+Open items of release 1.0:
+
+- `dsk_top:ir`: sign-off reads 3.12% on VSS (2.00% on VDD) against 2.5%,
+  because its solver feeds each lane through one terminal on the lane's
+  centre column; `make check-top-ir`, with each lane's current spread over
+  its 12 supply straps, reads 1.27% VDD and 1.54% VSS. A `tool:` row; the
+  chip must feed the top as the integration notes (section 6.2) state.
+- Thin hold margins: the top's hold at FF is +3.4 ps in sign-off, and flat
+  timing across both levels reads +1.6 ps at FF (the estimator's
+  `updated[14]` into the profile RAM's write data, a path that rests on
+  the RAM's typical-only view). Both meet the limit of 0; a rebuild may
+  move them by a few ps, since the top's routing is not repeated byte for
+  byte (run record R9 and T8e, section 6).
+- Mutant survivors (specification, section 9.3), as the release run's
+  sign-off lists them. Lane: 98 (XI's `delay` from `delay_step`; XI never
+  slews), 107 (the capture gate enable with `!write_rst_n` inverted, which
+  changes power before the start and the reset rule of the clock gates,
+  and no port; no check catches it yet) and 108 (Farrow clock enable stuck
+  on; caught by `make check-farrow-gate`). Top: 11 (the divider's `negative` register
+  inverted; equivalent by reasoning, and 20,000 random divisions matched,
+  but sign-off's proof did not finish), 24 (YI's Farrow clock enable stuck
+  on through `active`; caught by `make check-farrow-gate`), 98 (XI's
+  `fine == FINE_MIN` stuck at 0 in `leaves_range`; XI never slews) and 110
+  (the snapshot RAM's chip enable stuck on through `snapshot_read`; caught
+  by `make check-ram-enable`).
+- Limits of the bench and the checks (specification, section 9.4): the
+  bench accepts a slew or a realignment where the interface datasheet
+  (section 3.3) now states that `delay_load` realigns a lane (a change of
+  T_0, an override release, an acquisition step), so a design that slewed
+  there would pass; `make check-farrow-gate` watches the enable that drives
+  a lane's six Farrow clock gates, not each gate's pin, and no bench run
+  disables XQ or YQ through `CONTROL`.
+- The memories have typical views only; their SS and FF timing and their
+  power are estimates (hand-off notes).
 
 ## Tools
 
