@@ -19,12 +19,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_lane/config.mk WORK_HOME=$(BUILD)/dsk_lane
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_top/config.mk WORK_HOME=$(BUILD)/dsk_top \
-       DONT_USE_CELLS='$(TOP_DONT_USE)'
+       DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN)
 
 # The top frees the HB delay cells of the *xp* group: each converter bit
 # needs about 150 ps of hold delay ahead of its lane at SS.
 TOP_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* INVxp*_ASAP7* \
                 MAJIxp*_ASAP7* HAxp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Extra hold margin at the pins of the estimator's RAMs (ps), whose view
+# is typical-only (specification, section 6.3)
+RAM_HOLD_MARGIN := 10
 
 LANE_RESULTS = $(BUILD)/dsk_lane/results/asap7/dsk_lane/base
 LANE_ECO     = $(BUILD)/dsk_lane/results/asap7/dsk_lane/eco
@@ -187,6 +191,7 @@ top-route: top-cts
 # rules and serve partial trial runs.
 top-final: lane-views
 	$(STAMP) --stamp $(TOP_STAMPS)/final.json --inputs $(TOP_FLOW_INPUTS) \
+	    --variable RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) \
 	    --outputs $(call final_files,$(TOP_RESULTS)) --clean $(call flow_folders,dsk_top) \
 	    -- $(TOP) finish
 
@@ -198,6 +203,7 @@ top: top-final
 .PHONY: top-eco-round
 top-eco: top-final
 	$(STAMP) --stamp $(TOP_STAMPS)/eco.json --inputs $(TOP_ECO_INPUTS) \
+	    --variable RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) \
 	    --outputs $(call final_files,$(TOP_ECO)) --clean $(call eco_folders,dsk_top) \
 	    -- $(MAKE) --no-print-directory top-eco-round
 
@@ -206,7 +212,7 @@ top-eco-round:
 	mkdir -p $(TOP_ECO) $(BUILD)/dsk_top/logs/asap7/dsk_top/eco
 	DSK_ECO_IN=$(TOP_RESULTS) DSK_ECO_OUT=$(TOP_ECO) DSK_LANE_VIEWS=$(LANE_VIEWS) \
 	    DSK_THREADS=$(FLOW_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
-	    openroad -exit -no_init flow/scripts/top_eco.tcl > $(BUILD)/dsk_top/logs/asap7/dsk_top/eco/6_0_eco.log 2>&1
+	    DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) openroad -exit -no_init flow/scripts/top_eco.tcl > $(BUILD)/dsk_top/logs/asap7/dsk_top/eco/6_0_eco.log 2>&1
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/1_2_yosys.v
 	$(TOP) FLOW_VARIANT=eco do-6_report do-gds

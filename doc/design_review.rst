@@ -143,3 +143,41 @@ C8    moderate  The lane's views held nominal setup and hold arcs:    Each input
                 not: flat missed by -9.3 ps on T4e where the top                                                            and flat timing and sign-off
                 passed.                                                                                                     of T6w (+15.1 ps and +4.5 ps)
 ====  ========  ====================================================  ====================================================  ==============================
+
+5 Capture clocking
+==================
+
+The change of section 3.1 of the specification (the lane clock's capture
+branch, the write side beside the clock pin and the regfile written on the
+falling edge) was reviewed against the requirements and the change plan
+alone, before it was built. The plan as reviewed wrote the regfile on the
+rising edge. The review reported the following faults.
+
+====  ========  ====================================================  ====================================================  ==============================
+ID    Severity  Failing case                                          Fix                                                   Covered by
+====  ========  ====================================================  ====================================================  ==============================
+K1    serious   With 129 capture registers at about 35 ps (SS) and    The write side is held in the west strip, so its      lane sign-off ``clocks``,
+                117 write-side registers on a four-stage tree (about  tree is two stages deep. The figure that holds is     ``make check-converter``
+                143 ps), the capture registers lie 51 ps before the   the routed one: capture and write-side means at SS
+                lane clock's mean, outside the 44 ps window of the    and FF are measured by the check and the registers
+                port registers, and the skew to the regfile clocks    on port paths by sign-off.
+                is over 100 ps.
+K2    serious   Capture register to regfile write data at FF: about   The regfile writes on the falling edge of the lane    ``make check-converter``
+                28 ps of clock to output and wire against 50 ps of    clock (``dsk_eb_ram``), half a period after the       (capture to regfile count),
+                hold, 8 ps of uncertainty and a lead of only 5 to 8   capture. Hold on that path becomes a half period and  lane sign-off ``slack``
+                ps, so all 128 bits of each lane are 24 to 27 ps      setup has 444 ps less the capture register's delay.
+                short and take two or three delay cells each.
+K3    moderate  The top's clock buffer now drives eight gates, two    The budget is taken from the extracted lane port      ``make check-converter``
+                buffers and the root of the lane's tree, and every    net at both corners, and the remaining hold delay is
+                picosecond it loses adds to the hold delay of all     counted by level.
+                516 converter bits, about two or three delay cells a
+                bit.
+K4    moderate  Only the 800 ps bound covers the Gray buses, which    ``make check-gray-bus`` measures delay and bit to     ``make check-gray-bus``
+                now run 200 um from the write side to the core side,  bit spread of both buses on the routed lane at SS,
+                so bits at 150 and 700 ps pass it with 550 ps of      where both are largest.
+                spread.
+K5    moderate  The 64 valid marks move 200 um from their readers     Each mark is read at least the start depth of 8       lane sign-off ``crossings``,
+                on ``core_clk`` with no bound.                        words after it is written, and the lane's SDC bounds  ``constrained``
+                                                                      every path from ``lane_clk`` to ``core_clk`` at 800
+                                                                      ps, the marks included.
+====  ========  ====================================================  ====================================================  ==============================

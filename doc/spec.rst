@@ -95,6 +95,77 @@ which the lane does not run: before the start, while the lane is disabled in
 count. A disable closes them in the cycle after ``lane_enable`` falls at the
 lane port, because the lane registers it.
 
+3.1 Capture side of the lane clock
+----------------------------------
+
+The converter word may change at the lane clock's edge at the block port
+(input delay 0 to 400 ps), so a capture register holds only if the word
+reaches it later than the clock does, by the register's hold time, the
+8 ps of uncertainty and the derates. The clock and the word pass the same
+kind of path to the lane, a port buffer at the top and a port buffer in the
+lane, so every picosecond of the lane clock's insertion at the capture
+registers is a picosecond of hold delay on each of the 516 converter bits.
+The lane clock is therefore built in three parts, all beside the lane's
+clock pin on the west edge.
+
+=============================  ================================================  ==============================
+Part                           Structure                                         Insertion in the lane
+=============================  ================================================  ==============================
+Capture branch                 The capture gate cloned into 8 ``ICGx4`` gates,   One gate: 35 ps (SS),
+                               each beside 16 capture registers, every gate's    19 ps (FF)
+                               clock pin on the lane's clock port net;
+                               ``capture_valid`` on a matched buffer chain
+Regfile write clocks           One ``BUFx12`` from the port net and the          Write on the falling edge
+                               wrapper's inverter
+Write side                     The tree builder's tree on the lane's root        Leveled to the mean of all
+                               buffer, its registers held in a 30 um strip       lane clock registers
+                               along the west edge (section 7)
+=============================  ================================================  ==============================
+
+The figures are taken from the lane's placed database at the two corners.
+The remaining hold need of a capture register, counted from the port's
+edge, is the gate's delay and the flop's hold time (7.4 ps at SS, 5.9 ps at
+FF), the uncertainty and the derates, less the lane's port buffer (20 ps at
+SS, 10 ps at FF), so about 30 ps at FF. That part is still covered by hold
+delay at the top, about one delay cell a bit, against five at the top and
+three in the lane in release 1.0. A capture register with no clock gate
+and no port buffer on its clock would still need its hold time and the
+uncertainty, so some delay on the word is unavoidable with this interface.
+
+The capture registers drive the regfiles' write data. Their clock to output
+at FF (about 28 ps) is less than the regfile's 50 ps hold, so a write on the
+same edge would need hold delay on every bit. The regfile is written on the
+falling edge instead (``dsk_eb_ram``), half a period after the capture.
+Hold on that path is then half a period, and setup keeps 444 ps less the
+capture register's delay. Write address and enable come from write-side
+registers on the rising edge in the same way. The core side still reads a
+word only after the synchronized write pointer shows it, and the write now
+completes half a period before the pointer moves, so nothing changes at any
+port.
+
+The capture registers and the write side must lie within the 44 ps window
+of sign-off's port registers around the lane clock's mean, and the lane's
+port budgets count from that mean. The write side is held beside the clock
+pin so that its tree is two stages deep. In release 1.0 the placer put it
+at the lane's east end, 200 um from the pin, beside the readers of its
+pointer and marks.
+
+Scan chain 0 of each lane runs on the lane clock through the capture
+registers and the write side, and it is ordered again leaf by leaf after
+the tree. A shift link from a capture leaf into a later write-side leaf
+takes hold repair at FF, like any link between leaves.
+
+The Gray write pointer and the valid marks now travel about 200 um to the
+core side, and the Gray read count as far back. Every path from the lane
+clock to ``core_clk`` and back stays bounded at 800 ps, and
+``make check-gray-bus`` measures delay and bit-to-bit spread of both Gray
+buses. The top's converter budget (design review C1 and C2) is unchanged in
+form: setup counts from the lane's clock pin plus the late arrival of the
+lane's reference register, which the view sessions write, and hold from the
+port's edge. ``make check-converter`` reports the hold-delay cells on the
+converter paths by level, the converter ports' slack and the lane clock's
+arrivals at the capture registers, the write side and the regfiles.
+
 4 Lane partition
 ================
 
@@ -533,6 +604,21 @@ In shift mode every port takes 0 to 50% of the 10 ns period. The lane's
 drivers are BUFx4_ASAP7_75t_R and its loads 4 fF, as at the top. Its timing
 views are written without the driver, which the top's own buffers replace.
 
+6.3 Memories with a typical view only
+-------------------------------------
+
+The regfiles and the top's RAMs have a typical view only, which serves
+every corner with its cell delays derated by 10%. Their setup and hold
+constraints (50 ps at every pin) are the same at every corner, and a fast
+view's hold could differ from the typical one. Paths into the pins of the
+profile and snapshot RAMs, whose inputs come from registers on the same
+``core_clk`` tree, keep 10 ps of hold at FF in flat timing, 20% of the
+constraint. The top's flow mends hold at those pins to its own margin plus
+10 ps at global route and to 15 ps in its repair round on the routed
+database (``RAM_HOLD_MARGIN``). The regfiles' write pins take their data
+half a period after the capture (section 3.1) and their read pins from the
+read side's registers, whose hold the lane's flow repairs.
+
 7 Floorplan
 ===========
 
@@ -583,9 +669,14 @@ edge below its pins. ``scan_en`` and ``test_mode`` reach XQ, YI and YQ
 through one buffer each in the west column at the height of their channel.
 
 The regfiles are stacked at the lane's west edge with 4.32 um between them,
-mirrored so that their pins face east. The top's RAMs sit at mid-height
-against the core's east edge with 2.16 um between them, where ``core_clk``
-and ``core_rst_n`` enter. The rows in that gap end at the RAMs' west
+mirrored so that their pins face east. The write side and the converter
+ports' buffers are held in a 30 um strip along the west edge, which
+contains the regfiles (``lane_write_region.tcl``), so that the whole lane
+clock domain lies beside its clock pin (section 3.1). The region is inclusive
+for the global placer, and the legalizer keeps other cells out of it.
+
+The top's RAMs sit at mid-height against the core's east edge with 2.16 um
+between them, where ``core_clk`` and ``core_rst_n`` enter. The rows in that gap end at the RAMs' west
 halo, so that no cell sits where the supply straps are sparse. Each RAM has its own M5
 straps every 1.08 um and M6 straps every 2.7 um over its M4 supply rails.
 
@@ -601,6 +692,15 @@ die of 274.752 x 288.9 um (79,375.9 um2) at the top and 230.58 x 65.07 um
 (15,003.8 um2) for each lane. These areas are the goals on
 ``die_area_um2`` for the two levels. A later RTL change needs a reason from
 a report, a review finding or a failing test, given in its commit.
+
+One such change has been made since. The regfile in ``dsk_eb_ram`` is written
+on the falling edge of the lane clock (section 3.1), because the capture
+registers' clock to output at FF is below the regfile's 50 ps hold, which
+made the lane's flow put hold buffers on every write data bit (about 190 a
+lane in release 1.0, and two or three a bit with the capture branch of
+section 3.1, design review K2). No port sees the change. The outline is
+unchanged. The write side's placement strip (section 3.1) is a floorplan
+change only.
 
 The closing runs measured the clocks and the supply as the table gives.
 Clock figures are flat, from the block's ports at SS, over both levels'

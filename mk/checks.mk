@@ -35,7 +35,7 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenROAD|OpenSTA|Features|License|This |under |Components)'
 
 .PHONY: checks check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
-.PHONY: check-flat-clocks check-ram-enable check-farrow-gate check-top-ir
+.PHONY: check-flat-clocks check-ram-enable check-farrow-gate check-top-ir check-converter
 .PHONY: check-cases
 
 checks: checks-beside check-top-ir
@@ -44,7 +44,7 @@ checks: checks-beside check-top-ir
 # beside it
 .PHONY: checks-beside
 checks-beside: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
-               check-flat-clocks check-ram-enable check-farrow-gate
+               check-flat-clocks check-ram-enable check-farrow-gate check-converter
 
 # ==========================================================================
 # Checks
@@ -98,6 +98,7 @@ check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
 	    DSK_MODE=$$mode DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) \
 	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
 	        sta -exit -no_init scripts/check_flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$mode.log 2>&1 \
 	        || failed=1; \
@@ -111,6 +112,19 @@ check-flat-clocks: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
 	    sta -exit -no_init scripts/check_flat_clocks.tcl > $(CHECKS_BUILD)/flat_clocks.log 2>&1; \
 	    status=$$?; $(CHECK_QUIET) $(CHECKS_BUILD)/flat_clocks.log; exit $$status
+
+# Hold-delay cells on the converter paths of both levels, the converter
+# ports' slack and the lane clocks' arrivals at the capture registers.
+# The bar is a tenth of release 1.0's count (specification, section 3.1).
+CONVERTER_MAX_HOLD_CELLS ?= 100000
+
+check-converter: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)
+	@DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
+	DSK_MAX_HOLD_CELLS=$(CONVERTER_MAX_HOLD_CELLS) \
+	    sta -exit -no_init scripts/check_converter.tcl > $(CHECKS_BUILD)/converter.log 2>&1; \
+	    status=$$?; $(CHECK_QUIET) $(CHECKS_BUILD)/converter.log; exit $$status
 
 $(CHECK_FLAT)/dsk_lane.v: $(CHECK_LANE_ODB)
 	@mkdir -p $(CHECK_FLAT)
@@ -168,10 +182,15 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	    DSK_WORK=$(CHECKS_BUILD)/reset_x/case \
 	    scripts/check_reset_x.sh tests/cases/check_reset_x/dsk_lane.sv tests/cases/check_reset_x/dsk_top.sv)
 	$(call expect_fail,flat_timing,^FAIL  port to lane core_clk to core_clk .* u_lane_yq/,\
-	    DSK_CASE=tests/cases/check_flat_timing/late_lane_clock.tcl DSK_MODE=func \
+	    DSK_CASE=tests/cases/check_flat_timing/late_lane_clock.tcl DSK_MODE=func DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) \
 	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
 	    sta -exit -no_init scripts/check_flat_timing.tcl)
+	$(call expect_fail,converter,^FAIL  converter hold at fast,\
+	    DSK_CASE=tests/cases/check_converter/late_capture.tcl DSK_MAX_HOLD_CELLS=$(CONVERTER_MAX_HOLD_CELLS) \
+	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
+	    sta -exit -no_init scripts/check_converter.tcl)
 	$(call expect_fail,flat_clocks,^FAIL  skew core_clk .* to u_lane_yq/,\
 	    DSK_CASE=tests/cases/check_flat_clocks/late_lane_core_clk.tcl \
 	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \

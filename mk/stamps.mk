@@ -29,7 +29,7 @@ eco_folders  = $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)
 
 # The lane's hooks and what they source, so that a top script leaves the
 # lane's stamp alone
-LANE_FLOW_SCRIPTS = connect_supplies lane_cts lane_cts_repair lane_final_report lane_macros \
+LANE_FLOW_SCRIPTS = connect_supplies lane_cts lane_cts_repair lane_final_report lane_macros lane_write_region \
                     lane_outline lane_pdn lane_pins place_repair scan_stitch scan_swap synth \
                     lane_clock_report pins scan_out_buffers scan_restitch scan_order timing_classes
 LANE_FLOW_INPUTS = $(call config_sources,flow/dsk_lane/config.mk) flow/dsk_lane/config.mk \

@@ -1,6 +1,6 @@
 // ==========================================================================
 // dsk_eb_ram.sv
-// Elastic buffer regfile, write on lane clock
+// Elastic buffer regfile, write on lane clock fall
 // ==========================================================================
 
 module dsk_eb_ram (
@@ -14,8 +14,16 @@ module dsk_eb_ram (
     output logic [63:0] read_data
 );
 
+    logic write_clk_n;
+
+    // The word is written on the falling edge, half a period after the
+    // capture registers take it. A write on the rising edge would need hold
+    // delay on every data bit, because their clock-to-output is below the
+    // regfile's 50 ps hold at FF.
+    assign write_clk_n = ~write_clk;
+
     fakeregfile_64x64 u_regfile (
-        .wclk      (write_clk),
+        .wclk      (write_clk_n),
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),

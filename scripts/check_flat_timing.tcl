@@ -7,7 +7,9 @@
 # project's root, with DSK_MODE (func or shift), DSK_TOP_NETLIST and
 # DSK_LANE_NETLIST set. DSK_TOP_PARASITICS and DSK_LANE_PARASITICS name a
 # SPEF for every corner, or a folder holding slow.spef and fast.spef.
-# DSK_CASE names a Tcl file that is sourced after the SDC, to show a fault.
+# DSK_RAM_HOLD_MARGIN is the hold that paths into the estimator's RAMs
+# keep at FF (ps). DSK_CASE names a Tcl file that is sourced after the SDC,
+# to show a fault.
 
 set lanes {u_lane_xi u_lane_xq u_lane_yi u_lane_yq}
 set failures 0
@@ -17,7 +19,7 @@ proc give_up {message} {
     exit 1
 }
 
-foreach name {DSK_MODE DSK_TOP_NETLIST DSK_LANE_NETLIST DSK_TOP_PARASITICS DSK_LANE_PARASITICS} {
+foreach name {DSK_MODE DSK_TOP_NETLIST DSK_LANE_NETLIST DSK_TOP_PARASITICS DSK_LANE_PARASITICS DSK_RAM_HOLD_MARGIN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
     }
@@ -49,52 +51,7 @@ if {$::clock_tree_built} {
     puts "INFO  mode $mode, clocks ideal ($loads sinks on core_clk, no tree yet)"
 }
 
-# The top's SDC leaves the crossings inside the lanes to the lane's view.
-# Flat, they take the lane SDC's bound on each lane clock.
-for {set t 0} {$t < 4} {incr t} {
-    set_max_delay 800 -ignore_clock_latency -from [get_clocks lane_clk$t] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks lane_clk$t] -to [get_clocks core_clk]
-    set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$t]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$t]
-}
-
-# The specification counts the hold of the converter words and of the lane
-# clock chains' scan inputs from the lane clock's edge at the port, as the
-# top's SDC does at each lane's pin when it reads the views. Flat, the SDC
-# sees the lanes' registers and counts its minimum from its reference
-# register's clock instead, which starts hold later by the whole insertion
-# of the lane clock (about 100 ps at FF and 180 ps at SS). Before each
-# hold analysis the minimum takes back that register's early arrival at the
-# corner analysed. A second minimum on the same reference adds to the
-# first rather than replacing it, and the least one holds, so FF, whose
-# arrival is the earlier, is analysed first.
-set ::taken_back {}
-proc port_hold_budget {corner} {
-    for {set t 0} {$t < 4} {incr t} {
-        set edge [at_mean_arrival lane_clk$t]
-        if {[llength $edge] < 4} {
-            continue
-        }
-        set vertex [lindex [[lindex $edge 3] vertices] 0]
-        set early {}
-        dict for {key time} [::clock_arrival::edges $vertex rise min] {
-            if {$key eq [list lane_clk$t $corner rise]} {
-                set early [sta::time_sta_ui $time]
-            }
-        }
-        if {$early eq {}} {
-            give_up "no early arrival of lane_clk$t at [get_full_name [lindex $edge 3]] at $corner"
-        }
-        if {[dict exists $::taken_back $t] && $early < [dict get $::taken_back $t]} {
-            give_up "lane_clk$t arrives earlier at $corner than at a corner analysed before"
-        }
-        dict set ::taken_back $t $early
-        puts [format "INFO  hold at %s counts from lane_clk%d's edge at the port: %.1f ps taken back at %s" \
-                  $corner $t $early [get_full_name [lindex $edge 3]]]
-        set ports [get_ports "adc${t}_data\[*\] adc${t}_valid scan_in\[[expr {4 * $t}]\]"]
-        set_input_delay {*}$edge -min [expr {-$early}] -add_delay $ports
-    }
-}
+source [file join [file dirname [info script]] flat_budget.tcl]
 
 if {[info exists ::env(DSK_CASE)]} {
     source $::env(DSK_CASE)
@@ -159,6 +116,27 @@ foreach analysis $analyses {
         set mark [expr {$slack < 0 ? "FAIL" : "    "}]
         puts [format "%s  %-36s %10.1f  %s -> %s" $mark $key $slack $start $end]
         if {$slack < 0} {
+            incr failures
+        }
+    }
+}
+
+# ---- Memories with a typical view only -------------------------------------
+
+# Hold into the estimator's RAMs keeps the specification's margin at FF
+if {$::clock_tree_built} {
+    set ram_pins [get_pins -quiet u_estimator/u_*_ram/u_ram/*]
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -to $ram_pins -group_path_count 1] 0]
+    if {![llength $ram_pins] || $path eq ""} {
+        puts "FAIL  RAM hold at fast: no path into the estimator's RAMs"
+        incr failures
+    } else {
+        set slack [get_property $path slack]
+        set mark [expr {$slack < $::env(DSK_RAM_HOLD_MARGIN) ? "FAIL" : "PASS"}]
+        puts [format "%s  RAM hold at fast %.1f ps, margin %s ps  %s -> %s" $mark $slack \
+            $::env(DSK_RAM_HOLD_MARGIN) [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+        if {$mark eq "FAIL"} {
             incr failures
         }
     }

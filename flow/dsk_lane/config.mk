@@ -76,10 +76,13 @@ export SKIP_REPORT_METRICS    = 1
 # select net in u_window from within the limit at global route to 14% over
 # it at FF (run R3)
 export SLEW_MARGIN            = 20
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/lane_write_region.tcl
+export DSK_WRITE_STRIP        = 30
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 # Chains are stitched once cells have places and before repair, which then
 # buffers the new scan nets (the skip-IO hook runs before any cell is placed)
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/lane_write_region.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 export DSK_FLOW_SCRIPTS       = $(FLOW_SCRIPTS)
 

@@ -24,7 +24,9 @@ proc hold_mend_swap {name} {
 }
 
 # Parasitics: -placement, -global_routing, or none to keep those at hand
-proc hold_mend {margin_ps rounds {parasitics -placement} {setup_guard_ps 40}} {
+# Pattern names the endpoints mended: the lanes' pins, or the pins of
+# the estimator's RAMs, whose view is typical-only
+proc hold_mend {margin_ps rounds {parasitics -placement} {setup_guard_ps 40} {pattern u_lane_*/*}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set total 0
@@ -33,7 +35,7 @@ proc hold_mend {margin_ps rounds {parasitics -placement} {setup_guard_ps 40}} {
         foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                 -slack_max $margin_ps] {
             set name [get_full_name [get_property $path endpoint]]
-            if {[string match u_lane_*/* $name]} {
+            if {[string match $pattern $name]} {
                 lappend names $name
             }
         }
@@ -78,6 +80,6 @@ proc hold_mend {margin_ps rounds {parasitics -placement} {setup_guard_ps 40}} {
             estimate_parasitics $parasitics
         }
     }
-    utl::info FLW 212 "Hold mend: $total delay cells at lane pins"
+    utl::info FLW 212 "Hold mend: $total delay cells at $pattern"
     return $total
 }

@@ -342,6 +342,70 @@ proc late_mean {root} {
     return [mean_arrival $pins]
 }
 
+# ---- Capture branch --------------------------------------------------------
+
+# The capture gate is cloned, one gate to each group of 16 capture
+# registers in their column beside the regfiles, and every gate's clock
+# pin goes on the lane's clock port net. A capture register then sits one
+# gate delay behind the pin, the least that a gated register can have,
+# where the tree builder had put it five buffer stages deep.
+set capture_group 16
+set port_net [[$block findBTerm lane_clk] getNet]
+set flops [lmap name $::capture_flops {$block findInst $name}]
+set flops [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}}} $flops]
+set enable  [[$::capture_gate findITerm ENA] getNet]
+set scan_en [[$::capture_gate findITerm SE] getNet]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set ::capture_nets {}
+for {set first 0} {$first < [llength $flops]} {incr first $capture_group} {
+    set group [lrange $flops $first [expr {$first + $capture_group - 1}]]
+    set index [expr {$first / $capture_group}]
+    if {$index == 0} {
+        set gate $::capture_gate
+        $gate swapMaster $gate_master
+        set net [[$gate findITerm GCLK] getNet]
+    } else {
+        set gate [odb::dbInst_create $block $gate_master u_write/u_capture_gate/u_icg_$index]
+        [$gate findITerm ENA] connect $enable
+        [$gate findITerm SE] connect $scan_en
+        set net [odb::dbNet_create $block u_write/capture_clk_$index]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+    }
+    set x 0
+    set y 0
+    foreach flop $group {
+        lassign [centre [$flop getBBox]] flop_x flop_y
+        set x [expr {$x + $flop_x}]
+        set y [expr {$y + $flop_y}]
+        [$flop findITerm CLK] connect $net
+    }
+    $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $port_net
+    lappend ::capture_nets [$net getName]
+}
+estimate_parasitics -placement
+
+set capture_pins [lmap flop $flops {$flop findITerm CLK}]
+set capture_arrival [mean_arrival $capture_pins]
+utl::info FLW 205 [format "Capture branch: %d gates, %d registers at %.1f ps" \
+    [llength $::capture_nets] [llength $flops] $capture_arrival]
+
+# capture_valid is ungated and gets a matched chain from the port net
+set valid_pin [[$block findInst $::capture_valid] findITerm CLK]
+if {[llength [chain_sources [ungated_nets $port_net] $valid_pin $capture_arrival]]} {
+    lassign [hang_matched $valid_pin $port_net $capture_arrival] source stages arrival
+} else {
+    lassign [hang_pin $valid_pin $port_net $capture_arrival] stages arrival
+    set source $port_net
+}
+utl::info FLW 206 [format "Capture valid %s from %s, %d stages, %.1f ps for %.1f ps" \
+    $::capture_valid [$source getName] $stages $arrival $capture_arrival]
+set ::capture_registers [concat [lmap flop $flops {$flop getName}] [list $::capture_valid]]
+
 set tree_index 0
 foreach clock {core_clk lane_clk} {
     set root [[$block findBTerm $clock] getNet]
@@ -351,7 +415,7 @@ foreach clock {core_clk lane_clk} {
         set worst ""
         foreach top $tops {
             set pins [tree_registers $top]
-            if {![llength $pins]} {
+            if {![llength $pins] || [$top getName] in $::capture_nets} {
                 continue
             }
             set offset [expr {[mean_arrival $pins] - $mean}]
@@ -395,9 +459,11 @@ foreach clock {core_clk lane_clk} {
 
 # ---- Regfile clock pins ----------------------------------------------------
 
-# Each regfile is clocked 20 ps ahead of the mean arrival at its clock's
-# registers. Its inputs then meet the 50 ps hold of the regfile with few
-# buffers, and its output, 218 ps after the clock, keeps the read
+# The write clocks hang on the port net through one BUFx12 each, ahead of
+# the capture registers that drive their write data, since the regfile
+# asks 50 ps of hold. The read clocks are clocked 20 ps ahead of the mean
+# arrival at core_clk's registers. Their inputs then meet that hold with
+# few buffers, and the read data, 218 ps after the clock, keeps the read
 # registers' hold. A lead of 30 ps put core_clk's flat skew at 101.8 ps
 # (regfile read clock of one lane against another lane's registers).
 set regfile_lead 20
@@ -405,9 +471,14 @@ foreach entry $::regfile_clock_pins {
     lassign $entry inst_name pin_name root_name
     set iterm  [[$block findInst $inst_name] findITerm $pin_name]
     set root   [$block findNet $root_name]
-    set target [expr {[late_mean $root] - $regfile_lead}]
-
-    lassign [hang_matched $iterm $root $target] source stages arrival
+    if {$root eq $port_net} {
+        lassign [hang_pin $iterm $port_net 0] stages arrival
+        set source $port_net
+        set target 0
+    } else {
+        set target [expr {[late_mean $root] - $regfile_lead}]
+        lassign [hang_matched $iterm $root $target] source stages arrival
+    }
     utl::info FLW 202 [format "Regfile clock %s/%s from %s, %d stages, %.1f ps for %.1f ps" \
         $inst_name $pin_name [$source getName] $stages $arrival $target]
 }
@@ -450,6 +521,15 @@ dict for {leaf_name sinks} $leaves {
     set leaf   [$block findNet $leaf_name]
     set driver [net_driver $leaf]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        continue
+    }
+    set captured 0
+    foreach sink $sinks {
+        if {[[[lindex $sink 0] getInst] getName] in $::capture_registers} {
+            set captured 1
+        }
+    }
+    if {$captured} {
         continue
     }
     set chain [clock_chain $leaf]

@@ -85,6 +85,7 @@ unset_dont_use [get_lib_cells */HB*]
 # keep their extracted values
 source $::env(DSK_FLOW_SCRIPTS)/hold_mend.tcl
 hold_mend 5 4 none 30
+hold_mend [expr {5 + $::env(DSK_RAM_HOLD_MARGIN)}] 4 none 30 {u_estimator/u_*_ram/u_ram/*}
 # Lane pins that hold_mend leaves for want of setup (T6e: the four lane
 # clock chains' scan_in, -9.5 to -11.8 ps at FF with 25.6 ps of setup at SS)
 source $::env(DSK_FLOW_SCRIPTS)/hold_window.tcl

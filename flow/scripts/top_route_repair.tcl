@@ -36,6 +36,11 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
 source $::env(DSK_FLOW_SCRIPTS)/hold_mend.tcl
 hold_mend $::env(HOLD_SLACK_MARGIN) 12 -global_routing
+# The estimator's RAMs have a typical view only, so their FF hold is an
+# estimate. Their pins keep the specification's extra margin on top of
+# the flow's.
+hold_mend [expr {$::env(HOLD_SLACK_MARGIN) + $::env(DSK_RAM_HOLD_MARGIN)}] 6 -global_routing 40 \
+    {u_estimator/u_*_ram/u_ram/*}
 route_repair_design
 detailed_placement
 check_placement -verbose
