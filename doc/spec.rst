@@ -669,11 +669,13 @@ edge below its pins. ``scan_en`` and ``test_mode`` reach XQ, YI and YQ
 through one buffer each in the west column at the height of their channel.
 
 The regfiles are stacked at the lane's west edge with 4.32 um between them,
-mirrored so that their pins face east. The write side and the converter
-ports' buffers are held in a 30 um strip along the west edge, which
-contains the regfiles (``lane_write_region.tcl``), so that the whole lane
-clock domain lies beside its clock pin (section 3.1). The region is inclusive
-for the global placer, and the legalizer keeps other cells out of it.
+mirrored so that their pins face east. The write side is held in a 30 um
+strip along the west edge, which contains the regfiles
+(``lane_write_region.tcl``), so that the whole lane clock domain lies
+beside its clock pin (section 3.1). The region holds during global
+placement only. The legalizer and the clock tree stage keep every other
+cell out of a region, and port buffers, clock cells and repair buffers
+belong in the strip too.
 
 The top's RAMs sit at mid-height against the core's east edge with 2.16 um
 between them, where ``core_clk`` and ``core_rst_n`` enter. The rows in that gap end at the RAMs' west

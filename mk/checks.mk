@@ -115,8 +115,9 @@ check-flat-clocks: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 # Hold-delay cells on the converter paths of both levels, the converter
 # ports' slack and the lane clocks' arrivals at the capture registers.
-# The bar is a tenth of release 1.0's count (specification, section 3.1).
-CONVERTER_MAX_HOLD_CELLS ?= 100000
+# The bar is a tenth of release 1.0's 6,844 (run R9r and T8r, specification,
+# section 3.1).
+CONVERTER_MAX_HOLD_CELLS ?= 684
 
 check-converter: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@mkdir -p $(CHECKS_BUILD)

@@ -46,9 +46,10 @@ if {[info exists ::env(DSK_CASE)] && [catch {source $::env(DSK_CASE)} message]} 
 
 # Each converter bit runs from its port through buffers and delay cells to
 # one capture register, and on from that register to a regfile's write
-# data. A cell on the way counts at the top or in a lane by its name. The
-# one buffer that each level puts at its port (input<n>) is the port's
-# own; every other cell there is hold delay.
+# data. A buffer or delay cell on the way counts at the top or in a lane by
+# its name. The one buffer that each level puts at its port (input<n>) is
+# the port's own; every other one there is hold delay. The inverter behind
+# a scan flop's QN is logic.
 
 proc path_cells {path} {
     set cells {}
@@ -92,7 +93,7 @@ proc count_cells {section cells} {
     foreach cell $cells {
         set name [get_full_name $cell]
         set ref  [get_property $cell ref_name]
-        if {![regexp {^(BUF|HB|INV)} $ref]} {
+        if {![regexp {^(BUF|HB)} $ref]} {
             continue
         }
         set local [lindex [split $name /] end]
@@ -100,39 +101,39 @@ proc count_cells {section cells} {
             continue
         }
         set level [level_of $name]
-        dict incr ::counts $section $level
+        dict set ::counts $section $level [expr {[dict get $::counts $section $level] + 1}]
         dict set ::areas $section $level \
             [expr {[dict get $::areas $section $level] + [get_property [get_lib_cells -of_objects $cell] area]}]
         dict incr ::masters $ref
     }
 }
 
-# Port to capture register, the worst hold path of each port at FF
-foreach port $ports {
-    set path [lindex [find_timing_paths -path_delay min -from $port -scenes fast -group_path_count 1] 0]
-    if {$path eq ""} {
-        give_up "no path from [get_full_name $port]"
-    }
+# Port to capture register, the worst hold path into each register at FF
+set paths [find_timing_paths -path_delay min -from $ports -scenes fast \
+    -group_path_count 2000 -endpoint_path_count 1]
+foreach path $paths {
     set end [get_property $path endpoint]
     count_cells port [path_cells $path]
-    dict set capture_registers [get_full_name [get_cells -of_objects $end]] 1
+    set register [get_cells -of_objects $end]
+    dict set capture_registers [get_full_name $register] $register
+}
+if {[dict size $capture_registers] != 516} {
+    give_up "converter ports reach [dict size $capture_registers] registers, 516 expected"
 }
 
 # Capture register to the regfile's write data
-set word_ends 0
-foreach register [dict keys $capture_registers] {
-    set paths [find_timing_paths -path_delay min -from [get_cells $register] -scenes fast \
-        -group_path_count 100 -endpoint_path_count 1]
-    foreach path $paths {
-        set end [get_full_name [get_property $path endpoint]]
-        if {[string match */u_regfile/wdata_in* $end]} {
-            count_cells word [path_cells $path]
-            incr word_ends
-        }
-    }
+set word_pins {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64x64" *] {
+    lappend word_pins {*}[get_pins -of_objects $cell -filter "name =~ wdata_in*"]
 }
+set paths [find_timing_paths -path_delay min -from [dict values $capture_registers] \
+    -to $word_pins -scenes fast -group_path_count 2000 -endpoint_path_count 1]
+foreach path $paths {
+    count_cells word [path_cells $path]
+}
+set word_ends [llength $paths]
 if {$word_ends != 512} {
-    give_up "$word_ends capture registers reach a regfile's write data, 512 expected"
+    give_up "$word_ends regfile write data pins reached from the capture registers, 512 expected"
 }
 
 puts [format "      %-28s %8s %10s %8s %10s" "Hold-delay cells" "Top" "Top um2" "Lanes" "Lanes um2"]

@@ -6,10 +6,13 @@
 # repair_timing leaves hold misses at the lanes' converter pins (RSZ-0064)
 # and adds nothing more to them, though their setup has about 100 ps to
 # spare: the top's hold budget counts from the converter clock's edge,
-# ahead of the lane's insertion delay. Each such pin gets a BUFx2 of its
-# own in front of it, in rounds, until it meets the flow's hold margin. A
-# BUFx2 costs 2.4 times its FF delay at SS, an HB4xp67 three times as much
-# and more on the pin's wire, which took setup below zero.
+# ahead of the capture registers' clock. Each such pin gets a delay cell
+# of its own in front of it, in rounds, until it meets the flow's hold
+# margin. A BUFx2 costs 2.4 times its FF delay at SS, an HB4xp67 three
+# times as much and more on the pin's wire, which took setup below zero
+# where the capture registers sat deep in the lane's tree (release 1.0).
+# A pin with more than 200 ps of setup takes the HB4xp67, one cell where
+# a BUFx2 would take three.
 
 proc hold_mend_swap {name} {
     set path [lindex [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1] 0]
@@ -70,9 +73,13 @@ proc hold_mend {margin_ps rounds {parasitics -placement} {setup_guard_ps 40} {pa
             set box   [$iterm getBBox]
             set x [expr {[$box xMin] / double($dbu) - 1.0}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set cell BUFx2_ASAP7_75t_R
+            if {[get_property [get_pins $name] slack_max] > 200} {
+                set cell HB4xp67_ASAP7_75t_R
+            }
             # insert_buffer appends a number to both names
             insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name]]] -load_pins $name \
-                -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+                -buffer_cell $cell -location [list $x $y] \
                 -buffer_name hold_mend -net_name hold_mend_net
         }
         incr total [llength $pins]

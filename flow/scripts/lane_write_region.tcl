@@ -7,8 +7,8 @@
 # regfiles' write ports. Left to itself the placer pulled it to the core
 # side at the lane's east end, 200 um from the clock pin, where its tree
 # arrived about 100 ps after the capture branch by the pin. It is kept in a
-# strip along the west edge that also holds the regfiles. Other cells may
-# share the strip, but for the legalizer (see below).
+# strip along the west edge that also holds the regfiles, while the global
+# placer runs.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -17,9 +17,10 @@ set site  [[lindex [$block getRows] 0] getSite]
 set width [expr {int($::env(DSK_WRITE_STRIP) * $dbu) / [$site getWidth] * [$site getWidth]}]
 
 # Sourced before global placement, which creates the region, and again
-# before detailed placement, which adds the west pins' buffers that the
-# flow has made since. The legalizer keeps other cells out of a region,
-# and those buffers lie between their pins and the strip's registers.
+# before detailed placement, which removes it. The legalizer and the clock
+# tree stage keep every cell that is not in the group out of a region,
+# while the port buffers of the west pins, the clock cells and the repair
+# buffers of the write side all belong in the strip.
 set group [$block findGroup write_side]
 if {$group eq "NULL"} {
     set region [odb::dbRegion_create $block write_side]
@@ -31,41 +32,26 @@ if {$group eq "NULL"} {
             $group addInst $inst
         }
     }
-}
-
-# The port buffers of every pin on the strip's edge join the group
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [[$bterm getBBox] xMax] > [$core xMin] + $width} {
-        continue
+    set count [llength [$group getInsts]]
+    if {!$count} {
+        error "write region: no cell of u_write"
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getGroup] eq "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-            $group addInst $inst
+    utl::info FLW 207 "Write side: $count cells within $::env(DSK_WRITE_STRIP) um of the west edge"
+} else {
+    # Repair can leave a cell of the group just outside the strip (the read
+    # count's synchronizers, pulled toward its source); it goes back to the
+    # strip's edge at its height before the legalizer runs.
+    set edge [expr {[$core xMin] + $width}]
+    set moved 0
+    foreach inst [$group getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isPlaced] && ![$inst isFixed] && [$box xMax] > $edge} {
+            $inst setLocation [expr {$edge - [$box getDX]}] [$box yMin]
+            incr moved
         }
     }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    utl::info FLW 208 "Write side: region removed after global placement, $moved cells brought back"
 }
-
-# Repair before legalizing can leave a cell of the group just outside the
-# strip (the read count's synchronizers, pulled toward its source), which
-# the legalizer then reports instead of moving. Such cells are brought back
-# to the strip's edge at their height.
-set edge [expr {[$core xMin] + $width}]
-set moved 0
-foreach inst [$group getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isPlaced] && ![$inst isFixed] && [$box xMax] > $edge} {
-        $inst setLocation [expr {$edge - [$box getDX]}] [$box yMin]
-        incr moved
-    }
-}
-if {$moved} {
-    utl::info FLW 208 "Write side: $moved cells brought back into the strip"
-}
-
-set count [llength [$group getInsts]]
-if {!$count} {
-    error "write region: no cell of u_write"
-}
-utl::info FLW 207 "Write side: $count cells within $::env(DSK_WRITE_STRIP) um of the west edge"
