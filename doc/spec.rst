@@ -111,24 +111,28 @@ clock pin on the west edge.
 =============================  ================================================  ==============================
 Part                           Structure                                         Insertion in the lane
 =============================  ================================================  ==============================
-Capture branch                 The capture gate cloned into 8 ``ICGx4`` gates,   One gate: 35 ps (SS),
-                               each beside 16 capture registers, every gate's    19 ps (FF)
+Capture branch                 The capture gate cloned into 8 ``ICGx4`` gates,   One gate: 51.4 ps (SS),
+                               each beside 16 capture registers, every gate's    34.8 ps (FF)
                                clock pin on the lane's clock port net;
                                ``capture_valid`` on a matched buffer chain
 Regfile write clocks           One ``BUFx12`` from the port net and the          Write on the falling edge
                                wrapper's inverter
-Write side                     The tree builder's tree on the lane's root        Leveled to the mean of all
-                               buffer, its registers held in a 30 um strip       lane clock registers
-                               along the west edge (section 7)
+Write side                     The tree builder's tree on the lane's root        A root and one leaf stage,
+                               buffer, its registers held in a 30 um strip       25 ps after the lane clock's
+                               along the west edge (section 7)                   mean (SS)
 =============================  ================================================  ==============================
 
-The figures are taken from the lane's placed database at the two corners.
+The insertion figures are from the lane's clock pin with a 20 ps edge and
+no driver, as the top's views see it, on the placed tree of run R10.
 The remaining hold need of a capture register, counted from the port's
-edge, is the gate's delay and the flop's hold time (7.4 ps at SS, 5.9 ps at
+edge, is the gate's delay and the flop's hold time (8.9 ps at SS, 6.9 ps at
 FF), the uncertainty and the derates, less the lane's port buffer (20 ps at
-SS, 10 ps at FF), so about 30 ps at FF. That part is still covered by hold
-delay at the top, about one delay cell a bit, against five at the top and
-three in the lane in release 1.0. A capture register with no clock gate
+SS, 10 ps at FF), so about 48 ps at SS and 40 ps at FF. That part is still covered by hold
+delay, about one delay cell a bit. Release 1.0 carried 6,844 hold-delay
+cells on its converter paths (run R9r and T8r): 7.8 a bit at the top, 3 a
+bit in each lane before the capture register and 2.4 after it, all
+``BUFx2``. ``make check-converter`` holds the block to a tenth of that
+count, 684. A capture register with no clock gate
 and no port buffer on its clock would still need its hold time and the
 uncertainty, so some delay on the word is unavoidable with this interface.
 

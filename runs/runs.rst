@@ -29,7 +29,10 @@ f7d15c8); they repeat R7 and T6w exactly. R9 and T8e are the release run
 of release 1.0, one ``make signoff`` and one ``make handoff`` from an empty
 build folder (commit 8c4ef94, whose design and flow files are 33bf36a's);
 R9 repeats R8 exactly, and T8e differs from T7e from the top's global
-route on. Timing is setup at SS
+route on. R9r and T8r rebuild release 1.0 from 8c4ef94 for the capture
+clocking baseline, by their flow's reports; the lane's figures repeat R9's. R10 is
+the lane with the capture branch, built from main's working tree at 8
+flow threads. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -62,6 +65,9 @@ R8   dsk_lane  f7d15c8  sign-off   +14.2   0       +8.3     0         0         
 T7e  dsk_top   f7d15c8  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r8_t7_signoff.rst``
 R9   dsk_lane  8c4ef94  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r9_t8_release.rst``
 T8e  dsk_top   8c4ef94  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r9_t8_release.rst``
+R9r  dsk_lane  8c4ef94  route      +14.2   0       +7.2     0         0           15,004 (die)  ``r10_t9_capture.rst``
+T8r  dsk_top   8c4ef94  repair     +4.5    0       +5.2     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
+R10  dsk_lane  316c707  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r10_t9_capture.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts
@@ -85,4 +91,5 @@ dsk_lane   R9                              PASS, 29 passed                      
 dsk_lane   R9, ``--release``               PASS, 29 passed                                      none
 dsk_top    T8e                             OPEN, 29 passed; open: ir                            ir, as in T6w
 dsk_top    T8e, ``--release``              FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
+dsk_lane   R10                             FAIL, 28 passed; failed: record                      record: wire length 241,970 um against 1.0's 234,210 um, 3.3% over
 =========  ==============================  ===================================================  ==========================================================

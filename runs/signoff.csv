@@ -17,7 +17,7 @@ dsk_lane,power_mw,57.9958
 dsk_lane,setup_slack_ns,0.014244
 dsk_lane,synth_cells,51244
 dsk_lane,timed_endpoints,24176
-dsk_lane,wire_length_um,234209
+dsk_lane,wire_length_um,241965
 dsk_top,bench_cycles,6953
 dsk_top,bench_latency_t0,49
 dsk_top,bench_latency_t1,49

@@ -33,6 +33,20 @@ run table, every sign-off verdict and the run records are in `runs/`
 (`runs.rst`, `r9_t8_release.rst`). The RTL is frozen at commit 8d7de65
 (specification, section 7).
 
+Release 1.1 is in work on main and **not released**: the figures of the
+table below stay release 1.0's. It changes the capture side of each lane
+clock (specification, section 3.1). The capture gate is cloned into eight
+gates on the lane's clock pin, the write side is placed beside that pin,
+and the regfile is written on the falling edge. This removes most of the
+hold delay that 1.0 put on the converter words. The top's flow also keeps
+10 ps of hold margin at FF into the estimator's typical-only RAMs
+(section 6.3). The rebuilt 1.0 carries 6,844 hold-delay cells on its
+converter paths (runs R9r and T8r). The first build of the change is R10
+(lane) and T9 (top), from main's working tree at 8 flow threads, not from
+a clean checkout. Its figures and what is still open are in
+`runs/r10_t9_capture.rst`. The release run of 1.1 (`make signoff` and
+`make handoff` from an empty build folder) has not been made.
+
 The table gives the targets against the measured figures, all from the
 release run R9 and T8e of commit 8c4ef94.
 
@@ -60,7 +74,7 @@ release run R9 and T8e of commit 8c4ef94.
 | Item | State |
 |---|---|
 | Version | 1.0 |
-| Built commit | 8c4ef94, by the release run R9 and T8e; the tag `v1.0` is on a later commit whose design, RTL, bench, constraint, flow, script and sign-off files equal 8c4ef94's (`git diff --stat 8c4ef94 v1.0` lists only `doc/`, `runs/` and this README) |
+| Built commit | 8c4ef94, by the release run R9 and T8e; its records are at commit 902f7d0, whose design, RTL, bench, constraint, flow, script and sign-off files equal 8c4ef94's (`git diff --stat 8c4ef94 902f7d0` lists only `runs/` and this README) |
 | `dsk_lane` | SIGNOFF PASS, 29 passed (R9); `signoff run --release`: SIGNOFF PASS, 29 passed |
 | `dsk_top` | SIGNOFF OPEN (not signed off), 29 passed; open: ir (T8e); `signoff run --release`: SIGNOFF FAIL (not signed off), 29 passed; failed: ir, since `--release` fails an open item |
 | Hand-off | `make handoff`: 20 views in `build/handoff` (LEF, netlists, Liberty and clock arrivals of three corners, SDC of both modes, SPEF of three corners, the top's GDS) with `manifest.csv`, `SHA256SUMS`, `figures.csv` and `notes.txt` (integration notes, section 8); the checksums are in `runs/r9_t8_release.rst` |
