@@ -816,7 +816,12 @@ Check                               Target
                                     taken or to read while the link is stopped
 ``make check-farrow-gate``          Lane Farrow clock gates closed outside reset
                                     while the lane does not run
-``make check-flat-timing``          Setup and hold across both levels, flat
+``make check-flat-timing``          Setup and hold across both levels, flat,
+                                    and 10 ps of hold at FF into the
+                                    estimator's RAMs
+``make check-converter``            Hold-delay cells on the converter paths at
+                                    most 684, converter port slack met from the
+                                    port's edge
 ``make check-flat-clocks``          Insertion at most 595 ps and skew at most
                                     100 ps in each clock, flat, with every
                                     register and macro clock pin

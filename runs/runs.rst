@@ -32,7 +32,8 @@ R9 repeats R8 exactly, and T8e differs from T7e from the top's global
 route on. R9r and T8r rebuild release 1.0 from 8c4ef94 for the capture
 clocking baseline, by their flow's reports; the lane's figures repeat R9's. R10 is
 the lane with the capture branch, built from main's working tree at 8
-flow threads. Timing is setup at SS
+flow threads, and T9 the top on its views, whose timing is flat timing
+(func) before its repair round. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -68,6 +69,7 @@ T8e  dsk_top   8c4ef94  sign-off   +4.5    0       +3.4     0         0         
 R9r  dsk_lane  8c4ef94  route      +14.2   0       +7.2     0         0           15,004 (die)  ``r10_t9_capture.rst``
 T8r  dsk_top   8c4ef94  repair     +4.5    0       +5.2     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
 R10  dsk_lane  316c707  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r10_t9_capture.rst``
+T9   dsk_top   6446920  route      +5.3    0       +6.8     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts

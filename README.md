@@ -43,8 +43,13 @@ hold delay that 1.0 put on the converter words. The top's flow also keeps
 (section 6.3). The rebuilt 1.0 carries 6,844 hold-delay cells on its
 converter paths (runs R9r and T8r). The first build of the change is R10
 (lane) and T9 (top), from main's working tree at 8 flow threads, not from
-a clean checkout. Its figures and what is still open are in
-`runs/r10_t9_capture.rst`. The release run of 1.1 (`make signoff` and
+a clean checkout. It carries 1,307 hold-delay cells on the converter
+paths, 19.1% of 1.0's count against a bar of 10% (`make check-converter`,
+a pending row), with converter setup at +150.7 ps and hold at FF at
++28.4 ps. The lane R10 passes every sign-off check but `record`, whose
+wire length moved 3.3% and has been recorded again. T9's repair round and
+the top's sign-off have not been run. Its figures and what is still open
+are in `runs/r10_t9_capture.rst`. The release run of 1.1 (`make signoff` and
 `make handoff` from an empty build folder) has not been made.
 
 The table gives the targets against the measured figures, all from the
@@ -135,7 +140,7 @@ placement with its floorplan checks, and early sign-off of both levels.
 | `make signoff` | Both levels to GDS with their sign-off runs, the project's own checks and the shift simulations, independent steps side by side on 12 flow threads; each step's verdict and wall time in `build/steps/summary.txt` |
 | `make lane-views` | The lane's LEF and Liberty views for the top |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
-| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow clock gates, flat timing, flat clocks and the top's IR drop |
+| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow clock gates, flat timing, flat clocks, converter capture and the top's IR drop |
 | `make check-cases`, `make stamp-case`, `make handoff-case` | Each own check, the flow stamps and the hand-off on a bad input, which must fail |
 | `make handoff` | The hand-off views of both levels with their manifest (after `make signoff`) |
 | `make lane-eco` | Slew repair on the routed lane by splitting nets (tried on R4, not converged; R6 needs none) |
