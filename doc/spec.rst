@@ -128,7 +128,8 @@ The remaining hold need of a capture register, counted from the port's
 edge, is the gate's delay and the flop's hold time (8.9 ps at SS, 6.9 ps at
 FF), the uncertainty and the derates, less the lane's port buffer (20 ps at
 SS, 10 ps at FF), so about 48 ps at SS and 40 ps at FF. That part is still covered by hold
-delay, about one delay cell a bit. Release 1.0 carried 6,844 hold-delay
+delay: 1,307 cells in run T9, one ``HB4xp67`` at the top and one
+``BUFx2`` in the lane for each bit, and 279 more ``BUFx2`` at the top. Release 1.0 carried 6,844 hold-delay
 cells on its converter paths (run R9r and T8r): 7.8 a bit at the top, 3 a
 bit in each lane before the capture register and 2.4 after it, all
 ``BUFx2``. ``make check-converter`` holds the block to a tenth of that
