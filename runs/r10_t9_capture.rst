@@ -174,6 +174,16 @@ the port buffer's 10 ps at FF. The top's HB4xp67 covers what is left of
 the capture gate's 34.8 ps at FF. The bar of 684 (a tenth of 1.0's) is
 missed by 623 cells; ``make check-converter`` fails on it.
 
+The check's bad input (``tests/cases/check_converter/late_capture.tcl``,
+XI's capture registers 150 ps late) failed on T9 as it must:
+
+.. code-block:: text
+
+   FAIL  converter hold at fast: -68.4 ps
+
+``make ci-flow`` and the lane's early sign-off passed on the strip
+region (placement utilization 52.2%, every floorplan item).
+
 6 Open and not checked
 ======================
 
