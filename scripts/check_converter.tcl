@@ -48,8 +48,9 @@ if {[info exists ::env(DSK_CASE)] && [catch {source $::env(DSK_CASE)} message]} 
 # one capture register, and on from that register to a regfile's write
 # data. A buffer or delay cell on the way counts at the top or in a lane by
 # its name. The one buffer that each level puts at its port (input<n>) is
-# the port's own; every other one there is hold delay. The inverter behind
-# a scan flop's QN is logic.
+# the port's own, unless hold repair has made it an HB delay cell (run T9's
+# top: all 516), which then counts as hold delay like every other buffer
+# there. The inverter behind a scan flop's QN is logic.
 
 proc path_cells {path} {
     set cells {}
@@ -97,7 +98,7 @@ proc count_cells {section cells} {
             continue
         }
         set local [lindex [split $name /] end]
-        if {$section eq "port" && [string match input* $local]} {
+        if {$section eq "port" && [string match input* $local] && [string match BUF* $ref]} {
             continue
         }
         set level [level_of $name]
