@@ -115,9 +115,10 @@ check-flat-clocks: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
 # Hold-delay cells on the converter paths of both levels, the converter
 # ports' slack and the lane clocks' arrivals at the capture registers.
-# The bar is a tenth of release 1.0's 6,844 (run R9r and T8r, specification,
-# section 3.1).
-CONVERTER_MAX_HOLD_CELLS ?= 684
+# The bar is a tenth of release 1.0's 6,904 (run R9r and T8r, specification,
+# section 3.1), counted as the check counts now: 60 of 1.0's top port
+# buffers on these paths are HB3xp67 delay cells.
+CONVERTER_MAX_HOLD_CELLS ?= 690
 
 check-converter: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@mkdir -p $(CHECKS_BUILD)
