@@ -127,15 +127,33 @@ no driver, as the top's views see it, on the placed tree of run R10.
 The remaining hold need of a capture register, counted from the port's
 edge, is the gate's delay and the flop's hold time (8.9 ps at SS, 6.9 ps at
 FF), the uncertainty and the derates, less the lane's port buffer (20 ps at
-SS, 10 ps at FF), so about 48 ps at SS and 40 ps at FF. That part is still covered by hold
-delay: 1,307 cells in run T9, one ``HB4xp67`` at the top and one
-``BUFx2`` in the lane for each bit, and 279 more ``BUFx2`` at the top. Release 1.0 carried 6,844 hold-delay
-cells on its converter paths (run R9r and T8r): 7.8 a bit at the top, 3 a
-bit in each lane before the capture register and 2.4 after it, all
-``BUFx2``. ``make check-converter`` holds the block to a tenth of that
-count, 684. A capture register with no clock gate
-and no port buffer on its clock would still need its hold time and the
-uncertainty, so some delay on the word is unavoidable with this interface.
+SS, 10 ps at FF), so about 48 ps at SS and 40 ps at FF. That part is still
+covered by hold delay. Release 1.0 carried 6,904 hold-delay cells on its
+converter paths (run R9r and T8r): 7.9 a bit at the top, 3 a bit in each
+lane before the capture register and 2.4 after it, nearly all ``BUFx2``.
+``make check-converter`` holds the block to a tenth of that count, 690.
+It counts every buffer and delay cell on a converter path but the one
+buffer that each level puts at its port, and that one too where it is an
+HB delay cell.
+
+The bar cannot be met with a gated capture branch. Flat at FF on run T9,
+a capture register is clocked 51.0 ps after the port's edge, and with the
+8 ps uncertainty and its hold time of -4.0 ps the word must reach it 55.0
+ps after that edge. The port, the top's port buffer (a ``BUFx2``, about
+12 ps), the wire and the lane's port buffer (10.1 ps) give about 23 ps,
+so each bit needs about 32 ps of hold delay at FF. The largest delay cell,
+``HB4xp67``, gives 33.4 ps there. One cell a bit (516 in all, 7.5% of
+1.0's count) would therefore leave under 2 ps of hold at FF, while the
+top's flow repairs hold with 15 ps to spare and the lane needs about 6 ps
+more than its port buffer gives against its own budget. Every bit takes
+two cells, one at each level, so about 1,032 cells (15%) is the least that
+this structure carries. Run T9p confirmed the top's share: with a
+``BUFx2`` as each port's buffer, the top put two delay cells on every
+converter bit. The 33.4 ps are the capture gate's: a capture branch without
+a gate would need about 34 ps less hold delay, little or none beyond the
+port buffers, but the capture registers would then be clocked in every
+cycle and need an enable, which is an RTL change that release 1.1 does not
+make.
 
 The capture registers drive the regfiles' write data. Their clock to output
 at FF (about 28 ps) is less than the regfile's 50 ps hold, so a write on the
@@ -821,7 +839,7 @@ Check                               Target
                                     and 10 ps of hold at FF into the
                                     estimator's RAMs
 ``make check-converter``            Hold-delay cells on the converter paths at
-                                    most 684, converter port slack met from the
+                                    most 690, converter port slack met from the
                                     port's edge
 ``make check-flat-clocks``          Insertion at most 595 ps and skew at most
                                     100 ps in each clock, flat, with every

@@ -199,3 +199,39 @@ region (placement utilization 52.2%, every floorplan item).
 * The release run of 1.1 (``make signoff`` and ``make handoff`` from an
   empty build folder) has not been made, nor ``signoff run --release``.
 * The lane's clock slew at TT is 58.3 ps against 60 ps.
+
+7 Recount and Run T9p
+=====================
+
+The figures above come from the first version of ``make check-converter``,
+which passed over each level's port buffer (``input<n>``) whatever its
+cell. At the top, ``buffer_ports`` takes the smallest buffer that is
+allowed, and the top frees the HB delay cells, so every one of T9's 1,215
+top port buffers is an ``HB3xp67`` (as are 1.0's). On T9 all 516 converter
+port buffers are, and each gives 24 ps of hold delay at FF. The check now
+counts a port buffer that is an HB delay cell as hold delay (commit
+458c283). Counted again with it, on the same databases:
+
+=====================================  ================  ================
+Figure                                 R9r and T8r       R10 and T9
+=====================================  ================  ================
+Converter hold cells, top              4,104             1,311
+Converter hold cells, lanes            2,800             512
+Converter hold cells, all              6,904             1,823 (26.4%)
+=====================================  ================  ================
+
+The bar becomes a tenth of 6,904, 690. T9's 1,311 at the top are 516
+``HB4xp67``, 516 ``HB3xp67`` port buffers and 279 ``BUFx2`` (192 of them
+long-wire buffers behind the weak ``HB3xp67``, 87 from placement's
+repair).
+
+T9p was T9 with ``BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L``,
+on R10's views at 3 flow threads, stopped after the tree stage. At the
+tree stage it carried two delay cells on every converter bit at the top,
+1,032 in all (an ``HB4xp67`` before the port buffer, and an ``HB4xp67``,
+``BUFx2`` or ``HB1xp67`` after it), against T9's 1,119 at the same stage;
+but the output ports, which lost their ``HB3xp67``, took hold repair
+instead: 3,057 hold buffers at the tree stage against T9's 1,213. The
+block's cells and power would have risen, so the change was not kept.
+Specification section 3.1 gives the least count that the gated capture
+branch allows, about 1,032.
