@@ -24,7 +24,7 @@ dsk_top,bench_latency_t1,49
 dsk_top,bench_latency_t2,49
 dsk_top,bench_latency_t3,49
 dsk_top,bench_samples_per_cycle,64
-dsk_top,cell_area_um2,3841.07
+dsk_top,cell_area_um2,3638.32
 dsk_top,core_area_um2,78768.3
 dsk_top,die_area_um2,79375.9
 dsk_top,excepted_endpoints,1640
@@ -37,4 +37,4 @@ dsk_top,setup_slack_ns,0.004495
 dsk_top,synth_cells,21132
 dsk_top,throughput_gsps,71.991
 dsk_top,timed_endpoints,18240
-dsk_top,wire_length_um,148511
+dsk_top,wire_length_um,145138
