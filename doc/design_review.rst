@@ -181,3 +181,13 @@ K5    moderate  The 64 valid marks move 200 um from their readers     Each mark 
                                                                       every path from ``lane_clk`` to ``core_clk`` at 800
                                                                       ps, the marks included.
 ====  ========  ====================================================  ====================================================  ==============================
+
+On the release run of 1.1 (R11 and T10e): K1, the lane's sign-off passed
+``clocks`` with the lane clock's port registers within 24.0 ps of their
+mean at SS (window 44 ps), the capture registers at 76.6 to 90.8 ps and
+the write side at 107.4 to 128.8 ps from the block's port. K2, no delay
+cell lies between a capture register and its regfile, and the lane's
+sign-off passed ``slack``. K3, the converter paths carry 1,823 hold-delay
+cells, over the bar of 690; that finding stays open (specification,
+section 3.1). K4, the Gray buses' worst bit is 264.2 ps with 62.6 ps of
+spread. K5, the lane's sign-off passed ``crossings`` and ``constrained``.

@@ -152,14 +152,19 @@ their difference.
 =============  =======  ==================  ========  ==================  ========  ===========
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
-``core_clk``   26,451   412.1 to 478.9      66.8      243.8 to 302.8      59.0      R7 and T6w
-``lane_clk0``  246      183.3 to 213.5      30.3      101.9 to 123.3      21.4      R7 and T6w
-``lane_clk1``  246      183.8 to 214.1      30.3      102.4 to 123.7      21.3      R7 and T6w
-``lane_clk2``  246      183.3 to 213.5      30.3      101.9 to 123.2      21.4      R7 and T6w
-``lane_clk3``  246      183.3 to 213.6      30.3      101.9 to 123.3      21.4      R7 and T6w
+``core_clk``   26,451   454.8 to 541.9      87.1      270.3 to 331.2      60.9      R11, T10e
+``lane_clk0``  244      76.6 to 128.8       52.3      43.5 to 75.4        31.9      R11, T10e
+``lane_clk1``  244      76.5 to 128.8       52.3      43.4 to 75.4        31.9      R11, T10e
+``lane_clk2``  244      76.6 to 128.8       52.3      43.4 to 75.3        31.9      R11, T10e
+``lane_clk3``  244      76.6 to 128.9       52.3      43.4 to 75.4        31.9      R11, T10e
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
+Each lane clock's 244 sinks are its 129 capture registers, clocked first
+through the capture gates, and the 115 other write-side registers. The
+two regfile write clocks take the falling edge, which the check reaches
+only inverted and leaves out, as its log notes; ``make check-converter``
+gives their arrival, 110.2 to 115.6 ps at SS and 60.6 to 67.0 ps at FF.
 The flat check does not cover ``hclk``, whose insertion and skew over all
 its sinks have not been measured. Sign-off measured it at the top's port
 registers only, below.
@@ -171,10 +176,10 @@ with the largest distance of a port register from its mean.
 =====================================  =========  =========  ================  =====
 Clock and registers                    Mean SS    Mean FF    Spread SS         Run
 =====================================  =========  =========  ================  =====
-``core_clk``, top port registers       409.7 ps   254.6 ps   38.0 ps           T6w
-``hclk``, top port registers           251.1 ps   150.4 ps   20.3 ps           T6w
-``core_clk``, lane port registers      283.5 ps   166.3 ps   9.3 ps            R7
-``lane_clk``, lane port registers      192.5 ps   111.2 ps   14.7 ps           R7
+``core_clk``, top port registers       461.5 ps   287.5 ps   26.2 ps           T10e
+``hclk``, top port registers           253.4 ps   151.3 ps   20.1 ps           T10e
+``core_clk``, lane port registers      302.5 ps   177.6 ps   26.0 ps           R11
+``lane_clk``, lane port registers      117.6 ps   62.8 ps    24.0 ps           R11
 =====================================  =========  =========  ================  =====
 
 The lane figures count from the lane's own clock pins. In the top's run,
