@@ -33,7 +33,13 @@ route on. R9r and T8r rebuild release 1.0 from 8c4ef94 for the capture
 clocking baseline, by their flow's reports; the lane's figures repeat R9's. R10 is
 the lane with the capture branch, built from main's working tree at 8
 flow threads, and T9 the top on its views, whose timing is flat timing
-(func) before its repair round. Timing is setup at SS
+(func) before its repair round. T9p is T9's top with plain port buffers,
+to its tree stage. R11, T10 and T10e are one ``make signoff`` from an
+empty build folder (commit 458c283) that was cut off before the top's
+``--release`` run and the hand-off. R12, T11 and T11e are the release run
+of release 1.1, one ``make signoff`` and one ``make handoff`` from an
+empty build folder (commit f6944a2, whose flow inputs are 458c283's);
+they repeat R11, T10 and T10e exactly. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -70,6 +76,13 @@ R9r  dsk_lane  8c4ef94  route      +14.2   0       +7.2     0         0         
 T8r  dsk_top   8c4ef94  repair     +4.5    0       +5.2     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
 R10  dsk_lane  316c707  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r10_t9_capture.rst``
 T9   dsk_top   6446920  route      +5.3    0       +6.8     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
+T9p  dsk_top   458c283  cts        n/a     n/a     n/a      not run   not run     79,376 (die)  ``r10_t9_capture.rst``
+R11  dsk_lane  458c283  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r11_t10_release.rst``
+T10  dsk_top   458c283  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r11_t10_release.rst``
+T10e dsk_top   458c283  sign-off   +7.1    0       +6.1     0         0           79,376 (die)  ``r11_t10_release.rst``
+R12  dsk_lane  f6944a2  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r11_t10_release.rst``
+T11  dsk_top   f6944a2  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r11_t10_release.rst``
+T11e dsk_top   f6944a2  sign-off   +7.1    0       +6.1     0         0           79,376 (die)  ``r11_t10_release.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts
@@ -94,4 +107,11 @@ dsk_lane   R9, ``--release``               PASS, 29 passed                      
 dsk_top    T8e                             OPEN, 29 passed; open: ir                            ir, as in T6w
 dsk_top    T8e, ``--release``              FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
 dsk_lane   R10                             FAIL, 28 passed; failed: record                      record: wire length 241,970 um against 1.0's 234,210 um, 3.3% over
+dsk_lane   R11                             PASS, 29 passed                                      none
+dsk_lane   R11, ``--release``              PASS, 29 passed                                      none
+dsk_top    T10e                            FAIL, 28 passed; failed: record; open: ir            record: cell area 3,638.3 um2 against 3,841.1, wire length 145,138 um against 148,510 (renewed by ``--only placement,routing --record``); ir: 3.11% on VSS, the ``tool:`` row
+dsk_lane   R12                             PASS, 29 passed                                      none
+dsk_lane   R12, ``--release``              PASS, 29 passed                                      none
+dsk_top    T11e                            OPEN, 29 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
+dsk_top    T11e, ``--release``             TOPRELEASE                                           TOPRELEASEWHY
 =========  ==============================  ===================================================  ==========================================================
