@@ -835,6 +835,8 @@ Check                               Target
                                     taken or to read while the link is stopped
 ``make check-farrow-gate``          Lane Farrow clock gates closed outside reset
                                     while the lane does not run
+``make check-capture-gate``         Lane capture clock gates open in reset and
+                                    closed from the reset's release to the start
 ``make check-flat-timing``          Setup and hold across both levels, flat,
                                     and 10 ps of hold at FF into the
                                     estimator's RAMs
@@ -872,13 +874,13 @@ inverted                                its own hold path, so it toggles in ever
                                         divider cycle, and the count of cycles up to    against the mutant matched
                                         the result is always odd; sign-off's proof
                                         did not finish in time
-Lane capture gate enable with           Changes power and the reset rule only: the      none yet; a gate check like
-``!write_rst_n`` inverted               gate opens in every lane cycle outside reset    ``make check-farrow-gate``
-                                        and closes in reset unless the start is seen.   on ``u_capture_gate`` (open
-                                        The buffer writes only while the lane runs,     in reset, closed between the
-                                        and the capture registers load at the start     reset's release and the
-                                        edge either way, so every written word is       start) would fail in every
-                                        equal (section 9.4)                             bench run
+Lane capture gate enable with           Changes power and the reset rule only: the      ``make check-capture-gate``
+``!write_rst_n`` inverted               gate opens in every lane cycle outside reset    (its bad input is this
+                                        and closes in reset unless the start is seen.   mutant)
+                                        The buffer writes only while the lane runs,
+                                        and the capture registers load at the start
+                                        edge either way, so every written word is
+                                        equal (section 9.4)
 ======================================  ==============================================  ============================
 
 9.4 Known limits of the bench and the checks
@@ -901,9 +903,12 @@ a failing test; each is work for a later release.
   designs, and the registers load at the edge that starts the lane either
   way: the words in the buffer, ``out_data``, ``out_valid`` and the status
   are unchanged, which is why the bench cannot see the mutant. Scan shift
-  forces the gate open in both. A gate check in the manner of ``make
-  check-farrow-gate``, bound into each lane's write side, would catch it;
-  it is not written yet.
+  forces the gate open in both. ``make check-capture-gate`` binds a
+  checker into each lane's write side that fails when the gate is shut in
+  reset or open between the reset's release and the synchronized start,
+  in the bench runs ``delays`` and ``resets``; the mutant fails it in both
+  rules. The checker watches the gate's enable net, not the gate's
+  output, and judges only cycles with ``scan_en`` low.
 * ``delay_load`` where the clamped target does not move. The interface
   datasheet (section 3.3) now states when the top asserts ``delay_load``,
   including the realignment of a lane whose clamped target does not move

@@ -35,7 +35,7 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenROAD|OpenSTA|Features|License|This |under |Components)'
 
 .PHONY: checks check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
-.PHONY: check-flat-clocks check-ram-enable check-farrow-gate check-top-ir check-converter
+.PHONY: check-flat-clocks check-ram-enable check-farrow-gate check-capture-gate check-top-ir check-converter
 .PHONY: check-cases
 
 checks: checks-beside check-top-ir
@@ -44,7 +44,7 @@ checks: checks-beside check-top-ir
 # beside it
 .PHONY: checks-beside
 checks-beside: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
-               check-flat-clocks check-ram-enable check-farrow-gate check-converter
+               check-flat-clocks check-ram-enable check-farrow-gate check-capture-gate check-converter
 
 # ==========================================================================
 # Checks
@@ -92,6 +92,10 @@ check-ram-enable:
 # Each lane's Farrow clock gate closed while the lane does not run
 check-farrow-gate:
 	DSK_WORK=$(CHECKS_BUILD)/farrow_gate/rtl scripts/check_farrow_gate.sh
+
+# Each lane's capture clock gate open in reset and closed until the start
+check-capture-gate:
+	DSK_WORK=$(CHECKS_BUILD)/capture_gate/rtl scripts/check_capture_gate.sh
 
 # Every mode runs, and the target fails if any of them does
 check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
@@ -164,6 +168,11 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	    DSK_WORK=$(CHECKS_BUILD)/ram_enable/case scripts/check_ram_enable.sh tests/cases/check_ram_enable)
 	$(call expect_fail,farrow_gate,^FAIL  farrow_gate delays: .*Farrow clock gate enabled while the lane does not run,\
 	    DSK_WORK=$(CHECKS_BUILD)/farrow_gate/case scripts/check_farrow_gate.sh tests/cases/check_farrow_gate)
+	$(call expect_fail,capture_gate,^FAIL  capture_gate delays: .*capture clock gate not open in reset,\
+	    DSK_WORK=$(CHECKS_BUILD)/capture_gate/case scripts/check_capture_gate.sh tests/cases/check_capture_gate)
+	@grep -q 'capture clock gate open before the start' $(CHECKS_BUILD)/capture_gate/case/delays.log \
+	    || { echo "FAIL  capture_gate: its bad input broke no rule before the start"; exit 1; }
+	@echo "PASS  capture_gate: $$(grep -m 1 'capture clock gate open before the start' $(CHECKS_BUILD)/capture_gate/case/delays.log)"
 	$(call expect_fail,latency,^FAIL  latency XI,\
 	    python3 scripts/check_latency.py --override tests/cases/check_latency --work $(CHECKS_BUILD)/latency/case)
 	$(call expect_fail,top_ir,^FAIL  ir VDD,\

@@ -136,8 +136,8 @@ Open items of release 1.1 (those of 1.0 that remain are included):
 - Mutant survivors (specification, section 9.3), as in 1.0. Lane: 98
   (XI's `delay` from `delay_step`; XI never slews), 107 (the capture gate
   enable with `!write_rst_n` inverted, which changes power before the
-  start and the reset rule of the clock gates, and no port; no check
-  catches it yet) and 108 (Farrow clock enable stuck on; caught by `make
+  start and the reset rule of the clock gates, and no port; caught by
+  `make check-capture-gate`) and 108 (Farrow clock enable stuck on; caught by `make
   check-farrow-gate`). Top: 11 (the divider's `negative` register
   inverted; equivalent by reasoning, and 20,000 random divisions matched,
   but sign-off's proof did not finish), 24 (YI's Farrow clock enable
@@ -183,7 +183,7 @@ placement with its floorplan checks, and early sign-off of both levels.
 | `make signoff` | Both levels to GDS with their sign-off runs, the project's own checks and the shift simulations, independent steps side by side on 12 flow threads; each step's verdict and wall time in `build/steps/summary.txt` |
 | `make lane-views` | The lane's LEF and Liberty views for the top |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
-| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow clock gates, flat timing, flat clocks, converter capture and the top's IR drop |
+| `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow and capture clock gates, flat timing, flat clocks, converter capture and the top's IR drop |
 | `make check-cases`, `make stamp-case`, `make handoff-case` | Each own check, the flow stamps and the hand-off on a bad input, which must fail |
 | `make handoff` | The hand-off views of both levels with their manifest (after `make signoff`) |
 | `make lane-eco` | Slew repair on the routed lane by splitting nets (tried on R4, not converged; R6 needs none) |
