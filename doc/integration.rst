@@ -153,18 +153,22 @@ their difference.
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
 ``core_clk``   26,451   454.8 to 541.9      87.1      270.3 to 331.2      60.9      R11, T10e
-``lane_clk0``  244      76.6 to 128.8       52.3      43.5 to 75.4        31.9      R11, T10e
-``lane_clk1``  244      76.5 to 128.8       52.3      43.4 to 75.4        31.9      R11, T10e
-``lane_clk2``  244      76.6 to 128.8       52.3      43.4 to 75.3        31.9      R11, T10e
-``lane_clk3``  244      76.6 to 128.9       52.3      43.4 to 75.4        31.9      R11, T10e
+``lane_clk0``  246      76.6 to 128.8       52.3      43.5 to 75.4        31.9      R12, T11e
+``lane_clk1``  246      76.5 to 128.8       52.3      43.4 to 75.4        31.9      R12, T11e
+``lane_clk2``  246      76.6 to 128.8       52.3      43.4 to 75.3        31.9      R12, T11e
+``lane_clk3``  246      76.6 to 128.9       52.3      43.4 to 75.4        31.9      R12, T11e
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
-Each lane clock's 244 sinks are its 129 capture registers, clocked first
-through the capture gates, and the 115 other write-side registers. The
-two regfile write clocks take the falling edge, which the check reaches
-only inverted and leaves out, as its log notes; ``make check-converter``
-gives their arrival, 110.2 to 115.6 ps at SS and 60.6 to 67.0 ps at FF.
+Each lane clock's 246 sinks are its 129 capture registers, clocked first
+through the capture gates, the 115 other write-side registers and the two
+regfile write clocks. The regfile write clocks take the falling edge
+through an inverter, and their insertion counts from that edge: 110.2 to
+115.6 ps at SS and 60.6 to 67.0 ps at FF (``make check-converter``), inside
+the spread of the other sinks. The lane clock rows are from the check as
+it stands since release 1.1's records, run on R12 and T11e; the release
+run's own check left the two regfile pins out (244 sinks) with the same
+figures.
 The flat check does not cover ``hclk``, whose insertion and skew over all
 its sinks have not been measured. Sign-off measured it at the top's port
 registers only, below.

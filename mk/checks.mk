@@ -207,3 +207,8 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
 	    sta -exit -no_init scripts/check_flat_clocks.tcl)
+	$(call expect_fail,flat_clocks_inverted,^FAIL  skew lane_clk3 .* to u_lane_yq/u_ram_a/u_regfile/wclk,\
+	    DSK_CASE=tests/cases/check_flat_clocks/late_regfile_wclk.tcl \
+	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
+	    sta -exit -no_init scripts/check_flat_clocks.tcl)

@@ -94,8 +94,10 @@ if {[info exists ::env(DSK_CASE)] && [catch {source $::env(DSK_CASE)} message]} 
 
 # ---- Arrivals --------------------------------------------------------------
 
-# Late rise arrival at each sink, the more pessimistic insertion. A sink
-# that a clock reaches only inverted is counted and left out.
+# Late rise arrival at each sink, the more pessimistic insertion, from the
+# clock's rising edge. A sink that a clock reaches only inverted (the
+# lanes' regfile write clocks) takes its rise from the clock's falling
+# edge, and its insertion counts from that edge.
 sta::worst_slack_cmd max
 set arrivals {}
 set macro_pins {}
@@ -104,30 +106,36 @@ dict for {name pin} $sinks {
     set cell [[[$pin instance] cell] name]
     set vertex [lindex [$pin vertices] 0]
     set upright {}
-    set reached {}
+    set fallen {}
     dict for {key time} [::clock_arrival::edges $vertex rise max] {
         lassign $key clock corner edge
         if {$clock ni $clocks} {
             continue
         }
-        dict set reached $clock 1
-        if {$edge ne "rise"} {
-            continue
-        }
-        dict set upright $clock 1
-        dict set arrivals $clock $corner $name [sta::time_sta_ui $time]
-        if {$cell in $macros} {
-            dict set macro_pins $clock $corner $cell $name 1
+        if {$edge eq "rise"} {
+            dict set upright $clock $corner [sta::time_sta_ui $time]
+        } else {
+            dict set fallen $clock $corner [sta::time_sta_ui $time]
         }
     }
-    foreach clock [dict keys $reached] {
+    set found $upright
+    dict for {clock times} $fallen {
         if {![dict exists $upright $clock]} {
-            dict incr inverted $clock
+            dict set found $clock $times
+            dict lappend inverted $clock $name
+        }
+    }
+    dict for {clock times} $found {
+        dict for {corner time} $times {
+            dict set arrivals $clock $corner $name $time
+            if {$cell in $macros} {
+                dict set macro_pins $clock $corner $cell $name 1
+            }
         }
     }
 }
-dict for {clock count} $inverted {
-    puts "NOTE  $clock: $count sinks reached only inverted, left out"
+dict for {clock names} $inverted {
+    puts "NOTE  $clock: [llength $names] sinks reached only inverted, counted from the falling edge, such as [lindex $names 0]"
 }
 
 # ---- Limits ----------------------------------------------------------------

@@ -18,12 +18,24 @@ Release 1.1 is built from commit f6944a2 by the release run R12 (the
 lane) and T11e (the top after its repair round): one `make signoff` and
 one `make handoff` from an empty build folder on a clean checkout beside
 the locked limits, in 1 h 56 min on 12 flow threads. Its records are at
-the commit that adds this section, which changes only `runs/`, this
-README and `signoff/pending` against f6944a2. An earlier invocation of
+commit aa64ad6, which changes only `runs/`, this README and
+`signoff/pending` against f6944a2. An earlier invocation of
 the same flow inputs from commit 458c283 (R11, T10 and T10e) gave the
 same figures to the last digit and was cut off before the top's
 `--release` run. The figures below are the release run's
 (`runs/r11_t10_release.rst`).
+
+After aa64ad6, main changes project checks and their bad inputs only;
+no flow or sign-off input reads them. `make check-capture-gate` is new:
+it binds a checker into each lane's write side and kills the lane's
+mutant 107 (specification, section 9.3). `make check-flat-clocks` now
+counts the lanes' regfile write clocks from the clock's falling edge
+(246 sinks a lane clock, same figures on R12 and T11e). `make
+check-cases` had not been run on 1.1's build; on R12 and T11e the Gray
+bus bad input passed, since 1.1's write side already lies at the west
+edge where that input moved a register, so it now moves the register
+beside its synchronizer. Each of its 14 bad inputs then fails as it must
+(`runs/r11_t10_release.rst`, section 9).
 
 Release 1.1 changes the capture side of each lane clock (specification,
 section 3.1). The capture gate is cloned into eight gates on the lane's
@@ -156,9 +168,6 @@ Open items of release 1.1 (those of 1.0 that remain are included):
   power are estimates (hand-off notes). The RAM hold margin of 10 ps at FF
   covers that estimate on the estimator's RAMs; the lanes' regfiles keep
   the doubled derate of 1.0.
-- `make check-flat-clocks` leaves each lane's two regfile write clocks
-  out, since it reaches them only through the falling-edge inverter (its
-  log notes it); `make check-converter` reports their arrival instead.
 - The integration notes' tables give each figure's run; those not named
   after R11 or T10e still give earlier runs' figures.
 
