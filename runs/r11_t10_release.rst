@@ -279,3 +279,33 @@ RC rules serves the three corners (hand-off notes).
 T9p is described in run record R10 and T9, section 7: the top with
 ``BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L`` on commit 458c283,
 to its tree stage. It is not part of the release.
+
+9 Project Checks After the Release
+==================================
+
+After the release records (commit aa64ad6), main changes project checks
+and their bad inputs only; no flow or sign-off input reads them. Each
+was run on the release run's build (R12 and T11e) at commit aaf6ca2.
+
+* ``make check-capture-gate`` (new) binds a checker into each lane's
+  write side: the capture clock gate must be open in reset and closed
+  from the reset's release to the synchronized start. It passes in the
+  bench runs ``delays`` and ``resets`` (each lane in reset in 31 to 149
+  cycles and before the start in 416 to 503 cycles of a run, the gate
+  shut or open against the rule in none). Its bad input is the lane's
+  mutant 107, the enable's reset term inverted, which fails both rules
+  (specification, section 9.3).
+* ``make check-flat-clocks`` counts the lanes' regfile write clocks,
+  which the lane clock reaches only through the falling-edge inverter,
+  from the clock's falling edge: 246 sinks a lane clock, with the same
+  insertion and skew as the release run's 244 (128.9 ps and 52.3 ps at
+  SS). Its new bad input, 100 ps on lane YQ's regfile write clock, fails
+  it (skew of ``lane_clk3`` 134.7 ps at SS); the check as the release
+  run ran it passes that input, since it left the pin out.
+* ``make check-cases`` had not been run on 1.1's build. On R12 and T11e
+  the Gray bus bad input passed (spread 45.9 ps): it moved bit 3 of the
+  write pointer's Gray register to the core's west edge, where 1.1's
+  write side already lies. It now moves the bit beside its
+  synchronizer, and fails (311.8 ps). With that, every one of the 14 bad
+  inputs of ``make check-cases`` fails on the limit it breaks (run from
+  09:34 to 09:54, status 0).
