@@ -283,18 +283,24 @@ include mk/checks.mk
 include mk/scan.mk
 include mk/handoff.mk
 include mk/stamps.mk
+include mk/eco.mk
+include mk/eco_lane.mk
+include mk/eco_top.mk
 
 # ==========================================================================
 # Continuous integration
 # ==========================================================================
 
-# Function checks of both levels, the model's self-test, the lane through
-# global placement and early sign-off of both levels
+# Function checks of both levels and of the top's patched ECO copy, the
+# model's self-test, the lane through global placement and early sign-off
+# of both levels
 SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run signoff/dsk_lane.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_FLAGS)
 	signoff run signoff/dsk_top.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_FLAGS)
+	$(MAKE) eco-source
+	signoff run signoff/dsk_top_eco.toml --only lock,design,bench $(SIGNOFF_FLAGS)
 	python3 -m model.selftest
 	$(MAKE) ci-flow
 	signoff run signoff/dsk_lane.toml --early $(CI_RESULTS)/3_3_place_gp.odb

@@ -191,3 +191,40 @@ sign-off passed ``slack``. K3, the converter paths carry 1,823 hold-delay
 cells, over the bar of 690; that finding stays open (specification,
 section 3.1). K4, the Gray buses' worst bit is 264.2 ps with 62.6 ps of
 spread. K5, the lane's sign-off passed ``crossings`` and ``constrained``.
+
+6 Slip interrupt ECO
+====================
+
+The change plan of release 1.2 (specification, section 10, and the interface
+datasheet's changes) was reviewed against the requirements and the change
+plan alone, before the ECO was run. The review reported the following
+faults.
+
+====  ========  ====================================================  ====================================================  ==============================
+ID    Severity  Failing case                                          Fix                                                   Covered by
+====  ========  ====================================================  ====================================================  ==============================
+S1    serious   An enabled flag reaches the ``STATUS`` copy at edge   The interrupt register's next state also takes the    bench ``test=irq`` (flag one
+                e-1 and ``hresetn`` is first sampled low at e. A      ``hresetn`` input as it is sampled, so ``hirq`` is    edge ahead of the reset),
+                register cleared by the registered reset alone        low after every edge that samples it low. The         ECO sign-off ``equiv``
+                rises at e and falls at e+2, against the table's      datasheet states that the reset wins (interface
+                latency of 0 and the rule that ``hirq`` is 0 during   6.4).
+                the reset.
+S2    serious   The plan named the duty-cycle requirement but gave    The range is derived from the routed lane at SS and   lane ECO sign-off
+                no range, no constraint for the top's lane clocks     FF, stated in the interface datasheet (5.3) and the   (``dsk_lane_eco``),
+                and flat timing, and no course if the frozen lane     integration notes, and timed at both ends in the      ``make check-flat-timing`` in
+                fails. A 45/55 clock takes 44.5 ps from the           lane's and the top's constraints, which flat timing   the patched copy
+                half-period path, and one waveform times only one     reads. A lane that fails would take a scripted lane
+                end.                                                  ECO.
+S3    serious   An interrupt handler writes ``CLEAR`` and             Bounds counted from visible events: ``hirq`` rises    bench ``test=irq`` (clear
+                ``COMMIT`` and polls ``COMMIT`` bit 0, which reads 0  at most 10 ``hclk`` cycles after a slip and falls     latency against the bound)
+                about 4 cycles later, while ``hirq`` falls only       at most 12 after the ``COMMIT``. The datasheet
+                after the status handshake, about 10 cycles later.    states that ``COMMIT`` bit 0 clears first and that
+                The handler returns with ``hirq`` high.               a handler waits for ``STATUS`` or ``hirq``.
+S4    moderate  The new gate and flop load the ``hclk`` register      Sign-off times every ``hclk`` endpoint at SS and FF   ECO sign-off ``slack``,
+                tree, so every sink below them moves, and             on the ECO'd top. ``data_index[0]`` SI may take a     ``clocks``
+                ``data_index[0]`` SI, a 1.1 endpoint, now has a new   delay cell like the new registers' inputs.
+                driver with no planned hold fix.
+S5    moderate  After a lane or core reset with the flag enabled      The datasheet states that neither reset sets a slip   bench ``test=irq`` (each
+                and clear, the plan does not say whether the          flag by itself, since the restart and the start keep  reset alone)
+                restart's realignment raises ``hirq``.                each lane inside the elastic margin (interface 5.2).
+====  ========  ====================================================  ====================================================  ==============================

@@ -84,6 +84,7 @@ Pins                                              Edge   Layer  Span (um)       
 ``scan_in[0:3]``, ``scan_en``, ``test_mode``      north  M5     x 106.4 to 116.4   T2
 ``scan_in[16:19]``, ``scan_out[16:19]``           north  M5     x 146.6 to 172.9   T2
 AHB-Lite (``hclk``, ``hresetn``, ``h*``)          north  M5     x 185.1 to 254.4   T2
+``hirq`` (release 1.2)                            north  M5     x 255.1            T11i
 ``scan_out[12:15]``                               south  M5     x 111.9 to 126.9   T2
 ================================================  =====  =====  =================  ===
 
@@ -139,6 +140,57 @@ Clock                  Source in the chip                          Func period  
 ``lane_clk3``          which comes with ``adc<t>_data``
 ``hclk``               AHB-Lite bus clock of the host              4.0 ns        10 ns      100 / 8 ps
 =====================  ==========================================  ============  =========  ===============
+
+Each lane clock must also keep a duty cycle of 45% to 55% at its port
+(Interface Datasheet, section 5.3). The capture and write-side registers
+of a lane launch the word, address and enable on the rising edge, and the
+lane writes them into its two regfiles on the falling edge, through an
+inverter ahead of each regfile's write clock. The 142 write pins of the
+two regfiles are the lane's only paths between the two edges, and no path
+starts on the falling edge. Their setup takes the high phase and their
+hold the low phase. Every register and capture gate on the lane clock
+also has a minimum pulse width on each phase. The regfile's view has
+none, only a minimum period of 157 ps. The timer does not check the
+capture gates' pulse width, so their rows are computed from the arrivals
+and edge rates at the gates' clock pins and the ``ICGx4`` tables. The
+gates' enables are checked on the rising edge alone.
+
+The table gives each check's slack on the routed lane of run R12, timed
+alone with its constraints' uncertainty and derates and flat in the top of
+run T11e (worst of the four lanes), at 50% and at the end of the range
+where the check is tightest (45% for a high phase, 55% for a low phase).
+The last column gives the phase at which the tighter of the two reaches
+zero slack. The slack follows the phase picosecond for picosecond.
+
+========================  =====  ======  =========  =========  =========  =========  =====================
+Check                     Phase  Corner  Lane       Lane       Flat       Flat       Zero slack at
+                                         at 50%     at end     at 50%     at end
+========================  =====  ======  =========  =========  =========  =========  =====================
+Setup into the regfiles   high   SS      91.0 ps    46.6 ps    113.0 ps   68.6 ps    high 353.5 ps (39.8%)
+Setup into the regfiles   high   FF      231.2 ps   186.7 ps   242.8 ps   198.3 ps   high 213.3 ps (24.0%)
+Hold into the regfiles    low    FF      406.5 ps   362.0 ps   410.0 ps   365.6 ps   low 38.0 ps (95.7%)
+Hold into the regfiles    low    SS      430.5 ps   386.1 ps   443.2 ps   398.8 ps   low 14.0 ps (98.4%)
+Register pulse width      high   SS      400.2 ps   355.8 ps   407.1 ps   362.7 ps   high 44.3 ps (5.0%)
+Register pulse width      low    SS      405.7 ps   361.2 ps   399.2 ps   354.8 ps   low 45.3 ps (94.9%)
+Capture gate pulse width  high   SS      283.0 ps   238.6 ps   376.9 ps   332.4 ps   high 161.5 ps (18.2%)
+Capture gate pulse width  low    SS      327.2 ps   282.8 ps   378.4 ps   333.9 ps   low 117.3 ps (86.8%)
+========================  =====  ======  =========  =========  =========  =========  =====================
+
+The pulse widths keep more at FF than at SS. The setup into the regfiles
+at SS bounds the range, and at 45% the lane alone keeps 46.6 ps of it,
+5.2% of the period.
+
+The functional constraints of release 1.2 time both ends of the range.
+Each lane clock's waveform has a high phase of 45% (400.05 ps), and a late
+source latency of 88.9 ps on its falling edge alone gives the checks that
+read the late fall a low phase of 45%. The timer's reconvergence credit
+then differs slightly from that of a plain waveform at either end, so at
+SS these checks read up to 2.4 ps more slack than the table (0.5 ps flat).
+The lane's timing views have no arc on the falling edge, so the range is
+verified by the lane's sign-off and by flat timing (``make
+eco-flat-timing``), not by the top's sign-off. The shift constraints keep
+50%, because a 45% phase of the 10 ns shift clock lasts 4.5 ns and the
+write's setup needs 353.5 ps of the high phase in either mode.
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -266,7 +318,8 @@ Reset              Effect
                    affected.
 ``hresetn``        The AHB shadows and the ``hclk`` status copies take their reset values,
                    and one settings transfer follows the release. The core keeps running on
-                   its values until then.
+                   its values until then. ``hirq`` is low from the first edge that samples
+                   ``hresetn`` low, and ``IRQ_ENABLE`` is 0 from the next (release 1.2).
 =================  ==========================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -297,7 +350,8 @@ Ports                                          Clock        Input delay     Outp
 ``core_rst_n``                                 core_clk     0 to 444.5 ps   none
 ``hresetn``, ``hsel``, ``haddr``, ``htrans``,  hclk         0 to 2.0 ns     none
 ``hwrite``, ``hsize``, ``hwdata``, ``hready``
-``hreadyout``, ``hrdata``, ``hresp``           hclk         none            0 to 2.0 ns
+``hreadyout``, ``hrdata``, ``hresp``,          hclk         none            0 to 2.0 ns
+``hirq``
 ``scan_in[4t]``, ``scan_out[4t]``              lane_clk<t>  0 to 444.5 ps   0 to 444.5 ps
 ``scan_in[18]``, ``scan_out[18]``              hclk         0 to 2.0 ns     0 to 2.0 ns
 Other ``scan_in``, ``scan_out``                core_clk     0 to 444.5 ps   0 to 444.5 ps

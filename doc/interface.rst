@@ -21,6 +21,11 @@ internal structure is in the DSK Skew Aligner Specification.
 Every value in this document is given once. A number that is a parameter of
 the RTL has its parameter name in parentheses.
 
+This datasheet describes release 1.2. Release 1.2 adds the slip interrupt
+``hirq`` and its register ``IRQ_ENABLE`` (section 6.4) and reads a new
+``ID``. Release 1.1 has neither, reads ``ID`` as 0x44534B01 and answers
+0x01C with ERROR. Everything else is the same in both releases.
+
 2 Top ports
 ===========
 
@@ -57,6 +62,7 @@ Port                       Dir    Width  Clock       Function
 ``hreadyout``              out    1      hclk        This slave's data phase ends
 ``hrdata``                 out    32     hclk        Read data
 ``hresp``                  out    1      hclk        0 OKAY, 1 ERROR
+``hirq``                   out    1      hclk        Slip interrupt, active high (section 6.4)
 ``scan_en``                in     1      all         Scan shift enable, 0 in functional mode
 ``test_mode``              in     1      all         Test mode, 0 in functional mode
 ``scan_in``                in     20     all         Scan chain inputs
@@ -85,7 +91,7 @@ Chain                      Clock       Flops
 4t (lane t)                lane t      212
 4t+1 to 4t+3 (lane t)      core_clk    1,910 to 1,911 each
 16, 17, 19                 core_clk    1,125 each
-18                         hclk        434
+18                         hclk        439 (434 in release 1.1)
 =========================  ==========  ===========
 
 The lengths are those of the placed layout and follow each stitch.
@@ -348,7 +354,22 @@ AHB reset              The AHB shadows and the ``hclk`` status copies take
                        their reset values, and when the reset ends exactly
                        one transfer of the shadows to the core follows. The
                        core keeps running on its values until then.
+                       ``hirq`` is low from the first edge at which
+                       ``hresetn`` is sampled low, ``IRQ_ENABLE`` is 0 from
+                       the next edge, and after the reset ``hirq`` stays low
+                       until a slip flag is enabled.
 =====================  =====================================================
+
+The interrupt register is on ``hclk``, so only the AHB reset resets it. A
+core reset clears the slip flags, and the status copies read 0 while the
+core is in reset, so ``hirq`` falls within 10 ``hclk`` cycles of the core
+reset's first edge and ``IRQ_ENABLE`` keeps its value. A lane reset changes
+neither ``IRQ_ENABLE`` nor the slip flags. A flag that was set before the
+lane reset stays set, and ``hirq`` with it, until it is cleared. Neither
+reset sets a slip flag by itself: after a core reset the lanes start at
+the start depth of section 5.1, and a lane that restarts takes its write
+count from the read count, within two words of the other lanes and inside
+the elastic margin of plus and minus 4 words.
 
 A port accepts no transfer while the logic behind it is in reset. A beat
 offered on the edge at which ``core_rst_n`` is first sampled low is taken
@@ -363,6 +384,17 @@ All clocks are mutually asynchronous. ``core_clk`` and ``lane_clk0`` to
 clocks may drift in phase against ``core_clk``. The elastic margin is plus
 and minus 4 words of the occupancy taken at the start; a lane whose
 occupancy leaves it sets its slip flag.
+
+Each lane clock must keep a duty cycle of 45% to 55% at its port, in both
+modes, so that each phase lasts at least 400 ps at 0.889 ns. A lane takes
+the converter word on the rising edge and writes it into its buffer on the
+falling edge, so the high phase carries the write's setup and the low
+phase its hold. The tightest of these checks is the write's setup at SS.
+At a duty cycle of 45% it keeps 46.6 ps on the routed lane of run R12
+timed alone (68.6 ps flat in the top of run T11e), and it reaches zero at
+39.8%. Every other check that depends on the duty cycle keeps more than
+180 ps at either end of the range (DSK Skew Aligner Integration
+Datasheet, section 3.1).
 
 6 AHB-Lite slave
 ================
@@ -401,7 +433,7 @@ core status.
 ======  ================  ====  ============  ==========================================================
 Offset  Name              Type  Reset         Fields
 ======  ================  ====  ============  ==========================================================
-0x000   ``ID``            RO    0x44534B01    Block identifier
+0x000   ``ID``            RO    0x44534B02    Block identifier (0x44534B01 in releases 1.0 and 1.1)
 0x004   ``CONTROL``       S     0x000000F1    [0] enable, [7:4] lane_enable (bit 4 + t)
 0x008   ``COMMIT``        RW    0x00000000    [0] write 1: transfer, read: in flight; [31:16] transfers
                                               completed since the AHB reset
@@ -411,6 +443,8 @@ Offset  Name              Type  Reset         Fields
 0x014   ``LOOP_GAIN``     S     0x00000408    [7:0] kp, [15:8] ki
 0x018   ``ESTIMATOR``     S     0x00300211    [0] enable, [1] acquire (applied once, then cleared),
                                               [7:4] k, [11:8] wait, [21:16] span (40 to 63)
+0x01C   ``IRQ_ENABLE``    RW    0x00000000    [3:0] bit t enables the slip flag of tributary t on
+                                              ``hirq``. Takes effect at once, without a commit
 0x020   ``OVERRIDE_0``    S     0x00000000    [15:0] delay, [31] enable; 0x024, 0x028, 0x02C for t = 1 to 3
 0x040   ``STATUS``        RO    0x00000000    [3:0] lane t running, [7:4] slip flag t (sticky), [8] read
                                               count running, [10:9] estimator state
@@ -425,7 +459,47 @@ The estimator state reads 0 disabled, 1 acquisition, 2 waiting (while
 snapshots are discarded) and 3 tracking. A span below 40 acts as 40. Counters saturate. Reading a
 settings register returns its shadow. ``CONTROL.enable`` low stops the read
 count and clears every ``out_valid`` bit; setting it again starts the block
-as in section 5.1.
+as in section 5.1. Unused bits of ``IRQ_ENABLE`` read 0 and ignore writes.
+
+6.4 Slip interrupt
+------------------
+
+``hirq`` is a level, driven by a register on ``hclk``. It is high while a
+slip flag of ``STATUS`` [7:4] is set and its bit of ``IRQ_ENABLE`` is set.
+Both are registers on ``hclk``, and ``hirq`` follows them one cycle later.
+A write to ``IRQ_ENABLE`` is never held by a settings transfer, and takes
+effect at the end of its data phase. Firmware clears the interrupt by
+writing the flag's bit to ``CLEAR`` followed by a ``COMMIT``, or by
+disabling the flag. The table gives the latency of each transition, counted
+in ``hclk`` edges after the edge named in the first column.
+
+=============================================  =========================  =======
+Event, at edge e                               Transition                 Latency
+=============================================  =========================  =======
+``STATUS`` copy takes an enabled flag as set   ``hirq`` rises             1
+``STATUS`` copy takes the flag as clear        ``hirq`` falls, unless     1
+                                               another enabled flag is
+                                               set
+Data phase of a write to ``IRQ_ENABLE`` ends   ``hirq`` follows the new   1
+                                               enables
+``hresetn`` first sampled low                  ``hirq`` falls             0
+=============================================  =========================  =======
+
+The AHB reset wins over the other events: ``hirq`` is low after every
+edge at which ``hresetn`` is sampled low, even when the ``STATUS`` copy
+took an enabled flag one edge earlier.
+
+The slip flags are set and cleared in the core and reach the ``STATUS``
+copy by the status handshake of section 6.2. With ``core_clk`` at 1.125
+GHz and ``hclk`` at 250 MHz, a flag set in the core reaches the copy within
+9 ``hclk`` cycles, so ``hirq`` rises at most 10 cycles after the slip. After
+a write of the flag's bit to ``CLEAR`` and a ``COMMIT``, ``hirq`` falls at
+most 12 ``hclk`` cycles after the data phase of the ``COMMIT`` ends, unless
+the lane is still outside the margin (section 8). ``COMMIT`` bit 0 reads 0
+before that, from about the 4th cycle, because the core acknowledges the
+transfer before the cleared flag has crossed back. Firmware that must see
+``hirq`` low before it returns from its handler waits for the flag to read
+0 in ``STATUS``, or for ``hirq`` to fall.
 
 7 Lane partition ports
 ======================
@@ -519,4 +593,6 @@ Counters cleared with a realignment              When one transfer clears the co
 Realignments of several lanes in one cycle       Each is counted                                         ``edges``
 Slip flag cleared while its lane slips           The flag stays set while the lane is outside the        ``drift``
                                                  margin
+``IRQ_ENABLE`` written as a flag changes         ``hirq`` takes both one cycle later                     ``irq``
+``IRQ_ENABLE`` written during a transfer         Not held. The write takes effect at once                ``irq``
 ===============================================  ======================================================  =============

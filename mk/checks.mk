@@ -27,6 +27,8 @@ CHECK_LANE_NETLIST    ?= $(CHECK_LANE_RESULTS)/6_final.v
 CHECK_TOP_PARASITICS  ?= $(CHECK_TOP_RESULTS)/6_final.spef
 CHECK_LANE_PARASITICS ?= $(CHECK_LANE_RESULTS)/6_final.spef
 CHECK_MODES           ?= func shift
+# Folder of the top's SDCs for flat timing
+CHECK_SDC_DIR         ?= constraints
 
 CHECK_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
               $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -102,7 +104,7 @@ check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
 	    DSK_MODE=$$mode DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
-	    DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) \
+	    DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) DSK_SDC_DIR=$(CHECK_SDC_DIR) \
 	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
 	        sta -exit -no_init scripts/check_flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$mode.log 2>&1 \
 	        || failed=1; \

@@ -113,5 +113,5 @@ dsk_top    T10e                            FAIL, 28 passed; failed: record; open
 dsk_lane   R12                             PASS, 29 passed                                      none
 dsk_lane   R12, ``--release``              PASS, 29 passed                                      none
 dsk_top    T11e                            OPEN, 29 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
-dsk_top    T11e, ``--release``             TOPRELEASE                                           TOPRELEASEWHY
+dsk_top    T11e, ``--release``             FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
 =========  ==============================  ===================================================  ==========================================================

@@ -18,6 +18,25 @@ dsk_lane,setup_slack_ns,0.014244
 dsk_lane,synth_cells,51244
 dsk_lane,timed_endpoints,24176
 dsk_lane,wire_length_um,241965
+dsk_lane_eco,bench_cycles,6953
+dsk_lane_eco,bench_latency_t0,49
+dsk_lane_eco,bench_latency_t1,49
+dsk_lane_eco,bench_latency_t2,49
+dsk_lane_eco,bench_latency_t3,49
+dsk_lane_eco,bench_samples_per_cycle,64
+dsk_lane_eco,cell_area_um2,7682.25
+dsk_lane_eco,core_area_um2,14685.7
+dsk_lane_eco,die_area_um2,15003.8
+dsk_lane_eco,excepted_endpoints,120
+dsk_lane_eco,exceptions,14
+dsk_lane_eco,hold_slack_ns,0.005877
+dsk_lane_eco,max_delays_ns,0.8
+dsk_lane_eco,period_ns,0.889
+dsk_lane_eco,power_mw,57.8163
+dsk_lane_eco,setup_slack_ns,0.005281
+dsk_lane_eco,synth_cells,51246
+dsk_lane_eco,timed_endpoints,24190
+dsk_lane_eco,wire_length_um,241965
 dsk_top,bench_cycles,6953
 dsk_top,bench_latency_t0,49
 dsk_top,bench_latency_t1,49

@@ -9,7 +9,8 @@
 # SPEF for every corner, or a folder holding slow.spef and fast.spef.
 # DSK_RAM_HOLD_MARGIN is the hold that paths into the estimator's RAMs
 # keep at FF (ps). DSK_CASE names a Tcl file that is sourced after the SDC,
-# to show a fault.
+# to show a fault. DSK_SDC_DIR is the folder of the top's SDCs, constraints
+# unless given (the ECO's patched copies, for example).
 
 set lanes {u_lane_xi u_lane_xq u_lane_yi u_lane_yq}
 set failures 0
@@ -25,11 +26,15 @@ foreach name {DSK_MODE DSK_TOP_NETLIST DSK_LANE_NETLIST DSK_TOP_PARASITICS DSK_L
     }
 }
 set mode $::env(DSK_MODE)
-set sdc  constraints/dsk_top_$mode.sdc
+set sdc_dir [expr {[info exists ::env(DSK_SDC_DIR)] && $::env(DSK_SDC_DIR) ne "" ? $::env(DSK_SDC_DIR) : "constraints"}]
+set sdc  $sdc_dir/dsk_top_$mode.sdc
 foreach path [list $::env(DSK_TOP_NETLIST) $::env(DSK_LANE_NETLIST) $sdc] {
     if {![file exists $path]} {
         give_up "no file $path"
     }
+}
+if {$sdc_dir ne "constraints"} {
+    puts "INFO  constraints from $sdc"
 }
 
 source [file join [file dirname [info script]] flat_load.tcl]

@@ -114,7 +114,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--instances", required=True, help="sign-off's power/instances.tsv of the top")
     parser.add_argument("--lane-report", required=True, help="the lane's sign-off report.json")
-    parser.add_argument("--config", default="signoff/dsk_top.toml")
+    parser.add_argument("--config", default="signoff/dsk_top.common.toml")
     parser.add_argument("--limits", default="signoff/dsk_top.limits.toml")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -6,7 +6,7 @@
 # Run as: openroad -exit -no_init flow/scripts/pad_sources.tcl with DSK_ODB
 # set. Pads of 16 um sit on a 50 um grid, VDD and VSS alternating, and each
 # feeds every M9 strap of its net along the whole footprint, with a point
-# every 2 um. The lines printed go under [power] in signoff/dsk_top.toml.
+# every 2 um. The lines printed go under [power] in signoff/dsk_top.common.toml.
 
 read_db $::env(DSK_ODB)
 set block [ord::get_db_block]

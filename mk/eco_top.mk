@@ -1,0 +1,72 @@
+# ==========================================================================
+# eco_top.mk
+# Layout ECO of release 1.2 on the routed top, and its checks
+# ==========================================================================
+
+# Included by the Makefile after mk/eco.mk, whose patched copy and
+# synthesis it reads. Release 1.1's repaired top (variant eco) is the
+# start; the ECO writes the variant irq beside the patched synthesis.
+
+TOP_IRQ      = $(ECO_RESULTS)
+TOP_IRQ_LOGS = $(BUILD)/dsk_top/logs/asap7/dsk_top/irq
+
+.PHONY: top-irq-eco top-irq-eco-round top-irq-signoff eco-checks eco-check-case eco-check-top-ir eco-scan-sims
+
+TOP_IRQ_INPUTS = $(TOP_ECO_INPUTS) $(call final_files,$(TOP_ECO)) flow/scripts/top_irq_eco.tcl \
+                 $(ECO_TOP_SDC) $(TOP_IRQ)/1_2_yosys.v
+
+# Only the layout's results are removed before a rebuild, since the
+# patched synthesis shares the variant folder
+TOP_IRQ_OUTPUTS = $(addprefix $(TOP_IRQ)/,6_1_fill.odb 6_1_fill.sdc 6_1_merged.gds eco_nets.txt) \
+                  $(call final_files,$(TOP_IRQ)) $(TOP_IRQ)/6_final.def $(TOP_IRQ)/eco_route_drc.rpt*
+
+top-irq-eco: top-eco eco-synth
+	$(STAMP) --stamp $(TOP_STAMPS)/irq.json --inputs $(TOP_IRQ_INPUTS) \
+	    --variable RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) \
+	    --outputs $(call final_files,$(TOP_IRQ)) \
+	    --clean $(TOP_IRQ_OUTPUTS) $(TOP_IRQ_LOGS) $(BUILD)/dsk_top/reports/asap7/dsk_top/irq \
+	    -- $(MAKE) --no-print-directory top-irq-eco-round
+
+top-irq-eco-round:
+	mkdir -p $(TOP_IRQ) $(TOP_IRQ_LOGS)
+	DSK_ECO_IN=$(TOP_ECO) DSK_ECO_OUT=$(TOP_IRQ) DSK_ECO_SDC=$(ECO_TOP_SDC) \
+	    DSK_ECO_SYNTH=$(TOP_IRQ)/1_2_yosys.v DSK_LANE_VIEWS=$(LANE_VIEWS) DSK_THREADS=$(FLOW_THREADS) \
+	    DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	    openroad -exit -no_init flow/scripts/top_irq_eco.tcl > $(TOP_IRQ_LOGS)/6_0_eco.log 2>&1
+	cp $(TOP_IRQ)/6_1_fill.sdc $(TOP_IRQ)/6_final.sdc
+	$(TOP) FLOW_VARIANT=irq do-6_report do-gds
+
+# ==========================================================================
+# Sign-off of release 1.2
+# ==========================================================================
+
+top-irq-signoff: top-irq-eco lane-signoff
+	signoff run signoff/dsk_top_eco.toml
+
+# The project's checks and scan simulations of release 1.1, run inside the
+# patched copy, so that they read its RTL, benches and constraints, on the
+# ECO'd top and the unchanged lane
+ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(TOP_IRQ) CHECK_LANE_RESULTS=$(LANE_RESULTS) \
+                 CHECK_TOP_SIGNOFF=$(BUILD)/signoff/dsk_top_eco CHECK_LANE_SIGNOFF=$(BUILD)/signoff/dsk_lane_eco \
+                 RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN)
+
+eco-checks: eco-source eco-check-case
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) checks-beside $(ECO_CHECK_VARS)
+
+# The four-state check of the copy must fail when hirq is left unknown
+eco-check-case: eco-source
+	@if DSK_WORK=$(BUILD)/eco/checks/reset_x_case scripts/check_reset_x_eco.sh \
+	        tests/cases/check_reset_x_eco/dsk_ahb_slave.sv > $(BUILD)/eco/reset_x_case.log 2>&1; then \
+	    echo "FAIL  reset_x_eco: passed its bad input"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL  hirq unknown' $(BUILD)/eco/reset_x_case.log \
+	    || { echo "FAIL  reset_x_eco: not failed on hirq, see $(BUILD)/eco/reset_x_case.log"; exit 1; }
+
+eco-check-top-ir: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) check-top-ir $(ECO_CHECK_VARS)
+
+eco-scan-sims: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) scan-sim-lane scan-sim-top scan-sim-cut \
+	    SCAN_TOP_FINAL=$(TOP_IRQ)/6_final.v SCAN_LANE_FINAL=$(LANE_RESULTS)/6_final.v \
+	    SCAN_LANE_FINAL_ODB=$(LANE_RESULTS)/6_final.odb \
+	    SCAN_VIEWS=$(LANE_VIEWS)
