@@ -962,17 +962,18 @@ Write strobe and gate enable           2      3      ``data_valid``, ``data_writ
                                                      ``ahb_reset``, and the stall term of
                                                      ``data_settings`` and ``in_flight``
 Clock gate ``u_irq_gate``              1      1      ``ICGx2`` with SE on the scan enable
-``IRQ_ENABLE`` and its reset           8      8      Four scan flops and four AND gates on
-                                                     ``hwdata[3:0]``
+``IRQ_ENABLE`` and its reset           8      12     Four scan flops, four AND gates on
+                                                     ``hwdata[3:0]`` and four buffers beside
+                                                     the hwdata input buffers
 Read data ``hrdata[3:0]``              8      8      Inserted ahead of the output buffers;
                                                      ``ID`` bits 1 and 0 change from 01 to 10
 Interrupt register and output          7      7      Slip copies ``status[264:261]``,
                                                      ``ahb_reset`` and the ``hresetn`` input, a
                                                      scan flop, an inverter and the port's
                                                      output buffer
-Hold-delay cells                       2      8      Scan and data inputs of the new
+Hold-delay cells                       2      7      Scan and data inputs of the new
                                                      registers and ``data_index[0]`` SI
-Total                                  40     47     ``cells_added`` goal: at most 80
+Total                                  40     50     ``cells_added`` goal: at most 80
 =====================================  =====  =====  ==========================================
 
 The strobe keeps the RTL's stall term, a settings index with a transfer in
@@ -982,7 +983,10 @@ four ``IRQ_ENABLE`` registers different (trial on T11e). The gate is an
 ``ICGx2`` where the wrapper uses an ``ICGx1``, because an ``ICGx1`` gave the
 four clock pins 62.9 ps of slew at TT against the limit of 60 (same trial).
 The hold-delay cells follow from a margin of 30 ps on placement estimates
-(section 10.2).
+(section 10.2). The hwdata buffers keep the input buffers' nets as short
+as in 1.1: in a trial an AND gate 35 um from the ``hwdata[2]`` input
+buffer, an ``HB3xp67``, took that net to 322 ps of slew at SS against the
+limit of 320.
 
 No start cell is removed, resized or moved. The old next-state and read
 nets keep their drivers and gain one load each.

@@ -257,11 +257,17 @@ add_cell ${prefix}_gate_enable NAND2x1_ASAP7_75t_L [list A $not_strobe B $not_re
 add_cell u_ahb/u_irq_gate/u_icg ICGx2_ASAP7_75t_R [list CLK $gate_clk ENA $gate_enable \
     SE $scan_enable GCLK $irq_clk]
 
-# IRQ_ENABLE, with its synchronous reset
+# IRQ_ENABLE, with its synchronous reset. Each hwdata bit is buffered
+# beside its input buffer, an HB3xp67 that already drives the shadows: in
+# a trial an AND gate 35 um away took hwdata[2] to 322 ps of slew at SS,
+# over the limit of 320, and with the gates beside the input buffers the
+# reset net's 14 pins reached 382 ps instead.
 for {set bit 0} {$bit < 4} {incr bit} {
-    set enable_d($bit)  [new_net u_ahb/irq_enable_d$bit]
+    set data($bit)       [new_net u_ahb/irq_hwdata$bit]
+    set enable_d($bit)   [new_net u_ahb/irq_enable_d$bit]
     set not_enable($bit) [new_net u_ahb/irq_not_enable$bit]
-    add_cell ${prefix}_enable_d$bit AND2x2_ASAP7_75t_L [list A $input(hwdata[$bit]) B $not_reset \
+    add_cell ${prefix}_hwdata$bit BUFx2_ASAP7_75t_L [list A $input(hwdata[$bit]) Y $data($bit)]
+    add_cell ${prefix}_enable_d$bit AND2x2_ASAP7_75t_L [list A $data($bit) B $not_reset \
         Y $enable_d($bit)]
     set enable_flop($bit) [add_cell $enable_name($bit) SDFHx1_ASAP7_75t_L [list CLK $irq_clk \
         D $enable_d($bit) SE $scan_enable QN $not_enable($bit)]]
@@ -398,12 +404,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 [find_inst u_ahb/u_irq_gate/u_icg] setLocation [expr {$sum_x / 4}] [expr {$sum_y / 4}]
 
-# The AND gates of IRQ_ENABLE's data go beside the hwdata input buffers,
-# whose HB3xp67 cells already drive the shadows: in a trial a gate 35 um
-# away took hwdata[2] to 322 ps of slew at SS, over the limit of 320
+# The hwdata buffers go beside the input buffers
 for {set bit 0} {$bit < 4} {incr bit} {
     set buffer [[$input(hwdata[$bit]) getFirstOutput] getInst]
-    [find_inst ${prefix}_enable_d$bit] setLocation {*}[$buffer getLocation]
+    [find_inst ${prefix}_hwdata$bit] setLocation {*}[$buffer getLocation]
 }
 global_connect
 
