@@ -57,3 +57,23 @@ dsk_top,synth_cells,21132
 dsk_top,throughput_gsps,71.991
 dsk_top,timed_endpoints,18240
 dsk_top,wire_length_um,145138
+dsk_top_eco,bench_cycles,6953
+dsk_top_eco,bench_latency_t0,49
+dsk_top_eco,bench_latency_t1,49
+dsk_top_eco,bench_latency_t2,49
+dsk_top_eco,bench_latency_t3,49
+dsk_top_eco,bench_samples_per_cycle,64
+dsk_top_eco,cell_area_um2,3644.66
+dsk_top_eco,core_area_um2,78768.3
+dsk_top_eco,die_area_um2,79375.9
+dsk_top_eco,excepted_endpoints,1640
+dsk_top_eco,exceptions,14
+dsk_top_eco,hold_slack_ns,0.00635
+dsk_top_eco,max_delays_ns,0.8
+dsk_top_eco,period_ns,0.889
+dsk_top_eco,power_mw,253.946
+dsk_top_eco,setup_slack_ns,0.007276
+dsk_top_eco,synth_cells,21165
+dsk_top_eco,throughput_gsps,71.991
+dsk_top_eco,timed_endpoints,18264
+dsk_top_eco,wire_length_um,146655

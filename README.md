@@ -181,15 +181,21 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys
 ## Use
 
 The test command is `make ci`. It runs the function checks of both levels
-(design, bench, coverage, mutants), the model's self-test, the lane through global
-placement with its floorplan checks, and early sign-off of both levels.
-`.ci/run` installs what is missing and calls it.
+(design, bench, coverage, mutants), applies the patches of release 1.2 to a
+copy and runs lock, design and bench of its sign-off configuration, the
+model's self-test, the lane through global placement with its floorplan
+checks, and early sign-off of both levels. `.ci/run` installs what is
+missing and calls it.
 
 | Command | What it does |
 |---|---|
 | `make lane-place`, `make top-place` | Synthesis, floorplan, power grid and placement |
 | `make lane-final`, `make top-final` | Clock tree, routing, fill, final report and GDS, run only when the contents of their inputs change |
-| `make signoff` | Both levels to GDS with their sign-off runs, the project's own checks and the shift simulations, independent steps side by side on 12 flow threads; each step's verdict and wall time in `build/steps/summary.txt` |
+| `make signoff` | Release 1.1's databases of both levels, then the ECO of release 1.2 with the sign-off runs of `dsk_lane_eco` and `dsk_top_eco`, the project's own checks and the shift simulations in the patched copy, independent steps side by side on 12 flow threads; each step's verdict and wall time in `build/steps/summary.txt` |
+| `make eco-source`, `make eco-synth` | The copy of the tree with the patches of `eco/` applied (`build/eco/src`), and the top's synthesis of the patched RTL (variant `irq`) |
+| `make top-irq-eco` | The slip interrupt ECO on the routed top of 1.1 (`top_irq_eco.tcl`), with the flow's final report and GDS (variant `irq`) |
+| `make eco-lane-signoff`, `make top-irq-signoff` | Sign-off of release 1.2's lane (duty-cycle constraint, frozen layout) and ECO'd top |
+| `make eco-checks`, `make eco-scan-sims`, `make eco-check-top-ir` | The project's checks and shift simulations run inside the patched copy, on the ECO'd top |
 | `make lane-views` | The lane's LEF and Liberty views for the top |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
 | `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow and capture clock gates, flat timing, flat clocks, converter capture and the top's IR drop |
