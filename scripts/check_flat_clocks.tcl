@@ -88,6 +88,12 @@ if {[catch {read_sdc $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# Insertion counts from the block's port. A source latency in the SDC, such
+# as the one that gives the lane clocks' falling edge the duty cycle of the
+# converter clock, lies outside the block and is left out, and each sink
+# counts from its edge of the ideal waveform.
+set_clock_latency -source 0 [all_clocks]
+
 if {[info exists ::env(DSK_CASE)] && [catch {source $::env(DSK_CASE)} message]} {
     give_up "$::env(DSK_CASE): $message"
 }
