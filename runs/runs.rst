@@ -39,7 +39,14 @@ empty build folder (commit 458c283) that was cut off before the top's
 ``--release`` run and the hand-off. R12, T11 and T11e are the release run
 of release 1.1, one ``make signoff`` and one ``make handoff`` from an
 empty build folder (commit f6944a2, whose flow inputs are 458c283's);
-they repeat R11, T10 and T10e exactly. Timing is setup at SS
+they repeat R11, T10 and T10e exactly. T11i is the slip interrupt ECO of
+release 1.2 on T11e's database, signed off with ``signoff/dsk_top_eco.toml``.
+R13, T12, T12e and T12i are the release run of release 1.2, one ``make
+signoff`` and one ``make handoff`` from an empty build folder, on the files
+of commit 459d11d; T12e is T11e's repair round again, signed off only as the
+ECO's start (its figures are T11e's), and T12i the ECO'd top. R13 is signed
+off with ``signoff/dsk_lane_eco.toml``, under the duty-cycle constraint.
+Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
@@ -83,6 +90,11 @@ T10e dsk_top   458c283  sign-off   +7.1    0       +6.1     0         0         
 R12  dsk_lane  f6944a2  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r11_t10_release.rst``
 T11  dsk_top   f6944a2  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r11_t10_release.rst``
 T11e dsk_top   f6944a2  sign-off   +7.1    0       +6.1     0         0           79,376 (die)  ``r11_t10_release.rst``
+T11i dsk_top   459d11d  sign-off   +7.3    0       +6.4     0         0           79,376 (die)  ``r13_t12_release.rst``
+R13  dsk_lane  459d11d  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r13_t12_release.rst``
+T12  dsk_top   459d11d  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r13_t12_release.rst``
+T12e dsk_top   459d11d  repair     n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r13_t12_release.rst``
+T12i dsk_top   459d11d  sign-off   +7.3    0       +6.4     0         0           79,376 (die)  ``r13_t12_release.rst``
 ===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts
@@ -114,4 +126,9 @@ dsk_lane   R12                             PASS, 29 passed                      
 dsk_lane   R12, ``--release``              PASS, 29 passed                                      none
 dsk_top    T11e                            OPEN, 29 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
 dsk_top    T11e, ``--release``             FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
+dsk_top    T11i (``dsk_top_eco``)          OPEN, 29 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
+dsk_lane   R13 (``dsk_lane_eco``)          LANE_VERDICT                                      none
+dsk_lane   R13, ``--release``              LANE_RELEASE                                      none
+dsk_top    T12i (``dsk_top_eco``)          TOP_VERDICT                                      TOP_WHY
+dsk_top    T12i, ``--release``             TOP_RELEASE                                      TOP_RELEASE_WHY
 =========  ==============================  ===================================================  ==========================================================
