@@ -127,8 +127,8 @@ dsk_lane   R12, ``--release``              PASS, 29 passed                      
 dsk_top    T11e                            OPEN, 29 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
 dsk_top    T11e, ``--release``             FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
 dsk_top    T11i (``dsk_top_eco``)          OPEN, 29 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
-dsk_lane   R13 (``dsk_lane_eco``)          LANE_VERDICT                                      none
-dsk_lane   R13, ``--release``              LANE_RELEASE                                      none
-dsk_top    T12i (``dsk_top_eco``)          TOP_VERDICT                                      TOP_WHY
-dsk_top    T12i, ``--release``             TOP_RELEASE                                      TOP_RELEASE_WHY
+dsk_lane   R13 (``dsk_lane_eco``)          PASS, 30 passed                                      none
+dsk_lane   R13, ``--release``              PASS, 30 passed                                      none
+dsk_top    T12i (``dsk_top_eco``)          OPEN, 30 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
+dsk_top    T12i, ``--release``             not finished at these records                        ir failed, the open ``tool:`` row
 =========  ==============================  ===================================================  ==========================================================

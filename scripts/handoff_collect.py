@@ -162,6 +162,9 @@ def load_report(path, level):
 def judged(report, report_path, pattern, path, checksums):
     """The file must be the one the sign-off run read."""
     keys = [key for key in report["inputs"] if re.search(pattern, key)]
+    # An ECO's run also reads its frozen start, a file of the same kind
+    if len(keys) > 1:
+        keys = [key for key in keys if pathlib.Path(path).absolute().as_posix().endswith("/" + key)]
     if len(keys) != 1:
         raise HandoffError(f"{report_path} lists {len(keys)} inputs like {pattern}, expected one")
     if path not in checksums:
@@ -189,7 +192,7 @@ def check_judged(items, checked, reports):
                checksums)
     for level, report, report_path in (("dsk_lane", lane, lane_report), ("dsk_top", top, top_report)):
         for mode in MODES:
-            judged(report, report_path, rf"^constraints/{level}_{mode}\.sdc$",
+            judged(report, report_path, rf"(^|/)constraints/{level}_{mode}\.sdc$",
                    by_name[f"{level}/{level}_{mode}.sdc"], checksums)
     return checksums
 

@@ -14,65 +14,62 @@ four times by the top `dsk_top`.
 
 ## Status
 
-Release 1.1 is built from commit f6944a2 by the release run R12 (the
-lane) and T11e (the top after its repair round): one `make signoff` and
-one `make handoff` from an empty build folder on a clean checkout beside
-the locked limits, in 1 h 56 min on 12 flow threads. Its records are at
-commit aa64ad6, which changes only `runs/`, this README and
-`signoff/pending` against f6944a2. An earlier invocation of
-the same flow inputs from commit 458c283 (R11, T10 and T10e) gave the
-same figures to the last digit and was cut off before the top's
-`--release` run. The figures below are the release run's
-(`runs/r11_t10_release.rst`).
+Release 1.2 adds a slip interrupt, the output `hirq` and the register
+`IRQ_ENABLE` at 0x01C, and reads `ID` as 0x44534B02 (interface datasheet,
+section 6.4). It is a layout ECO on release 1.1's routed top: 1.1's RTL,
+bench, constraints and flow scripts are unchanged, every change of 1.2 is
+a patch in `eco/` that `make eco-source` applies to a copy, and
+`flow/scripts/top_irq_eco.tcl` adds 50 cells to the routed top without
+moving any (specification, section 10). The lanes do not change. Release
+1.2 also states the duty cycle that the converter clocks must hold, 45% to
+55%, and times both ends in the lane's and the top's constraints.
 
-After aa64ad6, main changes project checks and their bad inputs only;
-no flow or sign-off input reads them. `make check-capture-gate` is new:
-it binds a checker into each lane's write side and kills the lane's
-mutant 107 (specification, section 9.3). `make check-flat-clocks` now
-counts the lanes' regfile write clocks from the clock's falling edge
-(246 sinks a lane clock, same figures on R12 and T11e). `make
-check-cases` had not been run on 1.1's build; on R12 and T11e the Gray
-bus bad input passed, since 1.1's write side already lies at the west
-edge where that input moved a register, so it now moves the register
-beside its synchronizer. Each of its 14 bad inputs then fails as it must
-(`runs/r11_t10_release.rst`, section 9).
+Release 1.2 is built by the release run R13 (the lane), T12 and T12e
+(release 1.1's top and its repair round) and T12i (the ECO'd top): one
+`make signoff` and one `make handoff` from an empty build folder on a
+clean checkout beside the locked limits, in 2 h 36 min on 12 flow threads
+(the ECO stage with its final report and GDS 19 min, the ECO'd top's
+sign-off 27 min). The run started at
+commit a44b15b, and the clone took commits 3f3065b (the ECO script) and
+459d11d (the top's record rows) before the steps that read them, so every
+step ran on the files of 459d11d. Its records are in
+`runs/r13_t12_release.rst`, and the figures below are the release run's.
 
-Release 1.1 changes the capture side of each lane clock (specification,
-section 3.1). The capture gate is cloned into eight gates on the lane's
-clock pin, the write side is placed beside that pin, and the regfile is
-written on the falling edge. This removes most of the hold delay that 1.0
-put on the converter words: 1,823 hold-delay cells against 6,904, and
-5,041 fewer cells in the block. The top's flow also keeps 10 ps of hold
-margin at FF into the estimator's typical-only RAMs (section 6.3).
+The lane `dsk_lane` is **signed off** under the duty-cycle constraint
+(`dsk_lane_eco`: SIGNOFF PASS, R13, with its layout frozen to 1.1's, and
+SIGNOFF PASS with `--release`). The ECO'd top passes every sign-off check
+but `ir` (`dsk_top_eco`: SIGNOFF OPEN, T12i; its `--release` run was
+not finished at these records), including the frozen comparison with 1.1's top, equivalence
+with the resynthesized patched RTL and the ECO's goals (`cells_moved` 0,
+`cells_added` 50 against at most 80). `ir` stays a `tool:` row: sign-off
+reads 3.11% on VSS against 2.5% because its solver joins each lane's pins
+at one terminal on the lane's centre column, and `make eco-check-top-ir`,
+which spreads each lane's current over its supply pins, stands in at
+1.50% on VDD and 1.56% on VSS. The block as a whole is therefore **not signed off**. The
+converter hold-cell bar of release 1.1 stays **missed** (1,823 against
+690, a pending row).
 
-The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R12, and with
-`--release`). The top `dsk_top` passes every sign-off check but `ir`, its
-static drop, which sign-off reads as 3.11% on VSS against 2.5% because
-its solver joins each lane's pins at one terminal on the lane's centre
-column (sign-off 1.6d, tried again on T11e with the same result). That
-item is a `tool:` row in `signoff/pending`, and `make check-top-ir`,
-which spreads each lane's current over its supply pins, stands in for it
-at 1.55%. The top's verdict is SIGNOFF OPEN (T11e), and SIGNOFF FAIL on
-`ir` alone with `--release`, so the block as a whole is **not signed
-off**. The converter hold-cell bar of release 1.1, a tenth
-of 1.0's count, is **missed** (1,823 against 690, a pending row): with a
-gated capture branch the least is about 1,032 (specification, section
-3.1). The RTL is frozen at commit 8d7de65 with one change since, the
-regfile's falling-edge write (specification, section 7).
-
+Release 1.1 is built from commit f6944a2 by R12 and T11e, with records at
+aa64ad6 (`runs/r11_t10_release.rst`); `make` still builds its databases,
+and `signoff/dsk_top.toml` and `signoff/dsk_lane.toml` still sign it off.
 Release 1.0 is built from commit 8c4ef94 by R9 and T8e, and its records
 are at commit 902f7d0 (`runs/r9_t8_release.rst`). It stays buildable from
 that commit. No document relies on a tag.
 
-The table gives the targets against the measured figures, all from the
-release run R12 and T11e of commit f6944a2.
+The table gives the targets against the measured figures. The lane's and
+the top's sign-off figures are those of the release run of 1.2 (R13 and
+T12i); the lane's layout equals R12's, and figures marked 1.1 are R12 and
+T11e's, which the ECO does not touch.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput | 64 samples per core cycle | 64.00 (71.99 GS/s) | sign-off, `test=workload` |
 | Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency` |
-| Setup at SS | slack at least 0 | lane +5.3 ps, top +7.1 ps (func); shift +47.1 and +398.7 ps | sign-off |
-| Hold at SS and FF | slack at least 0 | lane +15.4 and +5.9 ps, top +28.2 and +6.1 ps | sign-off |
+| Setup at SS | slack at least 0 | lane +5.3 ps, top +7.3 ps (func); shift +47.1 and +398.8 ps | sign-off |
+| Hold at SS and FF | slack at least 0 | lane +15.4 and +5.9 ps, top +25.2 and +6.4 ps | sign-off |
+| Lane clock duty cycle | 45% to 55% timed at both ends | lane setup into the regfiles +46.6 ps at SS at 45% (R12's lane alone), lane sign-off passes | sign-off (`dsk_lane_eco`) |
+| ECO | no start cell moved; at most 80 cells added | 0 moved, 50 added, 0 removed or resized, 366 nets rerouted | sign-off `frozen`, goals |
+| `hirq` port budget | 2.0 ns | met within the top's sign-off (setup and hold at SS and FF, both modes) | sign-off |
 | Clock slew | at most 60 ps at TT | lane 58.3 ps, top 36.5 ps | sign-off |
 | Flat timing, both levels | slack at least 0 | setup +5.3 ps, hold +5.0 ps (FF) and +22.6 ps (SS); shift setup +371.9 ps, hold +2.4 ps (FF) | `make check-flat-timing` |
 | Flat hold into typical-only RAMs | at least 10 ps at FF (specification, section 6.3) | +20.1 ps | `make check-flat-timing` |
@@ -84,13 +81,51 @@ release run R12 and T11e of commit f6944a2.
 | Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels` |
 | SLVT share | at most 28% of cells | 1.8% (top 0.4%, lane 2.0%) | `make check-slvt` |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.50% VDD, 1.55% VSS (own check); sign-off 3.11% VSS (`tool:` row) | sign-off, `make check-top-ir` |
-| Power at TT | below 1.0's 255.8 mW | lane 57.8 mW, block 253.9 mW on `test=workload` | sign-off |
-| Cells and area | below 1.0's | block 243,012 cells (-5,041), 34,367.1 um2 (-361.4 um2) | sign-off |
-| Scan shift | every chain flushes | lane 4 chains, 5,944 flops; top 20 chains, 27,645 flops | `make scan-sim-lane`, `make scan-sim-top` |
+| Power at TT | below 1.0's 255.8 mW | lane 57.8 mW, block 253.9 mW on `test=workload` (top +0.004 mW against 1.1) | sign-off |
+| Cells and area | below 1.0's | block 243,062 cells (1.1: 243,012), top cell area +6.3 um2 against 1.1 | sign-off |
+| Scan shift | every chain flushes | lane 4 chains, 5,944 flops; top 20 chains, 27,650 flops, chain 18 439 | `make eco-scan-sims` |
 | Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off |
 | Mutants | 85% of all, 70% in control | lane 100% and 85.0%, top 93.3% and 90.0% | sign-off |
 
 ## Release notes
+
+| Item | State |
+|---|---|
+| Version | 1.2 |
+| Built commit | 459d11d, by the release run R13, T12, T12e and T12i (`make signoff` started at a44b15b; 3f3065b and 459d11d were pulled before the steps that read their files); records in the commit that adds these notes |
+| `dsk_lane` | `dsk_lane_eco`: SIGNOFF PASS, 30 passed (R13), frozen to 1.1's layout; `--release`: SIGNOFF PASS |
+| `dsk_top` | `dsk_top_eco`: SIGNOFF OPEN (not signed off), 30 passed; open: ir (T12i); `--release`: not finished when these records were written; it had failed `ir` (the open `tool:` row, which `--release` fails) and passed every other check it had reached |
+| Hand-off | `make handoff`: 20 views of R13 and T12i, the patched constraints of both levels |
+| Previous | 1.1, built from f6944a2, records at aa64ad6 |
+
+Changes against 1.1: the output `hirq` and the register `IRQ_ENABLE`
+(0x01C), `ID` 0x44534B02, as a layout ECO of 50 cells on 1.1's routed top;
+the lane clock's duty cycle of 45% to 55% timed at both ends in the lane's
+and the top's constraints and in flat timing; `check-flat-clocks` leaves
+source latency out of insertion; the design review's section 6.
+
+Open items of release 1.2: all those of 1.1 below (the `tool:` row of
+`ir`, now also `dsk_top_eco:ir`, the converter hold-cell bar, the thin
+margins, the port buffers, the mutant survivors, the bench's limits and
+the typical-only memory views), and these:
+
+- The ECO's `hclk` register tree: the new gate hangs one level above a
+  register leaf and the interrupt register on that leaf, so every sink
+  below them moved by a few picoseconds; sign-off times them all again.
+- The latency bounds of `hirq` (10 cycles after a slip, 12 after a
+  `COMMIT`) are derived from the synchronizer depths and checked only
+  where the bench can see both ends (`COMMIT` to `hirq`, at most 8 seen).
+- `COMMIT` bit 0 clears before `hirq` falls; firmware waits for `STATUS`.
+- `make eco-checks` in the release run: `check-ram-enable` cannot run
+  on the patched bench (its Verilator build lacks the include folder of
+  the new `irq` run), so the Farrow and capture gate checks and
+  `check-converter` did not run after it on 1.2. All checks before it
+  passed, flat clocks after the source-latency fix of 7da7222.
+- The integration notes' figure tables are brought up to R12, T11e and
+  T11i only where 1.2 changes them (ports, duty cycle, AHB reset); others
+  still give earlier runs' figures.
+- The wrapper `dsk_clock_gate` names an `ICGx1`; the ECO placed an `ICGx2`
+  for `IRQ_ENABLE` for clock slew.
 
 | Item | State |
 |---|---|
@@ -121,7 +156,7 @@ Changes against 1.0:
   setup +150.7 ps (1.0: +32.5 ps); flat hold into the RAMs +20.1 ps (1.0:
   +1.6 ps).
 
-Open items of release 1.1 (those of 1.0 that remain are included):
+Open items of release 1.1 (those of 1.0 that remain are included), which stay open in 1.2:
 
 - The converter hold-cell bar: 1,823 against 690 (pending row
   `converter_hold_cells`). The capture gate's delay, 33.4 ps at FF, with
