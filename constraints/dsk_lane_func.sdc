@@ -9,7 +9,18 @@ set half_period [expr {$period / 2.0}]
 # ---- Clocks ----------------------------------------------------------------
 
 create_clock -name core_clk -period $period [get_ports core_clk]
-create_clock -name lane_clk -period $period [get_ports lane_clk]
+
+# The regfiles write on the fall of the lane clock, whose duty cycle may lie
+# anywhere from 45% to 55%, so both ends are timed. The waveform gives the
+# shortest high phase to the checks that read the early fall (setup into
+# the regfiles, high pulse width). A late source latency on the fall alone
+# gives the shortest low phase to those that read the late fall (hold into
+# the regfiles, low pulse width, setup from the fall).
+set lane_phase [expr {0.45 * $period}]
+create_clock -name lane_clk -period $period -waveform [list 0 $lane_phase] [get_ports lane_clk]
+set_clock_latency -source -fall -early 0 [get_clocks lane_clk]
+set_clock_latency -source -fall -late [expr {$period - 2 * $lane_phase}] [get_clocks lane_clk]
+
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -116,8 +127,8 @@ set_input_delay {*}$core_edge -min 0 $scan_controls
 
 # ---- Lane reset ------------------------------------------------------------
 
-# lane_rst_n is asynchronous: it resets the write side through dsk_reset_sync
-# and reaches the read side through dsk_sync. Its delay counts from the lane
+# lane_rst_n is asynchronous: it resets the write side and the read side
+# through a dsk_reset_sync on each clock. Its delay counts from the lane
 # clock's edge and is bounded alone.
 set_input_delay {*}$lane_edge 0 [get_ports lane_rst_n]
 set_max_delay 800 -ignore_clock_latency -from [get_ports lane_rst_n]

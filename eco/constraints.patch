@@ -1,25 +1,3 @@
---- a/constraints/dsk_lane_func.sdc
-+++ b/constraints/dsk_lane_func.sdc
-@@ -9,7 +9,18 @@
- # ---- Clocks ----------------------------------------------------------------
- 
- create_clock -name core_clk -period $period [get_ports core_clk]
--create_clock -name lane_clk -period $period [get_ports lane_clk]
-+
-+# The regfiles write on the fall of the lane clock, whose duty cycle may lie
-+# anywhere from 45% to 55%, so both ends are timed. The waveform gives the
-+# shortest high phase to the checks that read the early fall (setup into
-+# the regfiles, high pulse width). A late source latency on the fall alone
-+# gives the shortest low phase to those that read the late fall (hold into
-+# the regfiles, low pulse width, setup from the fall).
-+set lane_phase [expr {0.45 * $period}]
-+create_clock -name lane_clk -period $period -waveform [list 0 $lane_phase] [get_ports lane_clk]
-+set_clock_latency -source -fall -early 0 [get_clocks lane_clk]
-+set_clock_latency -source -fall -late [expr {$period - 2 * $lane_phase}] [get_clocks lane_clk]
-+
- set_clock_uncertainty -setup 25 [all_clocks]
- set_clock_uncertainty -hold 8 [all_clocks]
- 
 --- a/constraints/dsk_top_func.sdc
 +++ b/constraints/dsk_top_func.sdc
 @@ -9,9 +9,20 @@

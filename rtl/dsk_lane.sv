@@ -35,6 +35,9 @@ module dsk_lane
     logic [BUFFER_DEPTH-1:0]  marks;
     logic [POINTER_WIDTH-1:0] write_gray;
     logic                     write_seen;
+    logic                     write_running;
+    logic                     reference_taken;
+    logic                     write_live;
 
     logic [POINTER_WIDTH-1:0] read_gray;
     logic [POINTER_WIDTH-1:0] reference;
@@ -46,6 +49,7 @@ module dsk_lane
     logic                     slip;
 
     logic                     read_reset;
+    logic                     reset_held;
     logic                     running;
     logic                     active;
     logic                     realign;
@@ -84,6 +88,7 @@ module dsk_lane
         .write_data    (write_data),
         .marks         (marks),
         .write_gray    (write_gray),
+        .write_running (write_running),
         .seen          (write_seen)
     );
 
@@ -118,45 +123,53 @@ module dsk_lane
     // ----------------------------------------------------------------------
 
     dsk_lane_pointer u_pointer (
-        .core_clk      (core_clk),
-        .core_rst_n    (core_rst_n),
-        .read_reset    (read_reset),
-        .write_gray    (write_gray),
-        .write_seen    (write_seen),
-        .rd_count      (rd_count),
-        .rd_run        (rd_run),
-        .running       (running),
-        .read_gray     (read_gray),
-        .reference     (reference),
-        .occupancy     (occupancy),
-        .run_seen      (run_seen),
-        .in_margin     (in_margin),
-        .seen          (seen),
-        .depth_reached (depth_reached),
-        .slip          (slip)
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .read_reset      (read_reset),
+        .reset_held      (reset_held),
+        .write_gray      (write_gray),
+        .write_seen      (write_seen),
+        .write_running   (write_running),
+        .rd_count        (rd_count),
+        .rd_run          (rd_run),
+        .running         (running),
+        .read_gray       (read_gray),
+        .reference       (reference),
+        .occupancy       (occupancy),
+        .run_seen        (run_seen),
+        .reference_taken (reference_taken),
+        .write_live      (write_live),
+        .in_margin       (in_margin),
+        .seen            (seen),
+        .depth_reached   (depth_reached),
+        .slip            (slip)
     );
 
     dsk_lane_read u_read (
-        .core_clk     (core_clk),
-        .core_rst_n   (core_rst_n),
-        .lane_rst_n   (lane_rst_n),
-        .rd_count     (rd_count),
-        .rd_run       (rd_run),
-        .run_seen     (run_seen),
-        .in_margin    (in_margin),
-        .delay_target (delay_target),
-        .delay_load   (delay_load),
-        .lane_enable  (lane_enable),
-        .marks        (marks),
-        .read_reset   (read_reset),
-        .running      (running),
-        .active       (active),
-        .realign      (realign),
-        .restarting   (restarting),
-        .read_address (read_address),
-        .read_mark    (read_mark),
-        .window_start (window_start),
-        .mu           (mu)
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .lane_rst_n      (lane_rst_n),
+        .test_mode       (test_mode),
+        .rd_count        (rd_count),
+        .rd_run          (rd_run),
+        .run_seen        (run_seen),
+        .reference_taken (reference_taken),
+        .write_live      (write_live),
+        .in_margin       (in_margin),
+        .delay_target    (delay_target),
+        .delay_load      (delay_load),
+        .lane_enable     (lane_enable),
+        .marks           (marks),
+        .read_reset      (read_reset),
+        .reset_held      (reset_held),
+        .running         (running),
+        .active          (active),
+        .realign         (realign),
+        .restarting      (restarting),
+        .read_address    (read_address),
+        .read_mark       (read_mark),
+        .window_start    (window_start),
+        .mu              (mu)
     );
 
     dsk_lane_valid u_valid (

@@ -9,8 +9,10 @@ module dsk_lane_pointer
     input  logic                     core_clk,
     input  logic                     core_rst_n,
     input  logic                     read_reset,
+    input  logic                     reset_held,
     input  logic [POINTER_WIDTH-1:0] write_gray,
     input  logic                     write_seen,
+    input  logic                     write_running,
     input  logic [POINTER_WIDTH-1:0] rd_count,
     input  logic                     rd_run,
     input  logic                     running,
@@ -18,6 +20,8 @@ module dsk_lane_pointer
     output logic [POINTER_WIDTH-1:0] reference,
     output logic [POINTER_WIDTH-1:0] occupancy,
     output logic                     run_seen,
+    output logic                     reference_taken,
+    output logic                     write_live,
     output logic                     in_margin,
     output logic                     seen,
     output logic                     depth_reached,
@@ -28,6 +32,9 @@ module dsk_lane_pointer
     logic [POINTER_WIDTH-1:0] write_count;
     logic [POINTER_WIDTH-1:0] deviation;
     logic [POINTER_WIDTH-1:0] deviation_offset;
+    logic                     seen_raw;
+    logic                     running_seen;
+    logic [1:0]               running_delay;
 
     // ----------------------------------------------------------------------
     // Crossings into the core clock
@@ -44,8 +51,31 @@ module dsk_lane_pointer
     dsk_sync u_seen_sync (
         .clk      (core_clk),
         .async_in (write_seen),
-        .sync_out (seen)
+        .sync_out (seen_raw)
     );
+
+    // Stale copies from before a reset are flushed while the read side is
+    // held in reset
+    assign seen = seen_raw && !reset_held;
+
+    // The write side's run flag is delayed by the occupancy register and one
+    // cycle of synchronizer skew, so that a rejoin is judged on the restarted
+    // write pointer and never on the zero pointer that precedes it.
+    dsk_sync u_running_sync (
+        .clk      (core_clk),
+        .async_in (write_running),
+        .sync_out (running_seen)
+    );
+
+    always_ff @(posedge core_clk) begin
+        if (read_reset) begin
+            running_delay <= '0;
+        end else begin
+            running_delay <= {running_delay[0], running_seen};
+        end
+    end
+
+    assign write_live = running_delay[1];
 
     always_comb begin
         write_count[POINTER_WIDTH-1] = write_gray_seen[POINTER_WIDTH-1];
@@ -59,16 +89,20 @@ module dsk_lane_pointer
     // ----------------------------------------------------------------------
 
     // Only the core reset clears these, so the read count keeps crossing
-    // and the reference survives while the lane restarts.
+    // and the reference survives while the lane restarts. The occupancy
+    // register of the cycle in which rd_run rises was computed before the
+    // read count ran, so the reference is taken one cycle later.
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
-            read_gray <= '0;
-            run_seen  <= 1'b0;
-            reference <= '0;
+            read_gray       <= '0;
+            run_seen        <= 1'b0;
+            reference_taken <= 1'b0;
+            reference       <= '0;
         end else begin
-            read_gray <= rd_count ^ (rd_count >> 1);
-            run_seen  <= rd_run;
-            if (rd_run && !run_seen) begin
+            read_gray       <= rd_count ^ (rd_count >> 1);
+            run_seen        <= rd_run;
+            reference_taken <= run_seen;
+            if (run_seen && !reference_taken) begin
                 reference <= occupancy;
             end
         end

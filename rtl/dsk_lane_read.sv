@@ -9,15 +9,19 @@ module dsk_lane_read
     input  logic                     core_clk,
     input  logic                     core_rst_n,
     input  logic                     lane_rst_n,
+    input  logic                     test_mode,
     input  logic [POINTER_WIDTH-1:0] rd_count,
     input  logic                     rd_run,
     input  logic                     run_seen,
+    input  logic                     reference_taken,
+    input  logic                     write_live,
     input  logic                     in_margin,
     input  logic [DELAY_WIDTH-1:0]   delay_target,
     input  logic                     delay_load,
     input  logic                     lane_enable,
     input  logic [BUFFER_DEPTH-1:0]  marks,
     output logic                     read_reset,
+    output logic                     reset_held,
     output logic                     running,
     output logic                     active,
     output logic                     realign,
@@ -28,7 +32,11 @@ module dsk_lane_read
     output logic [FRACTION_BITS-1:0] mu
 );
 
+    logic                     lane_reset_caught_n;
+    logic [1:0]               lane_reset_delay;
     logic                     lane_reset_seen_n;
+    logic                     reset_cause;
+    logic [2:0]               reset_hold;
     logic [DELAY_WIDTH-1:0]   target;
     logic [COARSE_WIDTH-1:0]  target_coarse;
     logic                     load;
@@ -47,13 +55,39 @@ module dsk_lane_read
     // Read side reset
     // ----------------------------------------------------------------------
 
-    dsk_sync u_lane_reset_sync (
-        .clk      (core_clk),
-        .async_in (lane_rst_n),
-        .sync_out (lane_reset_seen_n)
+    // The synchronizer is asserted at once, so that a lane reset of any
+    // width reaches the read side as it reaches the write side. Two more
+    // stages keep the read side's notice of the reset at two to three
+    // cycles, as the interface defines it.
+    dsk_reset_sync u_lane_reset_sync (
+        .clk         (core_clk),
+        .async_rst_n (lane_rst_n),
+        .test_mode   (test_mode),
+        .rst_n       (lane_reset_caught_n)
     );
 
-    assign read_reset = !core_rst_n || !lane_reset_seen_n;
+    always_ff @(posedge core_clk) begin
+        lane_reset_delay <= {lane_reset_delay[0], lane_reset_caught_n};
+    end
+
+    assign lane_reset_seen_n = lane_reset_delay[1];
+
+    // The read side stays in reset for six cycles after either reset ends.
+    // That covers the write side's clearing at its next lane clock edge and
+    // the two-flop crossing back, so no core-side copy of the write pointer
+    // or of its seen flag from before the reset is used afterwards.
+    assign reset_cause = !core_rst_n || !lane_reset_seen_n;
+
+    always_ff @(posedge core_clk) begin
+        if (reset_cause) begin
+            reset_hold <= 3'd6;
+        end else if (reset_hold != '0) begin
+            reset_hold <= reset_hold - 1'b1;
+        end
+    end
+
+    assign reset_held = reset_hold != '0;
+    assign read_reset = reset_cause || reset_held;
 
     // ----------------------------------------------------------------------
     // Target
@@ -84,9 +118,10 @@ module dsk_lane_read
     // Run state
     // ----------------------------------------------------------------------
 
-    // After a lane restart the read side rejoins only once the occupancy
-    // is back within the elastic margin of the reference.
-    assign running_next = rd_run && run_seen && (running || in_margin);
+    // After a lane restart the read side rejoins only once the restarted
+    // write side is seen and the occupancy is back within the elastic margin
+    // of the reference.
+    assign running_next = rd_run && reference_taken && write_live && (running || in_margin);
     assign active_next  = running_next && lane_enable;
     assign realign_next = active_next && (!active || load || leaves_range);
 

@@ -21,6 +21,7 @@ module dsk_lane_write
     output logic [WORD_WIDTH-1:0]    write_data,
     output logic [BUFFER_DEPTH-1:0]  marks,
     output logic [POINTER_WIDTH-1:0] write_gray,
+    output logic                     write_running,
     output logic                     seen
 );
 
@@ -156,6 +157,7 @@ module dsk_lane_write
     // ----------------------------------------------------------------------
 
     assign write_enable  = running;
+    assign write_running = running;
     assign write_address = pointer[ADDRESS_WIDTH-1:0];
     assign write_data    = capture_data;
 

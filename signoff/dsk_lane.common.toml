@@ -92,7 +92,7 @@ reason = "the start event is a level held until reset, taken on lane_clk through
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pointer.read_gray", "u_pointer.reference", "u_write.pointer[6]", "u_write.seen", "u_write.write_gray"]
+from   = ["u_pointer.read_gray", "u_pointer.reference", "u_write.pointer[6]", "u_write.seen", "u_write.running", "u_write.write_gray"]
 reason = "Gray pointers and single flags pass dsk_sync; the reference is static once taken, and pointer[6] is the write pointer's Gray MSB merged with its binary MSB"
 
 [[crossing]]
@@ -105,9 +105,9 @@ reason = "the write side's reset is asserted at once and released through dsk_re
 [[crossing]]
 scheme = "reset"
 from   = ["lane_rst_n"]
-to     = ["u_read.u_lane_reset_sync.meta"]
+to     = ["u_read.u_lane_reset_sync.held", "u_read.u_lane_reset_sync.meta"]
 modes  = ["func"]
-reason = "the lane reset reaches the read side through dsk_sync, on a core_clk edge"
+reason = "the read side's lane reset is asserted at once and released through dsk_reset_sync on core_clk"
 
 [[crossing]]
 scheme = "other"
