@@ -21,6 +21,10 @@ LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_lane/config.mk WORK_HOME=$(BUILD
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dsk_top/config.mk WORK_HOME=$(BUILD)/dsk_top \
        DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN)
 
+# The top is laid out from the patched copy of mk/eco.mk, which adds the
+# slip interrupt to the shared RTL, with that copy's functional SDC
+TOP_PATCHED = DSK_SOURCES='$(ECO_TOP_SOURCES)' SDC_FILE=$(ECO_TOP_SDC) DSK_TOP_SDC=$(ECO_TOP_SDC)
+
 # The top frees the HB delay cells of the *xp* group: each converter bit
 # needs about 150 ps of hold delay ahead of its lane at SS.
 TOP_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* INVxp*_ASAP7* \
@@ -38,7 +42,7 @@ TOP_RESULTS  = $(BUILD)/dsk_top/results/asap7/dsk_top/base
 TOP_ECO      = $(BUILD)/dsk_top/results/asap7/dsk_top/eco
 CHECK_TOP_RESULTS   ?= $(TOP_ECO)
 SCAN_TOP_FINAL      ?= $(TOP_ECO)/6_final.v
-HANDOFF_TOP_RESULTS ?= $(BUILD)/dsk_top/results/asap7/dsk_top/irq
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO)
 CI_RESULTS   = $(BUILD)/dsk_lane/results/asap7/dsk_lane/ci
 TOP_CI_SYNTH = $(BUILD)/dsk_top/results/asap7/dsk_top/ci/1_2_yosys.v
 LANE_VIEWS   = $(BUILD)/dsk_lane/views
@@ -169,31 +173,31 @@ clean-lane:
 # Top
 # ==========================================================================
 
-top-synth: lane-views
-	$(TOP) synth
+top-synth: lane-views eco-source
+	$(TOP) $(TOP_PATCHED) synth
 
 top-floorplan: top-synth
-	$(TOP) floorplan
+	$(TOP) $(TOP_PATCHED) floorplan
 
 top-place: top-floorplan
-	$(TOP) place
+	$(TOP) $(TOP_PATCHED) place
 
 .PHONY: top-cts top-route top-final top-eco top-signoff
 
 top-cts: top-place
-	$(TOP) cts
+	$(TOP) $(TOP_PATCHED) cts
 
 top-route: top-cts
-	$(TOP) route
+	$(TOP) $(TOP_PATCHED) route
 
 # Routed, filled, reported and streamed with the lane's GDS, on the stamp
 # and clean start of the lane. The stage targets above keep ORFS's date
 # rules and serve partial trial runs.
-top-final: lane-views
+top-final: lane-views eco-source
 	$(STAMP) --stamp $(TOP_STAMPS)/final.json --inputs $(TOP_FLOW_INPUTS) \
 	    --variable RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) \
 	    --outputs $(call final_files,$(TOP_RESULTS)) --clean $(call flow_folders,dsk_top) \
-	    -- $(TOP) finish
+	    -- $(TOP) $(TOP_PATCHED) finish
 
 top: top-final
 
@@ -210,16 +214,16 @@ top-eco: top-final
 top-eco-round:
 	rm -rf $(call eco_folders,dsk_top)
 	mkdir -p $(TOP_ECO) $(BUILD)/dsk_top/logs/asap7/dsk_top/eco
-	DSK_ECO_IN=$(TOP_RESULTS) DSK_ECO_OUT=$(TOP_ECO) DSK_LANE_VIEWS=$(LANE_VIEWS) \
+	DSK_ECO_IN=$(TOP_RESULTS) DSK_ECO_OUT=$(TOP_ECO) DSK_LANE_VIEWS=$(LANE_VIEWS) DSK_TOP_SDC=$(ECO_TOP_SDC) \
 	    DSK_THREADS=$(FLOW_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	    DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) openroad -exit -no_init flow/scripts/top_eco.tcl > $(BUILD)/dsk_top/logs/asap7/dsk_top/eco/6_0_eco.log 2>&1
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/1_2_yosys.v
-	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP) $(TOP_PATCHED) FLOW_VARIANT=eco do-6_report do-gds
 
 # The levels check reads the lane's own sign-off run
 top-signoff: lane-signoff top-eco
-	signoff run signoff/dsk_top.toml
+	signoff run signoff/dsk_top_irq.toml
 
 clean-top:
 	rm -rf $(BUILD)/dsk_top
@@ -300,7 +304,7 @@ ci:
 	signoff run signoff/dsk_lane.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_FLAGS)
 	signoff run signoff/dsk_top.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_FLAGS)
 	$(MAKE) eco-source
-	signoff run signoff/dsk_top_eco.toml --only lock,design,bench $(SIGNOFF_FLAGS)
+	signoff run signoff/dsk_top_irq.toml --only lock,design,bench $(SIGNOFF_FLAGS)
 	python3 -m model.selftest
 	$(MAKE) ci-flow
 	signoff run signoff/dsk_lane.toml --early $(CI_RESULTS)/3_3_place_gp.odb

@@ -1,11 +1,13 @@
 # ==========================================================================
 # eco_top.mk
-# Layout ECO of release 1.2 on the routed top, and its checks
+# Release 1.2's top ECO, and the checks of the patched copy
 # ==========================================================================
 
 # Included by the Makefile after mk/eco.mk, whose patched copy and
-# synthesis it reads. Release 1.1's repaired top (variant eco) is the
-# start; the ECO writes the variant irq beside the patched synthesis.
+# synthesis it reads. top-irq-eco and top-irq-signoff are release 1.2's
+# slip interrupt ECO on release 1.1's repaired top, which wrote the variant
+# irq. They run at commit 46963ee; since the top is laid out from the
+# patched copy, make signoff and CI no longer call them.
 
 TOP_IRQ      = $(ECO_RESULTS)
 TOP_IRQ_LOGS = $(BUILD)/dsk_top/logs/asap7/dsk_top/irq
@@ -36,18 +38,18 @@ top-irq-eco-round:
 	cp $(TOP_IRQ)/6_1_fill.sdc $(TOP_IRQ)/6_final.sdc
 	$(TOP) FLOW_VARIANT=irq do-6_report do-gds
 
-# ==========================================================================
-# Sign-off of release 1.2
-# ==========================================================================
-
 top-irq-signoff: top-irq-eco lane-signoff
 	signoff run signoff/dsk_top_eco.toml
 
-# The project's checks and scan simulations of release 1.1, run inside the
-# patched copy, so that they read its RTL, benches and constraints, on the
-# ECO'd top and the unchanged lane
-ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(TOP_IRQ) CHECK_LANE_RESULTS=$(LANE_RESULTS) \
-                 CHECK_TOP_SIGNOFF=$(BUILD)/signoff/dsk_top_eco CHECK_LANE_SIGNOFF=$(BUILD)/signoff/dsk_lane_eco \
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# The project's checks and scan simulations, run inside the patched copy,
+# so that they read its RTL, benches and constraints, on the repaired top
+# and the lane
+ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(TOP_ECO) CHECK_LANE_RESULTS=$(LANE_RESULTS) \
+                 CHECK_TOP_SIGNOFF=$(BUILD)/signoff/dsk_top_irq CHECK_LANE_SIGNOFF=$(BUILD)/signoff/dsk_lane \
                  RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN)
 
 eco-checks: eco-source eco-check-case
@@ -67,6 +69,6 @@ eco-check-top-ir: eco-source
 
 eco-scan-sims: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) scan-sim-lane scan-sim-top scan-sim-cut \
-	    SCAN_TOP_FINAL=$(TOP_IRQ)/6_final.v SCAN_LANE_FINAL=$(LANE_RESULTS)/6_final.v \
+	    SCAN_TOP_FINAL=$(TOP_ECO)/6_final.v SCAN_LANE_FINAL=$(LANE_RESULTS)/6_final.v \
 	    SCAN_LANE_FINAL_ODB=$(LANE_RESULTS)/6_final.odb \
 	    SCAN_VIEWS=$(LANE_VIEWS)

@@ -6,17 +6,16 @@
 # Included by the Makefile, after make signoff. Every input can be given on
 # the command line, for example HANDOFF_LANE_RESULTS=.../base_r3.
 
-# Release 1.2: the lane of 1.1 signed off under the duty-cycle constraint,
-# the top after the slip interrupt ECO (variant irq), and the patched
-# constraints of both. Release 1.1's views come from HANDOFF_TOP_RESULTS
-# =.../eco, HANDOFF_*_SIGNOFF=.../dsk_lane and .../dsk_top and
-# HANDOFF_CONSTRAINTS=constraints.
+# The lane from the shared RTL, the top from the patched copy with the
+# slip interrupt (variant eco, after its repair round), and the constraints
+# of that copy. Views of release 1.2, laid out by an ECO, come from commit
+# 46963ee.
 HANDOFF_DIR          ?= $(CURDIR)/build/handoff
 HANDOFF_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base
 HANDOFF_LANE_VIEWS   ?= $(CURDIR)/build/dsk_lane/views
-HANDOFF_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/dsk_lane_eco
-HANDOFF_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/irq
-HANDOFF_TOP_SIGNOFF  ?= $(CURDIR)/build/signoff/dsk_top_eco
+HANDOFF_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/dsk_lane
+HANDOFF_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/eco
+HANDOFF_TOP_SIGNOFF  ?= $(CURDIR)/build/signoff/dsk_top_irq
 HANDOFF_CONSTRAINTS  ?= $(CURDIR)/build/eco/src/constraints
 HANDOFF_CASES        ?= $(CURDIR)/build/checks/cases/handoff
 

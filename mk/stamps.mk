@@ -48,7 +48,8 @@ TOP_FLOW_SCRIPTS = top_outline top_pins top_macros top_pdn top_clock_tree top_cl
                    hold_mend synth
 TOP_FLOW_INPUTS  = $(call config_sources,flow/dsk_top/config.mk) flow/dsk_top/config.mk \
                    $(patsubst %,flow/scripts/%.tcl,$(TOP_FLOW_SCRIPTS)) 'constraints/dsk_top_*.sdc' \
-                   $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.gds
+                   $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.gds \
+                   $(ECO_TOP_SOURCES) $(ECO_TOP_SDC)
 
 # The repair round reads the routed top, the views and the SDC; the final
 # report and GDS that follow it take the top's config and scripts

@@ -10,7 +10,9 @@
 # file that is sourced after the SDC, to show a fault.
 
 set lanes         {u_lane_xi u_lane_xq u_lane_yi u_lane_yq}
-set clocks        {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3}
+# hclk has the skew bound alone, the insertion cap is the fast clocks'
+set clocks        {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 hclk}
+set capped        {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3}
 set max_insertion 595.0
 set max_skew      100.0
 set failures      0
@@ -163,7 +165,7 @@ foreach clock $clocks {
         puts [format "      %-10s %-6s %6d %12.1f %12.1f %10.1f  %s" $clock $corner [dict size $pins] \
             $earliest $latest $skew [lindex $sorted end-1]]
         set corner_failed 0
-        if {$latest > $max_insertion} {
+        if {$clock in $capped && $latest > $max_insertion} {
             puts [format "FAIL  insertion %s %s %.1f ps over %.0f ps at %s" $clock $corner $latest \
                 $max_insertion [lindex $sorted end-1]]
             set corner_failed 1

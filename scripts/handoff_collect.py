@@ -152,7 +152,7 @@ def source_commit(path):
 
 def load_report(path, level):
     report = json.loads(pathlib.Path(path).read_text())
-    if report.get("name") not in (level, level + "_eco"):
+    if report.get("name") not in (level, level + "_eco", level + "_irq"):
         raise HandoffError(f"{path} is the report of {report.get('name')}, not of {level}")
     if report.get("verdict") in ("PARTIAL", "ERROR") or report.get("not_run"):
         raise HandoffError(f"{path}: verdict {report.get('verdict')}, a whole sign-off run is needed")

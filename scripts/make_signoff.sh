@@ -6,22 +6,18 @@
 
 # Called by make signoff from the project's root, with MAKE, BUILD,
 # LANE_SIGNOFF_JOBS, TOP_SIGNOFF_JOBS and SIGNOFF_FLAGS in the environment.
-# Release 1.2 is release 1.1's layout with the slip interrupt added by a
-# layout ECO on the routed top, so 1.1's databases are built as before and
-# the ECO, its sign-off and the project's checks follow. Independent
-# steps run side by side:
+# The lane is built from the shared RTL, the top from the patched copy of
+# make eco-source, which adds the slip interrupt. Independent steps run
+# side by side:
 #
 #   lane-flow, lane-views
-#   eco-synth, lane-signoff      | top-flow, top-eco, top-irq-eco
+#   lane-signoff                 | top-flow, top-eco
 #   top-signoff, top-ir          | checks | scan-sims
 #
-# lane-signoff is the lane's under the duty-cycle constraint of 1.2
-# (signoff/dsk_lane_eco.toml), top-signoff that of the ECO'd top
-# (signoff/dsk_top_eco.toml); the checks and scan simulations run inside
-# the patched copy, on the ECO'd top. Each step writes its log, exit
-# status and wall time under $BUILD/steps; the summary lists every step
-# with its verdict, and the script fails if any step failed or could not
-# run.
+# The checks and scan simulations run inside the patched copy. Each step
+# writes its log, exit status and wall time under $BUILD/steps; the summary
+# lists every step with its verdict, and the script fails if any step
+# failed or could not run.
 
 steps=$BUILD/steps
 rm -rf "$steps"
@@ -49,36 +45,18 @@ skipped() {
 }
 
 lane_signoff() {
-    signoff run signoff/dsk_lane_eco.toml -j "$LANE_SIGNOFF_JOBS" $SIGNOFF_FLAGS
+    signoff run signoff/dsk_lane.toml -j "$LANE_SIGNOFF_JOBS" $SIGNOFF_FLAGS
 }
 
 top_signoff() {
-    signoff run signoff/dsk_top_eco.toml -j "$TOP_SIGNOFF_JOBS" $SIGNOFF_FLAGS
-}
-
-lane_branch() {
-    if step eco-synth $MAKE --no-print-directory eco-synth; then
-        step lane-signoff lane_signoff
-    else
-        skipped lane-signoff "the patched copy or its synthesis failed"
-    fi
+    signoff run signoff/dsk_top_irq.toml -j "$TOP_SIGNOFF_JOBS" $SIGNOFF_FLAGS
 }
 
 top_branch() {
-    if step top-flow $MAKE --no-print-directory top-final &&
-       step top-eco $MAKE --no-print-directory top-eco; then
-        # The ECO waits for the patched synthesis of the lane branch
-        while [ ! -f "$steps/eco-synth.rc" ] && kill -0 $lane 2> /dev/null; do
-            sleep 10
-        done
-        if [ "$(cat "$steps/eco-synth.rc" 2> /dev/null)" = 0 ]; then
-            step top-irq-eco $MAKE --no-print-directory top-irq-eco
-        else
-            skipped top-irq-eco "the patched copy or its synthesis failed"
-        fi
+    if step top-flow $MAKE --no-print-directory top-final; then
+        step top-eco $MAKE --no-print-directory top-eco
     else
-        [ -f "$steps/top-eco.rc" ] || skipped top-eco "the top's flow failed"
-        skipped top-irq-eco "the top's flow or repair round failed"
+        skipped top-eco "the top's flow failed"
     fi
 }
 
@@ -88,16 +66,16 @@ top_signoff_branch() {
     step top-ir $MAKE --no-print-directory eco-check-top-ir
 }
 
-STEPS="lane-flow lane-views eco-synth lane-signoff top-flow top-eco top-irq-eco top-signoff top-ir checks scan-sims"
+STEPS="lane-flow lane-views lane-signoff top-flow top-eco top-signoff top-ir checks scan-sims"
 
 begin=$(date +%s)
 if step lane-flow $MAKE --no-print-directory lane-final &&
    step lane-views $MAKE --no-print-directory lane-views; then
-    lane_branch &
+    step lane-signoff lane_signoff &
     lane=$!
     top_branch
     wait $lane
-    if [ "$(cat "$steps/top-irq-eco.rc")" = 0 ]; then
+    if [ "$(cat "$steps/top-eco.rc")" = 0 ]; then
         top_signoff_branch &
         top=$!
         step checks $MAKE --no-print-directory eco-checks &
@@ -107,12 +85,12 @@ if step lane-flow $MAKE --no-print-directory lane-final &&
         wait $checks
     else
         for name in top-signoff top-ir checks scan-sims; do
-            skipped $name "the top's flow, repair round or ECO failed"
+            skipped $name "the top's flow or repair round failed"
         done
     fi
 else
     [ -f "$steps/lane-views.rc" ] || skipped lane-views "the lane's flow failed"
-    for name in eco-synth lane-signoff top-flow top-eco top-irq-eco top-signoff top-ir checks scan-sims; do
+    for name in lane-signoff top-flow top-eco top-signoff top-ir checks scan-sims; do
         skipped $name "the lane's flow or views failed"
     done
 fi

@@ -6,8 +6,9 @@
 include = ["signoff/dsk_top.limits.toml", "signoff/dsk_top.common.toml"]
 design  = "designs/dsk_top.json"
 
-# The top is signed off after its repair round on the routed database
-# (make top-eco), which writes the variant eco
+# The shared RTL with the locked testbench, for the function checks and
+# early sign-off. The layout below is built from the patched copy with the
+# slip interrupt, so its layout checks belong to signoff/dsk_top_irq.toml.
 [vars]
 stage   = "6_final"
 variant = "eco"

@@ -45,7 +45,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 set ::env(DSK_SCAN_FREE) 1
 set ::env(DSK_LANE_VIEWS) $views
-read_sdc constraints/dsk_top_func.sdc
+read_sdc $::env(DSK_TOP_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final.spef

@@ -46,7 +46,7 @@ spread_pins {core_rst_n core_clk} east M6 [expr {[lindex $ram_y 1] + $ram_height
 # ---- North: AHB and scan ---------------------------------------------------
 
 set ahb [concat hclk hresetn hsel [bus_bits haddr 0 11] [bus_bits htrans 0 1] hwrite \
-    [bus_bits hsize 0 2] [bus_bits hwdata 0 31] hready hreadyout [bus_bits hrdata 0 31] hresp]
+    [bus_bits hsize 0 2] [bus_bits hwdata 0 31] hready hreadyout [bus_bits hrdata 0 31] hresp hirq]
 spread_pins $ahb north M5 [expr {$die_width - 90.0}] [expr {$die_width - 20.0}]
 
 # XI's scan inputs, scan_en and test_mode sit above XI's own scan pins, and
