@@ -255,13 +255,25 @@ Elastic margin       4            Phase wander, plus and minus
 ===================  ===========  ============================================================
 
 The core side measures the occupancy as the synchronized write pointer minus
-the read count, and takes its value at each rise of ``rd_run`` as the
-reference. The read side starts one cycle later. The slip flag is raised
-only while the read side runs, so a lane that waits to rejoin after a
-restart does not set it. The depth report is held until a read-side reset,
-because the write count wraps at 128. The slip flag is set while the occupancy differs from the
-reference by more than 4 words. The reference is held in a register that
-only the core reset clears.
+the read count, registered. The reference is the occupancy of the cycle
+after ``rd_run`` rises, which is the first one computed on the running read
+count, and the read side starts one cycle after that, two cycles after
+``rd_run``. The slip flag is set while the occupancy differs from the
+reference by more than 4 words, so it is first set at 5 words either way,
+and only while the read side runs. The depth report is held until a
+read-side reset, because the write count wraps at 128. The reference is
+held in a register that only the core reset clears.
+
+Resets at the crossing. Each side takes every reset that reaches the lane:
+the write side through a ``dsk_reset_sync`` on the lane clock, the read
+side through a ``dsk_reset_sync`` on ``core_clk`` for ``lane_rst_n`` and
+directly for the lane's ``core_rst_n``. Both synchronizers assert at once,
+so a pulse of any width resets both sides. The read side sees a lane reset
+two to three cycles after it falls, and stays in reset for six cycles after
+either reset ends. That covers the write side's clearing at its next lane
+clock edge and the two-flop crossing back, so no core-side copy of the
+write pointer or of the write side's seen flag from before the reset is
+used afterwards, and the lane reports no input seen in those cycles.
 
 Lane restart. When a lane is reset alone, its write side comes out of reset,
 waits four lane cycles for the synchronized read count to settle, and then
@@ -269,7 +281,11 @@ loads its write pointer with that read count plus the reference occupancy
 plus 5 words. The 5 words cover the read count's age at the write side and
 the write pointer's age at the core side, about 2.5 cycles each. The write
 count then maps arrival time to the buffer address as before the reset,
-within two words.
+within two words. The write side's run flag crosses to ``core_clk`` and,
+delayed by two cycles so that the restarted pointer has reached the
+occupancy register, allows the read side to rejoin. The read side then
+rejoins once the occupancy lies within the margin of the reference, and a
+lane that waits to rejoin does not set its slip flag.
 
 4.3 Delay control
 -----------------

@@ -59,7 +59,7 @@
      assign legal    = mapped && hsize == 3'b010 && haddr[1:0] == 2'b00 && (writable || !hwrite);
  
      always_ff @(posedge hclk) begin
-@@ -320,6 +326,36 @@
+@@ -336,6 +342,36 @@
      end
  
      // ----------------------------------------------------------------------
@@ -96,7 +96,7 @@
      // Read data
      // ----------------------------------------------------------------------
  
-@@ -369,6 +405,9 @@
+@@ -385,6 +421,9 @@
                  hrdata[11:8]  = shadow.snapshot_wait;
                  hrdata[21:16] = shadow.span;
              end

@@ -38,6 +38,7 @@ CHECK_QUIET := grep -v -E '^(\[WARNING STA-1212\]|Warning (1111|1140|1212)|OpenR
 
 .PHONY: checks check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing
 .PHONY: check-flat-clocks check-ram-enable check-farrow-gate check-capture-gate check-top-ir check-converter
+.PHONY: check-settings-cdc
 .PHONY: check-cases
 
 checks: checks-beside check-top-ir
@@ -46,7 +47,8 @@ checks: checks-beside check-top-ir
 # beside it
 .PHONY: checks-beside
 checks-beside: check-gray-bus check-latency check-slvt check-channels check-reset-x check-flat-timing \
-               check-flat-clocks check-ram-enable check-farrow-gate check-capture-gate check-converter
+               check-flat-clocks check-ram-enable check-farrow-gate check-capture-gate check-converter \
+               check-settings-cdc
 
 # ==========================================================================
 # Checks
@@ -98,6 +100,12 @@ check-farrow-gate:
 # Each lane's capture clock gate open in reset and closed until the start
 check-capture-gate:
 	DSK_WORK=$(CHECKS_BUILD)/capture_gate/rtl scripts/check_capture_gate.sh
+
+# The core keeps its settings from an AHB reset until the transfer after
+# it, with every hclk-to-core bit of the settings crossing skewed within
+# its 800 ps bound
+check-settings-cdc:
+	DSK_WORK=$(CHECKS_BUILD)/settings_cdc/rtl scripts/check_settings_cdc.sh
 
 # Every mode runs, and the target fails if any of them does
 check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
@@ -175,6 +183,8 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@grep -q 'capture clock gate open before the start' $(CHECKS_BUILD)/capture_gate/case/delays.log \
 	    || { echo "FAIL  capture_gate: its bad input broke no rule before the start"; exit 1; }
 	@echo "PASS  capture_gate: $$(grep -m 1 'capture clock gate open before the start' $(CHECKS_BUILD)/capture_gate/case/delays.log)"
+	$(call expect_fail,settings_cdc,^FAIL  settings_cdc: .*the core took the settings during the AHB reset,\
+	    DSK_WORK=$(CHECKS_BUILD)/settings_cdc/case scripts/check_settings_cdc.sh tests/cases/check_settings_cdc)
 	$(call expect_fail,latency,^FAIL  latency XI,\
 	    python3 scripts/check_latency.py --override tests/cases/check_latency --work $(CHECKS_BUILD)/latency/case)
 	$(call expect_fail,top_ir,^FAIL  ir VDD,\
@@ -211,6 +221,11 @@ check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	    sta -exit -no_init scripts/check_flat_clocks.tcl)
 	$(call expect_fail,flat_clocks_inverted,^FAIL  skew lane_clk3 .* to u_lane_yq/u_ram_a/u_regfile/wclk,\
 	    DSK_CASE=tests/cases/check_flat_clocks/late_regfile_wclk.tcl \
+	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
+	    sta -exit -no_init scripts/check_flat_clocks.tcl)
+	$(call expect_fail,flat_clocks_hclk,^FAIL  skew hclk ,\
+	    DSK_CASE=tests/cases/check_flat_clocks/late_hclk.tcl \
 	    DSK_TOP_NETLIST=$(CHECK_TOP_NETLIST) DSK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	    DSK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) DSK_LANE_PARASITICS=$(CHECK_LANE_PARASITICS) \
 	    sta -exit -no_init scripts/check_flat_clocks.tcl)

@@ -160,24 +160,30 @@ module dsk_ahb_slave
     // Data phase and response
     // ----------------------------------------------------------------------
 
+    // No ERROR starts on the edge that samples hresetn low, because the
+    // slave is in reset from that edge and must answer with hreadyout high.
     always_ff @(posedge hclk) begin
         if (ahb_reset) begin
             error_first  <= 1'b0;
             error_second <= 1'b0;
         end else begin
-            error_first  <= selected && !legal;
+            error_first  <= selected && !legal && hresetn;
             error_second <= error_first;
         end
     end
 
     // A settings or COMMIT write waits while a transfer is in flight, so
-    // that the shadows hold still until the core has taken them.
-    assign stall          = data_valid && data_write && (data_settings || data_index == REG_COMMIT) && in_flight;
+    // that the shadows hold still until the core has taken them. The cycle
+    // of start counts as in flight, because the toggle and a write in that
+    // cycle would land on the same edge.
+    assign stall          = data_valid && data_write && (data_settings || data_index == REG_COMMIT) && (in_flight || start);
     assign write_now      = data_valid && data_write && !stall;
     assign settings_write = write_now && data_settings;
     assign commit_write   = write_now && data_index == REG_COMMIT && hwdata[0];
 
-    assign hreadyout = !error_first && !stall;
+    // data_valid and in_flight clear one edge after ahb_reset rises, so
+    // hreadyout is forced high for that cycle
+    assign hreadyout = ahb_reset || !(error_first || stall);
     assign hresp     = error_first || error_second;
 
     // ----------------------------------------------------------------------
@@ -190,25 +196,35 @@ module dsk_ahb_slave
     // The core asks for a transfer after its own reset. Its request falls in
     // the cycle of the acknowledge, so a short guard keeps a finished
     // transfer from being repeated while the request is still seen high.
-    assign start = settled && !in_flight && (owed || (core_request_seen && guard == '0));
+    assign start = settled && !ahb_reset && !in_flight && (owed || (core_request_seen && guard == '0));
 
     always_ff @(posedge hclk) begin
         acknowledge_last <= acknowledge_seen;
     end
 
+    // The flag and the toggle pass separate synchronizers, so they never
+    // change on the same edge. The toggle returns to 0 one edge after the
+    // flag rises, and an hclk cycle is longer than the 800 ps bound plus a
+    // core_clk cycle, so the core sees the flag first.
+    always_ff @(posedge hclk) begin
+        if (ahb_reset_flag) begin
+            settings_request <= 1'b0;
+        end else if (start) begin
+            settings_request <= !settings_request;
+        end
+    end
+
     always_ff @(posedge hclk) begin
         if (ahb_reset) begin
-            settings_request <= 1'b0;
-            in_flight        <= 1'b0;
-            owed             <= 1'b1;
-            guard            <= '0;
-            commit_count     <= '0;
+            in_flight    <= 1'b0;
+            owed         <= 1'b1;
+            guard        <= '0;
+            commit_count <= '0;
         end else begin
             if (start) begin
-                settings_request <= !settings_request;
-                in_flight        <= 1'b1;
+                in_flight <= 1'b1;
             end else if (completed) begin
-                in_flight        <= 1'b0;
+                in_flight <= 1'b0;
             end
 
             owed <= (owed || commit_write) && !start;

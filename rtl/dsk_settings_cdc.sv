@@ -32,6 +32,8 @@ module dsk_settings_cdc
     logic [DELAY_WIDTH-1:0] base_next;
     logic [LANES-1:0]       override_differs;
 
+    // The slave changes the flag and the toggle at least one hclk cycle
+    // apart, so that the two bits are seen in the order they were sent
     dsk_sync #(
         .WIDTH (2)
     ) u_hclk_sync (

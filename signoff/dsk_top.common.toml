@@ -24,6 +24,26 @@ names  = ["htrans[0]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "
           "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]"]
 reason = "no register has a field in hwdata[30:22], and a zero-wait slave treats SEQ as NONSEQ and BUSY as IDLE, so htrans[0] is not needed"
 
+# ---- Benches ---------------------------------------------------------------
+
+# Back-to-back settings writes behind a COMMIT and the first cycle of the
+# AHB reset, with a pipelined master that the main bench does not have
+
+[[extra_bench]]
+top      = "dsk_top_ahb_tb"
+files    = ["tb/dsk_tb_pkg.sv", "tb/dsk_tb_adc.sv", "tb/dsk_tb_ahb.sv", "tb/dsk_top_ahb_tb.sv"]
+plusargs = ["+test=commit_commit", "+test=commit_late", "+test=commit_base", "+test=commit_clear",
+            "+test=reset_held", "+test=reset_error"]
+
+# Core reset of one sampled edge, lane reset pulses shorter than a core
+# cycle, lane restarts at every read count, and the elastic margin
+
+[[extra_bench]]
+top      = "dsk_top_crossing_tb"
+files    = ["tb/dsk_tb_pkg.sv", "tb/dsk_tb_adc.sv", "tb/dsk_tb_check.sv", "tb/dsk_tb_tap.sv", "tb/dsk_tb_ahb.sv",
+            "tb/dsk_top_crossing_tb.sv"]
+plusargs = ["+test=core_edge", "+test=lane_pulse", "+test=restart_slip", "+test=slip_margin"]
+
 # ---- Macros ----------------------------------------------------------------
 
 [[macro]]
