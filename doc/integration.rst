@@ -288,8 +288,10 @@ The chip brings the block up as follows.
 4. Offer converter words. Once every enabled lane has seen
    ``adc<t>_valid`` high, one common start event goes to all four lanes,
    and once every enabled lane holds 8 words, the common read count starts.
-   The first valid output words follow within 40 ``core_clk`` cycles
-   (Interface Datasheet, section 5.1).
+   The first valid output words follow within c + 38 ``core_clk`` cycles
+   of the edge at which the last enabled lane takes its first valid
+   converter word, c being the coarse delay (Interface Datasheet, sections
+   3.3 and 5.1).
 
 The reset values enable the block and all four lanes (``CONTROL`` =
 0x000000F1) and the estimator, so the block aligns without any AHB access.
@@ -309,17 +311,20 @@ Reset              Effect
                    is discarded. One settings transfer follows the release, so the core runs
                    on the values that AHB reads back.
 ``lane_rst_n<t>``  Lane t's write side stops, and its read side stops within three
-                   ``core_clk`` cycles with ``out_valid[t]`` low. The common read count keeps
-                   running. After the release the write side takes its write count from the
+                   ``core_clk`` cycles. ``out_valid[t]`` is low from the fifth ``core_clk``
+                   edge after the assertion. A pulse of any width has the full effect. The
+                   common read count keeps running. After the release the write side takes its write count from the
                    read count it sees, so that arrival time maps to the same buffer address
                    as in the other lanes within two words. The first word written is the one
-                   taken at the 7th ``lane_clk<t>`` edge after the release. The lane then
+                   taken at the 7th ``lane_clk<t>`` edge after the release, or the 8th where
+                   the release meets an edge. The lane then
                    realigns and the estimator goes into acquisition. Other lanes are not
                    affected.
 ``hresetn``        The AHB shadows and the ``hclk`` status copies take their reset values,
                    and one settings transfer follows the release. The core keeps running on
-                   its values until then. ``hirq`` is low from the first edge that samples
-                   ``hresetn`` low, and ``IRQ_ENABLE`` is 0 from the next (release 1.2).
+                   its values until then. ``hreadyout`` is high and ``hirq`` low from the
+                   first edge that samples ``hresetn`` low, and ``IRQ_ENABLE`` is 0 from the
+                   next.
 =================  ==========================================================================
 
 No port accepts a transfer while the logic behind it is in reset.

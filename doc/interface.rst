@@ -284,6 +284,14 @@ The target of tributary t is T_0 + C_t, where T_0 is XI's delay
 (``BASE_DELAY``, or ``OVERRIDE_0`` where enabled), clamped to the delay
 range. C_0 is always 0.
 
+A pass starts 3 cycles after the beat that completes its snapshot when the
+estimator is idle and not waiting. From the cycle in which it starts to
+read the snapshot, its result reaches C_t after 1,184 ``core_clk`` cycles
+in a tracking pass and after 527 + 526s - 2s^2 cycles in an acquisition
+pass of span s (18,367 at s = 40, 25,727 at s = 63). The delay targets take
+it two cycles later, and ``CORRECTION_t`` and ``LAG_t`` within the 9
+``hclk`` cycles of section 6.2.
+
 4.4 Estimator sequence
 ----------------------
 
@@ -299,8 +307,8 @@ pass (P = S), and the estimator then acts on it in the same pass. Each later
 pass updates the profile and acts. An acquisition pass that takes any step
 is followed by tracking; one that finds every lag 0 goes straight to
 tracking. A tributary under override keeps its correction unchanged while
-the override is on. On release, I_t is set to the override delay that was
-in force until then, minus T_0, and p_t to 0, so that the target does not
+the override is on. On release, I_t is set to the override delay as
+written, not clamped, minus T_0, and p_t to 0, so that the target does not
 move.
 
 5 Start, resets and clocks
@@ -315,8 +323,11 @@ four lanes through equal pipelines, and every lane starts writing at buffer
 address 0 on the edge at which the event arrives in its lane clock domain.
 When every enabled lane's write count, as seen on ``core_clk``, has reached
 the start depth of 8 words, the common read count starts, and the lanes
-realign to their targets. The first valid output words follow within 40
-``core_clk`` cycles.
+realign to their targets. The first valid output words follow within
+c + 38 ``core_clk`` cycles of the edge at which the last enabled lane takes
+its first valid converter word, c being the coarse delay of section 3.3.
+For c of 3 or more they follow at c + 35 cycles, because a start reads c
+words that were never written before its window fills.
 
 5.2 Resets
 ----------
@@ -340,20 +351,33 @@ Core reset             Every ``core_clk`` register and every lane's buffer
                        back. Status counters clear. The start of section 5.1
                        follows.
 Lane reset of lane t   Lane t's write side stops and its read side stops
-                       within three ``core_clk`` cycles, with
-                       ``out_valid[t]`` low from then on. The common read
-                       count keeps running. When ``lane_rst_n<t>`` rises,
+                       within three ``core_clk`` cycles, and
+                       ``out_valid[t]`` is low from the fifth ``core_clk``
+                       edge after the assertion. A pulse of any width has
+                       the full effect. The common read count keeps
+                       running. When ``lane_rst_n<t>`` rises,
                        the write side restarts with its write count set from
                        the read count it sees, so that arrival time maps to
                        the same buffer address as in the other lanes within
                        two words. The first word written is the one taken
-                       at the 7th lane clock edge after the release. The
-                       lane then realigns, and the estimator goes into
-                       acquisition. Other lanes are not affected.
+                       at the 7th lane clock edge after the release, or
+                       the 8th where the release meets an edge. The read
+                       side rejoins once the restarted write count is seen
+                       on ``core_clk``. The lane then realigns, and the
+                       estimator goes into acquisition. Other lanes are
+                       not affected.
 AHB reset              The AHB shadows and the ``hclk`` status copies take
                        their reset values, and when the reset ends exactly
                        one transfer of the shadows to the core follows. The
-                       core keeps running on its values until then.
+                       core keeps running on its values until then. The
+                       transfer starts at the 16th ``hclk`` edge after the
+                       edge at which ``hresetn`` is first sampled high. A
+                       settings write or ``COMMIT`` whose data phase ends
+                       before that edge is carried by it, and a later one
+                       waits for it as in section 6.1. ``hreadyout`` is
+                       high from the first edge at which ``hresetn`` is
+                       sampled low, and no ERROR response starts at that
+                       edge.
                        ``hirq`` is low from the first edge at which
                        ``hresetn`` is sampled low, ``IRQ_ENABLE`` is 0 from
                        the next edge, and after the reset ``hirq`` stays low
@@ -407,7 +431,9 @@ taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an edge. Reads
 have no wait state. Writes have no wait state, except a write to a settings
 register while a settings transfer is in flight, whose data phase is
 extended until the transfer has ended, so that the shadows are stable while
-they cross. An ERROR response (two cycles, ``hreadyout`` low in the first)
+they cross. A transfer is in flight from the cycle in which it starts, so a
+settings write or ``COMMIT`` whose data phase follows a ``COMMIT``'s without
+an idle cycle waits too. An ERROR response (two cycles, ``hreadyout`` low in the first)
 is given for an address that is not in the map, a write to a read-only
 register, a size other than 32 bits, and an address that is not word
 aligned. A transfer that gets ERROR changes nothing.
@@ -419,9 +445,14 @@ Settings registers are written to shadows on ``hclk``. A write of 1 to
 ``COMMIT`` bit 0 starts a transfer. The core then takes every shadow in one
 ``core_clk`` cycle, and ``COMMIT`` bit 0 reads 1 until the core's
 acknowledge has returned. A second ``COMMIT`` while a transfer is in flight
-waits like any settings write. Status registers are copies on ``hclk`` that
-the core refreshes continuously through a second handshake, each a set of
-values from one ``core_clk`` cycle.
+waits like any settings write, so two ``COMMIT`` writes give two transfers.
+The transfer starts at the ``hclk`` edge after the one that ends the
+``COMMIT``'s data phase, and the core takes the shadows at the third
+``core_clk`` edge after the request reaches it, 5.8 to 7.5 ns after the
+data phase ends. Status registers are copies on ``hclk`` that the core
+refreshes continuously through a second handshake, each a set of values from
+one ``core_clk`` cycle. A status change reaches the ``hclk`` copies within 9
+``hclk`` cycles.
 
 6.3 Register map
 ----------------
@@ -436,7 +467,8 @@ Offset  Name              Type  Reset         Fields
 0x000   ``ID``            RO    0x44534B02    Block identifier (0x44534B01 in releases 1.0 and 1.1)
 0x004   ``CONTROL``       S     0x000000F1    [0] enable, [7:4] lane_enable (bit 4 + t)
 0x008   ``COMMIT``        RW    0x00000000    [0] write 1: transfer, read: in flight; [31:16] transfers
-                                              completed since the AHB reset
+                                              completed since the AHB reset, the transfers that follow
+                                              each reset included
 0x00C   ``CLEAR``         S     0x00000000    [3:0] clear slip flag t, [4] clear counters. Applied once,
                                               then cleared by the transfer
 0x010   ``BASE_DELAY``    S     0x00006000    [15:0] XI's delay
@@ -446,20 +478,25 @@ Offset  Name              Type  Reset         Fields
 0x01C   ``IRQ_ENABLE``    RW    0x00000000    [3:0] bit t enables the slip flag of tributary t on
                                               ``hirq``. Takes effect at once, without a commit
 0x020   ``OVERRIDE_0``    S     0x00000000    [15:0] delay, [31] enable; 0x024, 0x028, 0x02C for t = 1 to 3
-0x040   ``STATUS``        RO    0x00000000    [3:0] lane t running, [7:4] slip flag t (sticky), [8] read
-                                              count running, [10:9] estimator state
-0x044   ``SNAPSHOTS``     RO    0x00000000    [15:0] snapshots taken, [23:16] framing errors
+0x040   ``STATUS``        RO    0x00000000    [3:0] read side of lane t running, also while its
+                                              ``lane_enable`` is 0, when its slip flag also follows its
+                                              occupancy; [7:4] slip flag t (sticky), [8] read count
+                                              running, [10:9] estimator state
+0x044   ``SNAPSHOTS``     RO    0x00000000    [15:0] complete snapshots received, those discarded
+                                              included; a snapshot with a framing error counts only in
+                                              [23:16] framing errors
 0x050   ``LANE_0``        RO    0x00000000    [15:0] target in force, [23:16] realignments, [29:24]
                                               occupancy; 0x054, 0x058, 0x05C for t = 1 to 3
 0x060   ``CORRECTION_0``  RO    0x00000000    [17:0] C_t; 0x064, 0x068, 0x06C for t = 1 to 3
-0x070   ``LAG_0``         RO    0x00000000    [7:0] last L*_t, [28:16] last eps_t; 0x074 to 0x07C
+0x070   ``LAG_0``         RO    0x00000000    [7:0] last L*_t, [28:16] last eps_t, written by every pass,
+                                              also while tributary t is under override; 0x074 to 0x07C
 ======  ================  ====  ============  ==========================================================
 
 The estimator state reads 0 disabled, 1 acquisition, 2 waiting (while
 snapshots are discarded) and 3 tracking. A span below 40 acts as 40. Counters saturate. Reading a
 settings register returns its shadow. ``CONTROL.enable`` low stops the read
 count and clears every ``out_valid`` bit; setting it again starts the block
-as in section 5.1. Unused bits of ``IRQ_ENABLE`` read 0 and ignore writes.
+as in section 5.1. Unused bits of every register read 0 and ignore writes.
 
 6.4 Slip interrupt
 ------------------
@@ -496,8 +533,9 @@ GHz and ``hclk`` at 250 MHz, a flag set in the core reaches the copy within
 a write of the flag's bit to ``CLEAR`` and a ``COMMIT``, ``hirq`` falls at
 most 12 ``hclk`` cycles after the data phase of the ``COMMIT`` ends, unless
 the lane is still outside the margin (section 8). ``COMMIT`` bit 0 reads 0
-before that, from about the 4th cycle, because the core acknowledges the
-transfer before the cleared flag has crossed back. Firmware that must see
+before that, after the 4th ``hclk`` edge that follows the end of the data
+phase, or the 5th where the crossings take their longest, because the core
+acknowledges the transfer before the cleared flag has crossed back. Firmware that must see
 ``hirq`` low before it returns from its handler waits for the flag to read
 0 in ``STATUS``, or for ``hirq`` to fall.
 
@@ -541,24 +579,49 @@ margin. The other bits are levels.
 
 Two requests can meet on one register, delay, counter or pass. The table
 gives the outcome of each such case and the testbench run that shows it
-(``+test=`` of the top-level testbench). Transfers and resets come first,
-then the tap link, the estimator and the lanes.
+(``+test=`` of the top-level testbench, or of its AHB or crossing bench
+where named). A case marked none is shown by no run. Transfers and resets
+come first, then the tap link, the estimator and the lanes.
 
-===============================================  ======================================================  =============
+===============================================  ======================================================  ========================
 Case                                             Outcome                                                 Run
-===============================================  ======================================================  =============
+===============================================  ======================================================  ========================
 Settings write during a transfer                 The write waits until the transfer has ended            ``ahb``
 ``COMMIT`` during a transfer                     Waits, then starts a second transfer                    ``ahb``
 Pulse field written as its transfer ends         A write to ``CLEAR`` or ``ESTIMATOR`` waits for the     ``edges``
                                                  acknowledge, which clears the pulse fields, and lands
                                                  after it. Its bits are applied once, by the next
                                                  transfer
+Settings write or ``COMMIT`` right behind a      Waits until the transfer has ended, also with no idle   AHB bench
+``COMMIT``                                       cycle between the two. Two ``COMMIT`` writes give two   ``commit_commit``,
+                                                 transfers                                               ``commit_base``,
+                                                                                                         ``commit_clear``
+``COMMIT`` taken as a held ``COMMIT`` ends       Held in turn, then starts its own transfer              AHB bench
+                                                                                                         ``commit_late``
+``COMMIT`` of gains, T_0 or an override as a     Decided by the edge at which the core takes the         none
+pass ends                                        transfer (section 6.2). Taken before the pass applies
+                                                 its result, it acts as during the pass (rows below),
+                                                 taken later as after it. Within the take window either
+                                                 may occur
 Write to a read-only register                    ERROR, and nothing changes                              ``ahb``
 AHB reset during a transfer                      The transfer completes in the core or not at all. The   ``edges``
                                                  transfer after the reset brings the core to the
                                                  shadows' reset values
 Core reset during a transfer                     The core takes its reset values, then the shadows by    ``edges``
                                                  the transfer of section 5.2
+AHB reset as a write is held or an ERROR begins  ``hreadyout`` is high from the first edge that samples  AHB bench
+                                                 ``hresetn`` low, and no ERROR starts at that edge       ``reset_held``,
+                                                                                                         ``reset_error``
+AHB reset while a pass runs                      The pass runs to its end and applies its result. The    none
+                                                 core keeps its settings until the transfer after the
+                                                 reset
+Core reset of one sampled edge                   A full restart from the start depth of section 5.1      crossing bench
+                                                                                                         ``core_edge``
+``CONTROL.enable`` cleared while a pass runs     The pass runs to its end and applies its result.        none
+                                                 Setting the enable again starts the block as in
+                                                 section 5.1, and the estimator acquires after its wait
+``CONTROL.enable`` cleared and ``lane_enable``   Lane t counts one realignment                           none
+t set by one ``COMMIT``
 Beat as ``core_rst_n`` is first sampled low      Taken, and discarded with its snapshot                  ``edges``
 Beat waiting as ``core_rst_n`` first reads high  Not taken. ``tap_ready`` stays low until the start of   ``edges``
                                                  section 5.1, and the snapshot is then taken whole
@@ -566,26 +629,51 @@ Beat as ``hresetn`` falls or rises               Taken. The AHB reset does not r
 Snapshot RAM, link and pass                      Never in one cycle, because the link is stopped while   ``taplink``
                                                  the pass reads the snapshot. The profile RAM is used
                                                  by the pass alone
-Override set during a pass                       The pass leaves that tributary's correction as it       ``collide``
-                                                 was, and the lane realigns to the override
+Override set during a pass                       The pass leaves that tributary's correction as it was,  ``collide``
+                                                 and the lane realigns to the override
 Override released during a pass                  The release sets I_t as in section 4.4, and the pass    ``collide``
                                                  then adds its update to it
-Override set while the loop slews that delay     The realignment to the override wins and ends the       ``collide``
-                                                 slew
+Override set while the loop slews that delay     The realignment to the override wins and ends the slew  ``collide``
 Override released with a change of T_0           I_t takes the override delay less the new T_0, so the   ``collide``
                                                  target does not move
-``LOOP_GAIN`` change during a tracking pass      The pass uses the gains in force when it loads them     ``collide``
-                                                 at its end. kp is loaded 8 cycles before ki, so a
-                                                 change that lands between the two gives one pass
-                                                 with the old kp and the new ki
+Change of T_0 during a pass                      The pass ends and applies its result, and the           none
+                                                 estimator then waits as after a step
+``ESTIMATOR.wait`` changed while the estimator   The wait in progress keeps its count, and the new       none
+waits                                            value applies from the next step
+Snapshot whose first or last beat meets a step   It counts toward the wait if the step reaches the       none
+or the end of a pass                             estimator before the 2nd ``core_clk`` edge after the
+                                                 one that takes its first beat, and no step reaches it
+                                                 from then until the snapshot is discarded, at the 3rd
+                                                 edge after its last beat or at the end of a pass that
+                                                 runs then. A committed step reaches the estimator 3
+                                                 edges after the core takes the transfer, and a lane
+                                                 restart from the 4th edge after ``lane_rst_n<t>``
+                                                 falls until the lane rejoins. A pass's own acquisition
+                                                 step reaches it as the pass ends. Within the take
+                                                 window of a committed step either outcome may occur
+Snapshot completed while ``CONTROL.enable`` is   Counted, and passed by the estimator as at any other    none
+low                                              time
+``LOOP_GAIN`` change during a tracking pass      The pass uses the gains in force when it loads them at  ``collide``
+                                                 its end. kp is loaded 8 cycles before ki, so a change
+                                                 that lands between the two gives one pass with the old
+                                                 kp and the new ki
 ``ESTIMATOR.acquire`` during a pass              The pass ends as it began. The next pass acquires,      ``collide``
                                                  without a wait
 Estimator disabled during a pass                 The pass ends with no result                            ``collide``
 Lane restart during a pass                       The pass ends and applies its result, to the            ``collide``
-                                                 restarting lane too. The estimator then acquires
-                                                 after its wait (section 4.4)
+                                                 restarting lane too. The estimator then acquires after
+                                                 its wait (section 4.4)
 Snapshot completed while a lane restarts         Counted and discarded. ``tap_ready`` rises again        ``collide``
                                                  within 8 cycles
+Lane reset while a snapshot waits to be read     The snapshot is discarded and does not count toward     none
+                                                 the wait
+Lane reset shorter than a ``core_clk`` cycle     The full effect of a lane reset: the lane restarts,     crossing bench
+                                                 realigns once and the estimator acquires                ``lane_pulse``
+Lane released at any read count                  Rejoins within two words of the other lanes, and sets   crossing bench
+                                                 no slip flag                                            ``restart_slip``
+Resets of two lanes that overlap                 Each lane restarts as if alone and counts one           none
+                                                 realignment. The estimator's wait begins when the
+                                                 later lane rejoins
 Fine range left while slewing                    Realignment to the target                               ``delays``
 Counters cleared with a realignment              When one transfer clears the counters and causes a      ``edges``
                                                  realignment, the counters clear first and the
@@ -595,4 +683,4 @@ Slip flag cleared while its lane slips           The flag stays set while the la
                                                  margin
 ``IRQ_ENABLE`` written as a flag changes         ``hirq`` takes both one cycle later                     ``irq``
 ``IRQ_ENABLE`` written during a transfer         Not held. The write takes effect at once                ``irq``
-===============================================  ======================================================  =============
+===============================================  ======================================================  ========================

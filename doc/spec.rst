@@ -435,9 +435,11 @@ word of four magnitudes. Profile RAM holds P the same way. A pass first
 reads each snapshot word and the matching profile word and writes the
 updated profile word, two cycles per tap, then releases the link. It then
 correlates from the profile RAM alone, reading address i and i + L in turn,
-so that each multiply-accumulate step takes two cycles. An acquisition pass
-of span 48 takes about 97 x 128 x 2 = 24,800 cycles (22 us), and a tracking
-pass about 3 x 128 x 2 cycles. Products are 16 x 16 bits in a pipelined
+so that each multiply-accumulate step takes two cycles. From the cycle in
+which a pass starts to read its snapshot, its result reaches the
+corrections after 527 + 526s - 2s^2 cycles in an acquisition pass of span
+s (21,167 cycles, 18.8 us, at s = 48) and after 1,184 cycles in a tracking
+pass, and the delay targets two cycles later. Products are 16 x 16 bits in a pipelined
 multiplier for each of XQ, YI and YQ, and sums are 40 bits. The division of
 the tracking error is a serial divider of 13 steps.
 
@@ -455,11 +457,12 @@ from the shadows follows, so neither side depends on the toggle's parity.
   side answers with one transfer.
 * AHB reset. A reset flag, held four cycles past the reset, travels with
   the request toggle. While it is high the core follows the toggle without
-  taking the shadows. The ``hclk`` side starts one transfer 15 cycles after
-  its reset, and a ``COMMIT`` in that window merges into it.
+  taking the shadows. The ``hclk`` side starts one transfer at the 16th
+  ``hclk`` edge after the edge at which ``hresetn`` is first sampled high,
+  and a ``COMMIT`` in that window merges into it.
 
 Status registers read 0 while the core is in reset. A status change reaches
-the ``hclk`` copies within about 8 ``hclk`` cycles. ``CONTROL.enable`` low
+the ``hclk`` copies within 9 ``hclk`` cycles. ``CONTROL.enable`` low
 holds every lane's ``core_rst_n`` low, so that setting it again restarts
 the lanes as after a core reset. A lane realignment within 7 cycles after a
 ``delay_load`` to that lane is taken as the answer to the load, not as a
