@@ -33,6 +33,8 @@ mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("desi
     || fail "designs/dsk_top.json not read"
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("designs/dsk_top.json"))["bench"]["files"]))') \
     || fail "bench files not read"
+mapfile -t includes < <(python3 -c 'import json; [print("-I" + folder) for folder in json.load(open("designs/dsk_top.json"))["bench"]["inc"]]') \
+    || fail "bench include folders not read"
 if [ -n "$override" ]; then
     for index in "${!rtl[@]}"; do
         file=$(basename "${rtl[$index]}")
@@ -48,7 +50,7 @@ mkdir -p "$work"
 # ---- Build -----------------------------------------------------------------
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    --top-module dsk_top_tb -Mdir "$work/obj" -o "dsk_$name" \
+    --top-module dsk_top_tb -Mdir "$work/obj" -o "dsk_$name" "${includes[@]}" \
     "$icg" rtl/model/*.sv "${rtl[@]}" "${bench[@]}" "$checker" > "$work/build.log" 2>&1 \
     || fail "verilator build, see $work/build.log"
 
