@@ -92,8 +92,8 @@ reason = "the start event is a level held until reset, taken on lane_clk through
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pointer.read_gray", "u_pointer.reference", "u_write.pointer[6]", "u_write.seen", "u_write.running", "u_write.write_gray"]
-reason = "Gray pointers and single flags pass dsk_sync; the reference is static once taken, and pointer[6] is the write pointer's Gray MSB merged with its binary MSB"
+from   = ["u_pointer.read_gray", "u_pointer.reference", "u_write.pointer[6]", "u_write.seen", "u_write.write_enable", "u_write.write_gray"]
+reason = "Gray pointers and single flags pass dsk_sync; the reference is static once taken, pointer[6] is the write pointer's Gray MSB merged with its binary MSB, and write_enable is the write side's run flag under the name of the port it drives"
 
 [[crossing]]
 scheme = "reset"

@@ -577,6 +577,58 @@ dict for {leaf_name sinks} $leaves {
             $leaf_name [llength $sinks] $offset [[$pin getInst] getName] [expr {$now - $before}]]
     }
 }
+
+# ---- Outlying registers ----------------------------------------------------
+
+# A register that its own loads pull away from the rest of its leaf gets a
+# long wire on a leaf whose mean is right: the read count's Gray register
+# beside the write side's synchronizer, or the read side's reset
+# synchronizer beside the lane reset pin, which broke the clock slew limit
+# and the port skew in run R14. A register more than 50 um from its leaf's
+# driver, or whose own arrival is off its clock's mean by more than the
+# window above, is hung alone by a matched chain.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} {
+        continue
+    }
+    if {[$inst getName] in $::capture_registers} {
+        continue
+    }
+    set pin    [$inst findITerm CLK]
+    set leaf   [$pin getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        continue
+    }
+    set chain [clock_chain $leaf]
+    set top   [lindex $chain end]
+    set gate  [net_driver $top]
+    set port_net $top
+    if {$gate ne ""} {
+        set port_net [lindex [clock_chain [[[$gate getInst] findITerm CLK] getNet]] end]
+    }
+    if {![dict exists $means [$port_net getName]]} {
+        continue
+    }
+    set mean   [dict get $means [$port_net getName]]
+    set window [expr {[dict exists $port_registers [$inst getName]] ? 25 : 40}]
+    lassign [centre [$pin getBBox]] pin_x pin_y
+    lassign [centre [$driver getBBox]] driver_x driver_y
+    set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+    set before [arrival_ps $pin]
+    if {$distance <= 50 && abs($before - $mean) <= $window} {
+        continue
+    }
+    if {![llength [chain_sources [ungated_nets $top] $pin $mean]]} {
+        continue
+    }
+    $pin disconnect
+    remove_unloaded $leaf
+    lassign [hang_matched $pin $top $mean] source stages now
+    utl::info FLW 209 [format "Register %s %.0f um from its leaf driver, %.1f ps from the mean, moved by %.1f ps" \
+        [$inst getName] $distance [expr {$before - $mean}] [expr {$now - $before}]]
+}
 global_connect
 estimate_parasitics -placement
 
