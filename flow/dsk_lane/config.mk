@@ -48,6 +48,7 @@ export ABC_CLOCK_PERIOD_IN_PS  = 889
 
 export DSK_UTILIZATION     = 54
 export DSK_LANE_HEIGHT     = 65
+export DSK_LANE_WIDTH      = 230.58
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/lane_outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/lane_pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl

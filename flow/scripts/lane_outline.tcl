@@ -48,11 +48,21 @@ set core_width  [expr {$sites * $site_width}]
 
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# The outline was fixed at RTL freeze, and the top's die and the locked die
+# area follow from it, so a later RTL change keeps that width and only its
+# utilization moves.
+if {[info exists ::env(DSK_LANE_WIDTH)]} {
+    puts [format "Lane outline: %.3f um wide from the synthesized area, %.3f um as frozen" \
+        $die_width $::env(DSK_LANE_WIDTH)]
+    set die_width  $::env(DSK_LANE_WIDTH)
+    set core_width [expr {$die_width - 2 * $margin}]
+}
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
 puts [format "Lane outline: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, taps %.1f um2" \
     $cell_area $scan_growth $macro_area $tap_area]
-puts [format "Lane outline: die %.3f x %.3f um at %d%% utilization" \
-    $die_width $die_height $::env(DSK_UTILIZATION)]
+puts [format "Lane outline: die %.3f x %.3f um at %.1f%% utilization" $die_width $die_height \
+    [expr {100.0 * ($cell_area + $scan_growth + $macro_area + $tap_area) / ($core_width * $core_height)}]]
