@@ -944,140 +944,35 @@ a failing test; each is work for a later release.
   bench run; their gates are checked closed before the start and while
   the lane restarts, but not after a ``CONTROL`` disable.
 
-10 Release 1.2: slip interrupt ECO
-==================================
+10 Slip interrupt and the patched copy
+======================================
 
-Release 1.2 adds the slip interrupt ``hirq`` and its register
-``IRQ_ENABLE`` (interface datasheet, section 6.4) as a functional ECO on
-release 1.1's routed top, the database of run T11e after its repair round.
-The lane partition, its netlist and its layout do not change. Release 1.1
-stays buildable from its own sources: every RTL, testbench and constraint
-change of 1.2 is a patch in ``eco/``, and ``make eco-source`` applies the
-patches to a copy of the tree in ``build/eco/src``, in the order RTL,
-constraints, testbench. ``make eco-synth`` synthesizes the patched top with
-the top's own synthesis, and that netlist is the reference of the ECO's
-equivalence check.
+The slip interrupt ``hirq`` and its register ``IRQ_ENABLE`` (interface
+datasheet, section 6.4) are RTL of the AHB slave and the top that lives in
+a patch, ``eco/rtl.patch``, over the shared RTL, with its constraints and
+testbench changes in ``eco/constraints.patch`` and ``eco/bench.patch``.
+The shared RTL and the locked testbench stay as they are, so the locked
+testbench runs unchanged on the shared RTL (configuration
+``signoff/dsk_top.toml``). ``make eco-source`` applies the patches, in the
+order RTL, constraints, testbench, to a copy of the tree in
+``build/eco/src``.
 
-10.1 Logic
-----------
-
-All new logic belongs to the AHB slave ``u_ahb``. The ECO script
-(``flow/scripts/top_irq_eco.tcl``) builds it gate by gate on the routed
-database, from the slave's register outputs and the AHB input buffers. The
-scan flop has only an inverted output, so the script takes each register
-from its QN net. The table lists the cells of the plan and those that the
-ECO placed (run T11i).
-
-=====================================  =====  =====  ==========================================
-Function                               Plan   Built  Built from
-=====================================  =====  =====  ==========================================
-Address phase at 0x01C                 5      5      ``haddr``, ``hsize``, ``htrans[1]``,
-                                                     ``hsel``, ``hready``
-``data_valid`` and ``error_first``     3      3      Their old next-state nets, so that 0x01C
-                                                     is legal and every other address is as
-                                                     before
-``data_index`` equal to 7 and to 0     4      4      Inverted register outputs
-Write strobe and gate enable           2      3      ``data_valid``, ``data_write``,
-                                                     ``ahb_reset``, and the stall term of
-                                                     ``data_settings`` and ``in_flight``
-Clock gate ``u_irq_gate``              1      1      ``ICGx2`` with SE on the scan enable
-``IRQ_ENABLE`` and its reset           8      12     Four scan flops, four AND gates on
-                                                     ``hwdata[3:0]`` and four buffers beside
-                                                     the hwdata input buffers
-Read data ``hrdata[3:0]``              8      8      Inserted ahead of the output buffers;
-                                                     ``ID`` bits 1 and 0 change from 01 to 10
-Interrupt register and output          7      7      Slip copies ``status[264:261]``,
-                                                     ``ahb_reset`` and the ``hresetn`` input, a
-                                                     scan flop, an inverter and the port's
-                                                     output buffer
-Hold-delay cells                       2      7      Scan and data inputs of the new
-                                                     registers and ``data_index[0]`` SI
-Total                                  40     50     ``cells_added`` goal: at most 80
-=====================================  =====  =====  ==========================================
-
-The strobe keeps the RTL's stall term, a settings index with a transfer in
-flight, although a transfer to 0x01C never has a settings index. Without
-it the equivalence check, which starts from every matching state, found the
-four ``IRQ_ENABLE`` registers different (trial on T11e). The gate is an
-``ICGx2`` where the wrapper uses an ``ICGx1``, because an ``ICGx1`` gave the
-four clock pins 62.9 ps of slew at TT against the limit of 60 (same trial).
-The hold-delay cells follow from a margin of 30 ps on placement estimates
-(section 10.2). The hwdata buffers keep the input buffers' nets as short
-as in 1.1: in a trial an AND gate 35 um from the ``hwdata[2]`` input
-buffer, an ``HB3xp67``, took that net to 322 ps of slew at SS against the
-limit of 320.
-
-No start cell is removed, resized or moved. The old next-state and read
-nets keep their drivers and gain one load each.
-
-10.2 Clocks, scan and timing
-----------------------------
-
-``IRQ_ENABLE`` follows the block's clock-gating rule: its gate is forced open
-during the AHB reset, so that the registers take their reset value, and its
-SE pin is on the scan enable. The gate takes the ``hclk`` register tree one
-level above the leaf buffer that clocks ``data_valid``. The four registers
-are then clocked within a few picoseconds of the mean arrival of the
-``hclk`` registers, which the port budgets count from (T11e: 124 ps at that
-level at FF, and about 145 ps at the leaf). The interrupt register is on the
-same leaf as ``data_valid``. Every path of the change has more than 1 ns of
-setup slack on the 4 ns ``hclk`` period.
-
-The five new flops join chain 18, the ``hclk`` chain, between
-``error_second`` and ``data_index[0]``, in the order ``irq_enable[0]`` to
-``irq_enable[3]`` and then the interrupt register. The chain grows from 434
-to 439 flops. Its length becomes odd, so the bit shifted in at
-``scan_in[18]`` leaves ``scan_out[18]`` inverted. New scan and data inputs
-with less than 30 ps of hold slack at either corner, estimated after
-placement, get a delay cell
-(``hold_mend``), and so does ``data_index[0]`` SI, whose driver is now the
-interrupt register. Other endpoints of 1.1 keep their logic, but the new
-loads on the ``hclk`` register tree move its sinks by a few picoseconds,
-so the ECO's sign-off times every endpoint again at SS and FF.
-
-The interrupt register's next state takes the ``hresetn`` input as it is
+The top is synthesized and laid out from that copy like any other source:
+the flow's top stages take the copy's RTL and functional SDC, and
+``flow/scripts/top_pins.tcl`` places ``hirq`` after ``hresp`` on the north
+edge. Its registers follow the block's rules: ``IRQ_ENABLE`` has a clock
+gate forced open during the AHB reset with its SE pin on the scan enable,
+and the five new flops are scan flops of chain 18, the ``hclk`` chain. The
+interrupt register's next state takes the ``hresetn`` input as it is
 sampled, beside ``ahb_reset``, so that ``hirq`` is low after the first edge
-that samples the reset and not one edge later. ``hresetn`` has the AHB
-input budget of 2.0 ns, and its path to the register passes three cells.
+that samples the reset. The top is signed off as ``dsk_top_irq``
+(``signoff/dsk_top_irq.toml``) with the locked limits of ``dsk_top`` and the
+copy's design, bench and constraints, and the project's checks and scan
+simulations run inside the copy.
 
-10.3 Placement, pin and routing
--------------------------------
-
-Each new cell starts at the mean location of the start cells that it
-connects to, and the legalizer places the new cells alone, into the nearest
-free sites, with every start cell locked. The script fails if a start cell
-has moved. ``hirq`` is placed on the north edge on M5, one pin pitch
-(0.768 um) east of ``hresp``, the last AHB pin, with the pin shape and the
-output buffer type of the other AHB outputs. Only the nets whose pins
-changed lose their wires and are routed again, then fill is placed again,
-and the flow's final report writes the extraction and the GDS (variant
-``irq``).
-
-10.4 Sign-off of the ECO
-------------------------
-
-The ECO has its own sign-off configuration, ``signoff/dsk_top_eco.toml``,
-with the locked limits of ``dsk_top``, the patched copy's design, bench and
-constraints, and the resynthesized netlist as ``files.synth``. Its
-``[frozen]`` table starts from T11e's routed top. The table gives what it
-keeps.
-
-===============  ====  ========================================================
-Item             Kept  Reason
-===============  ====  ========================================================
-``placement``    yes   No start cell moves or is removed
-``outline``      yes   Die and core as in 1.1
-``pins``         yes   Every start pin keeps its shape; ``hirq`` is new
-``pin_order``    yes   ``hirq`` follows the last pin of the north edge
-``clock_tree``   yes   Clock cells and their places as in 1.1; the new gate and
-                       flops are new sinks, listed as exceptions
-``base_layers``  no    The new cells change the base layers
-``netlist``      no    The change is functional
-``logic``        no    The change is functional
-``ports``        no    ``hirq`` is a new port
-===============  ====  ========================================================
-
-The lane under the duty-cycle constraint of 1.2 (interface datasheet,
-section 5.3) has its own configuration, ``signoff/dsk_lane_eco.toml``,
-whose ``[frozen]`` table keeps everything, so that the sign-off proves
-1.1's lane layout under the new constraint.
+Release 1.2 placed the same logic as a functional ECO of 50 cells on
+release 1.1's routed top (``flow/scripts/top_irq_eco.tcl``, the targets
+``top-irq-eco`` and ``top-irq-signoff`` of ``mk/eco_top.mk``, and the
+configurations ``dsk_top_eco`` and ``dsk_lane_eco`` with their
+``[frozen]`` tables). They run at commit 46963ee and are not part of the
+build, because the top of release 1.3 is laid out again.
