@@ -47,13 +47,14 @@ top-irq-signoff: top-irq-eco lane-signoff
 
 # The project's checks and scan simulations, run inside the patched copy,
 # so that they read its RTL, benches and constraints, on the repaired top
-# and the lane
+# and the lane. Every check runs and reports, also after one has
+# failed, and the target then fails.
 ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(TOP_ECO) CHECK_LANE_RESULTS=$(LANE_RESULTS) \
                  CHECK_TOP_SIGNOFF=$(BUILD)/signoff/dsk_top_irq CHECK_LANE_SIGNOFF=$(BUILD)/signoff/dsk_lane \
                  RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN)
 
 eco-checks: eco-source eco-check-case
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) checks-beside $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory -k -C $(ECO_SOURCE) checks-beside $(ECO_CHECK_VARS)
 
 # The four-state check of the copy must fail when hirq is left unknown
 eco-check-case: eco-source
