@@ -86,6 +86,10 @@ unset_dont_use [get_lib_cells */HB*]
 source $::env(DSK_FLOW_SCRIPTS)/hold_mend.tcl
 hold_mend 5 4 none 30
 hold_mend [expr {5 + $::env(DSK_RAM_HOLD_MARGIN)}] 4 none 30 {u_estimator/u_*_ram/u_ram/*}
+# The tap link's registers behind the input ports keep 15 ps, because flat
+# timing read tap_last into u_tap/beat_marked 11.3 ps below the top's
+# sign-off (T13e: +9.8 ps in sign-off, -1.5 ps flat at FF)
+hold_mend 15 4 none 30 {u_tap/*}
 # Lane pins that hold_mend leaves for want of setup (T6e: the four lane
 # clock chains' scan_in, -9.5 to -11.8 ps at FF with 25.6 ps of setup at SS)
 source $::env(DSK_FLOW_SCRIPTS)/hold_window.tcl
