@@ -90,6 +90,9 @@ hold_mend [expr {5 + $::env(DSK_RAM_HOLD_MARGIN)}] 4 none 30 {u_estimator/u_*_ra
 # timing read tap_last into u_tap/beat_marked 11.3 ps below the top's
 # sign-off (T13e: +9.8 ps in sign-off, -1.5 ps flat at FF)
 hold_mend 15 4 none 30 {u_tap/*}
+# Every other endpoint keeps 5 ps (T14: a scan input of the output
+# registers, g_out[3].u_out/out_data[53] SI, at -1.3 ps at FF after routing)
+hold_mend 5 4 none 30 {*}
 # Lane pins that hold_mend leaves for want of setup (T6e: the four lane
 # clock chains' scan_in, -9.5 to -11.8 ps at FF with 25.6 ps of setup at SS)
 source $::env(DSK_FLOW_SCRIPTS)/hold_window.tcl
