@@ -204,11 +204,12 @@ their difference.
 =============  =======  ==================  ========  ==================  ========  ===========
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
-``core_clk``   26,451   454.8 to 541.9      87.1      270.3 to 331.2      60.9      R11, T10e
-``lane_clk0``  246      76.6 to 128.8       52.3      43.5 to 75.4        31.9      R12, T11e
-``lane_clk1``  246      76.5 to 128.8       52.3      43.4 to 75.4        31.9      R12, T11e
-``lane_clk2``  246      76.6 to 128.8       52.3      43.4 to 75.3        31.9      R12, T11e
-``lane_clk3``  246      76.6 to 128.9       52.3      43.4 to 75.4        31.9      R12, T11e
+``core_clk``   26,491   451.3 to 535.0      83.7      263.9 to 323.0      59.1      R15, T14e
+``lane_clk0``  246      76.7 to 126.7       50.0      43.4 to 72.7        29.3      R15, T14e
+``lane_clk1``  246      76.7 to 126.7       50.0      43.4 to 72.7        29.3      R15, T14e
+``lane_clk2``  246      76.7 to 126.7       50.0      43.4 to 72.7        29.3      R15, T14e
+``lane_clk3``  246      76.8 to 126.8       50.0      43.4 to 72.7        29.3      R15, T14e
+``hclk``       445      274.1 to 286.2      12.1      154.5 to 165.9      11.4      T14e
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
@@ -217,13 +218,11 @@ through the capture gates, the 115 other write-side registers and the two
 regfile write clocks. The regfile write clocks take the falling edge
 through an inverter, and their insertion counts from that edge: 110.2 to
 115.6 ps at SS and 60.6 to 67.0 ps at FF (``make check-converter``), inside
-the spread of the other sinks. The lane clock rows are from the check as
-it stands since release 1.1's records, run on R12 and T11e; the release
-run's own check left the two regfile pins out (244 sinks) with the same
-figures.
-The flat check does not cover ``hclk``, whose insertion and skew over all
-its sinks have not been measured. Sign-off measured it at the top's port
-registers only, below.
+the spread of the other sinks (R12 and T11e). The rows of the table are
+from the release run of release 1.3.
+``hclk`` has the skew bound alone, and its 445 sinks are the AHB
+slave's, the settings and status crossings' and the slip interrupt's
+registers, all at the top.
 
 The port budgets of section 5 count from the mean clock arrival at the
 port registers of each level. The table gives these means from sign-off,
@@ -650,4 +649,3 @@ The views carry the following limits as well.
 * Sign-off's DRC deck ran on sampled windows (36 of 168 in the lane and
   163 of 812 in the top), and ASAP7 has no LVS deck, so LVS traced the
   metal to the cells' pins.
-* ``hclk`` insertion and skew over all its sinks have not been measured.

@@ -46,56 +46,66 @@ signoff`` and one ``make handoff`` from an empty build folder, on the files
 of commit 459d11d; T12e is T11e's repair round again, signed off only as the
 ECO's start (its figures are T11e's), and T12i the ECO'd top. R13 is signed
 off with ``signoff/dsk_lane_eco.toml``, under the duty-cycle constraint.
+R14, T13 and T13e are the first run of release 1.3's RTL, and R15, T14
+and T14e its release run, one ``make signoff SIGNOFF_FLAGS=--record`` from
+an empty build folder; T14e is T14 after the repair round of commit
+ebbc93b. Their commits are those of the files each step read.
 Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
 stage that measures them.
 
-===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
-Run  Level     Commit   Stage      WNS ps  TNS ps  Hold ps  Overflow  DRC         Area um2      Record
-===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
-P1   dsk_lane  c1a8141  placement  +15.4   0       not run  not run   not run     15,004 (die)  ``p1_p2_place.rst``
-P2   dsk_top   c1a8141  placement  +15.4   0       not run  not run   not run     76,490 (die)  ``p1_p2_place.rst``
-R1   dsk_lane  81c3eaf  route      +7.96   0       not run  0         0 (router)  15,004 (die)  ``r1_lane_route.rst``
-R2   dsk_lane  df51b1a  sign-off   +1.9    0       +1.6     0         0           15,004 (die)  ``r2_r3_lane_signoff.rst``
-R3   dsk_lane  6cd0446  sign-off   +12.8   0       +9.7     0         0           15,004 (die)  ``r2_r3_lane_signoff.rst``
-T1   dsk_top   8d7de65  grt        -393.9  -584.0  +14.8    114       not run     79,376 (die)  ``t1_t2_top.rst``
-T2   dsk_top   d53cf24  sign-off   -81.0   -300.6  -0.6     0         0           79,376 (die)  ``t1_t2_top.rst``
-R4   dsk_lane  f9fd2bc  sign-off   +14.2   0       +10.5    0         0           15,004 (die)  ``r4_t3.rst``
-T3a  dsk_top   0d60307  grt        -2.9    -3.7    -10.1    0         not run     79,376 (die)  ``r4_t3.rst``
-T3   dsk_top   c2edd7f  sign-off   -14.8   -17.3   -3.3     0         0           79,376 (die)  ``r4_t3.rst``
-R5   dsk_lane  ce4662d  sign-off   +13.1   0       +6.2     0         0 (router)  15,004 (die)  ``r5_r6_t4.rst``
-T4a  dsk_top   8ca51be  grt        +0.1    0       -2.1     0         not run     79,376 (die)  ``r5_r6_t4.rst``
-R6   dsk_lane  4f9f931  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r5_r6_t4.rst``
-T4   dsk_top   997eb6d  sign-off   -4.4    -5.2    -3.4     0         0           79,376 (die)  ``r5_r6_t4.rst``
-T4e  dsk_top   522962a  sign-off   +4.7    0       +0.6     0         0           79,376 (die)  ``r5_r6_t4.rst``
-R7   dsk_lane  a99372e  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r7_t5_t6.rst``
-T5   dsk_top   a99372e  route      +5.6    0       -1.4     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
-T5e  dsk_top   a99372e  sign-off   +3.7    0       -0.1     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
-T6   dsk_top   f6a9de1  route      -3.7    -3.7    -10.9    0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
-T6e  dsk_top   f6a9de1  route      +1.8    0       -9.5     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
-T6w  dsk_top   1df3f6d  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``t6w_signoff.rst``
-R8   dsk_lane  f7d15c8  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r8_t7_signoff.rst``
-T7e  dsk_top   f7d15c8  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r8_t7_signoff.rst``
-R9   dsk_lane  8c4ef94  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r9_t8_release.rst``
-T8e  dsk_top   8c4ef94  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r9_t8_release.rst``
-R9r  dsk_lane  8c4ef94  route      +14.2   0       +7.2     0         0           15,004 (die)  ``r10_t9_capture.rst``
-T8r  dsk_top   8c4ef94  repair     +4.5    0       +5.2     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
-R10  dsk_lane  316c707  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r10_t9_capture.rst``
-T9   dsk_top   6446920  route      +5.3    0       +6.8     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
-T9p  dsk_top   458c283  cts        n/a     n/a     n/a      not run   not run     79,376 (die)  ``r10_t9_capture.rst``
-R11  dsk_lane  458c283  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r11_t10_release.rst``
-T10  dsk_top   458c283  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r11_t10_release.rst``
-T10e dsk_top   458c283  sign-off   +7.1    0       +6.1     0         0           79,376 (die)  ``r11_t10_release.rst``
-R12  dsk_lane  f6944a2  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r11_t10_release.rst``
-T11  dsk_top   f6944a2  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r11_t10_release.rst``
-T11e dsk_top   f6944a2  sign-off   +7.1    0       +6.1     0         0           79,376 (die)  ``r11_t10_release.rst``
-T11i dsk_top   459d11d  sign-off   +7.3    0       +6.4     0         0           79,376 (die)  ``r13_t12_release.rst``
-R13  dsk_lane  459d11d  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r13_t12_release.rst``
-T12  dsk_top   459d11d  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r13_t12_release.rst``
-T12e dsk_top   459d11d  repair     n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r13_t12_release.rst``
-T12i dsk_top   459d11d  sign-off   +7.3    0       +6.4     0         0           79,376 (die)  ``r13_t12_release.rst``
-===  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
+====  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
+Run   Level     Commit   Stage      WNS ps  TNS ps  Hold ps  Overflow  DRC         Area um2      Record
+====  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
+P1    dsk_lane  c1a8141  placement  +15.4   0       not run  not run   not run     15,004 (die)  ``p1_p2_place.rst``
+P2    dsk_top   c1a8141  placement  +15.4   0       not run  not run   not run     76,490 (die)  ``p1_p2_place.rst``
+R1    dsk_lane  81c3eaf  route      +7.96   0       not run  0         0 (router)  15,004 (die)  ``r1_lane_route.rst``
+R2    dsk_lane  df51b1a  sign-off   +1.9    0       +1.6     0         0           15,004 (die)  ``r2_r3_lane_signoff.rst``
+R3    dsk_lane  6cd0446  sign-off   +12.8   0       +9.7     0         0           15,004 (die)  ``r2_r3_lane_signoff.rst``
+T1    dsk_top   8d7de65  grt        -393.9  -584.0  +14.8    114       not run     79,376 (die)  ``t1_t2_top.rst``
+T2    dsk_top   d53cf24  sign-off   -81.0   -300.6  -0.6     0         0           79,376 (die)  ``t1_t2_top.rst``
+R4    dsk_lane  f9fd2bc  sign-off   +14.2   0       +10.5    0         0           15,004 (die)  ``r4_t3.rst``
+T3a   dsk_top   0d60307  grt        -2.9    -3.7    -10.1    0         not run     79,376 (die)  ``r4_t3.rst``
+T3    dsk_top   c2edd7f  sign-off   -14.8   -17.3   -3.3     0         0           79,376 (die)  ``r4_t3.rst``
+R5    dsk_lane  ce4662d  sign-off   +13.1   0       +6.2     0         0 (router)  15,004 (die)  ``r5_r6_t4.rst``
+T4a   dsk_top   8ca51be  grt        +0.1    0       -2.1     0         not run     79,376 (die)  ``r5_r6_t4.rst``
+R6    dsk_lane  4f9f931  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r5_r6_t4.rst``
+T4    dsk_top   997eb6d  sign-off   -4.4    -5.2    -3.4     0         0           79,376 (die)  ``r5_r6_t4.rst``
+T4e   dsk_top   522962a  sign-off   +4.7    0       +0.6     0         0           79,376 (die)  ``r5_r6_t4.rst``
+R7    dsk_lane  a99372e  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r7_t5_t6.rst``
+T5    dsk_top   a99372e  route      +5.6    0       -1.4     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
+T5e   dsk_top   a99372e  sign-off   +3.7    0       -0.1     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
+T6    dsk_top   f6a9de1  route      -3.7    -3.7    -10.9    0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
+T6e   dsk_top   f6a9de1  route      +1.8    0       -9.5     0         0 (router)  79,376 (die)  ``r7_t5_t6.rst``
+T6w   dsk_top   1df3f6d  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``t6w_signoff.rst``
+R8    dsk_lane  f7d15c8  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r8_t7_signoff.rst``
+T7e   dsk_top   f7d15c8  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r8_t7_signoff.rst``
+R9    dsk_lane  8c4ef94  sign-off   +14.2   0       +8.3     0         0           15,004 (die)  ``r9_t8_release.rst``
+T8e   dsk_top   8c4ef94  sign-off   +4.5    0       +3.4     0         0           79,376 (die)  ``r9_t8_release.rst``
+R9r   dsk_lane  8c4ef94  route      +14.2   0       +7.2     0         0           15,004 (die)  ``r10_t9_capture.rst``
+T8r   dsk_top   8c4ef94  repair     +4.5    0       +5.2     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
+R10   dsk_lane  316c707  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r10_t9_capture.rst``
+T9    dsk_top   6446920  route      +5.3    0       +6.8     0         0 (router)  79,376 (die)  ``r10_t9_capture.rst``
+T9p   dsk_top   458c283  cts        n/a     n/a     n/a      not run   not run     79,376 (die)  ``r10_t9_capture.rst``
+R11   dsk_lane  458c283  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r11_t10_release.rst``
+T10   dsk_top   458c283  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r11_t10_release.rst``
+T10e  dsk_top   458c283  sign-off   +7.1    0       +6.1     0         0           79,376 (die)  ``r11_t10_release.rst``
+R12   dsk_lane  f6944a2  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r11_t10_release.rst``
+T11   dsk_top   f6944a2  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r11_t10_release.rst``
+T11e  dsk_top   f6944a2  sign-off   +7.1    0       +6.1     0         0           79,376 (die)  ``r11_t10_release.rst``
+T11i  dsk_top   459d11d  sign-off   +7.3    0       +6.4     0         0           79,376 (die)  ``r13_t12_release.rst``
+R13   dsk_lane  459d11d  sign-off   +5.3    0       +5.9     0         0           15,004 (die)  ``r13_t12_release.rst``
+T12   dsk_top   459d11d  route      n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r13_t12_release.rst``
+T12e  dsk_top   459d11d  repair     n/a     n/a     n/a      0         0 (router)  79,376 (die)  ``r13_t12_release.rst``
+T12i  dsk_top   459d11d  sign-off   +7.3    0       +6.4     0         0           79,376 (die)  ``r13_t12_release.rst``
+R14   dsk_lane  93e41ae  sign-off   +2.3    0       +9.8     0         0           15,014 (die)  ``r14_r15_t14_release.rst``
+T13   dsk_top   93e41ae  route      +10.0   0       +7.2     0         0 (router)  79,407 (die)  ``r14_r15_t14_release.rst``
+T13e  dsk_top   93e41ae  sign-off   +7.6    0       +8.4     0         0           79,407 (die)  ``r14_r15_t14_release.rst``
+R15   dsk_lane  d816955  sign-off   +12.2   0       +1.2     0         0           15,004 (die)  ``r14_r15_t14_release.rst``
+T14   dsk_top   56a9078  route      +6.2    0       -1.3     0         0 (router)  79,376 (die)  ``r14_r15_t14_release.rst``
+T14e  dsk_top   ebbc93b  sign-off   +0.5    0       +11.2    0         0           79,376 (die)  ``r14_r15_t14_release.rst``
+====  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts
 =================
@@ -131,4 +141,8 @@ dsk_lane   R13 (``dsk_lane_eco``)          PASS, 30 passed                      
 dsk_lane   R13, ``--release``              PASS, 30 passed                                      none
 dsk_top    T12i (``dsk_top_eco``)          OPEN, 30 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
 dsk_top    T12i, ``--release``             not finished at these records                        ir failed, the open ``tool:`` row
+dsk_lane   R14                             FAIL, 25 passed; failed: crossings, clocks, goals    clock slew 147.4 ps at TT, port skew 50.6 ps, die 15,014 um2, the run flag's netlist name
+dsk_top    T13e (``dsk_top_irq``)          FAIL, 26 passed; failed: levels, goals; open: ir     R14's verdict, die 79,407 um2; ir: 3.15% on VSS, the ``tool:`` row
+dsk_lane   R15                             PASS, 28 passed (``--record``)                       none
+dsk_top    T14e (``dsk_top_irq``)          FAIL, 27 passed; failed: clocks; open: ir            clock slew 60.409 ps at TT on ``u_tap/snapshot_data[0]``, 6 pins over 60 ps; ir: 3.11% on VSS, the ``tool:`` row
 =========  ==============================  ===================================================  ==========================================================
