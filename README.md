@@ -10,84 +10,132 @@ loop filter, and an AHB-Lite slave carries gains, overrides and status. The
 design is ASAP7, built hierarchically: the lane partition `dsk_lane` is placed
 four times by the top `dsk_top`.
 
-![Routed top with its four lanes, run T10e, which the release run T11e repeats](runs/route_dsk_top.png)
+![Routed top with its four lanes, run T14e of release 1.3](runs/route_dsk_top.png)
 
 ## Status
 
-Release 1.2 adds a slip interrupt, the output `hirq` and the register
-`IRQ_ENABLE` at 0x01C, and reads `ID` as 0x44534B02 (interface datasheet,
-section 6.4). It is a layout ECO on release 1.1's routed top: 1.1's RTL,
-bench, constraints and flow scripts are unchanged, every change of 1.2 is
-a patch in `eco/` that `make eco-source` applies to a copy, and
-`flow/scripts/top_irq_eco.tcl` adds 50 cells to the routed top without
-moving any (specification, section 10). The lanes do not change. Release
-1.2 also states the duty cycle that the converter clocks must hold, 45% to
-55%, and times both ends in the lane's and the top's constraints.
+Release 1.3 mends the port-level defects of release 1.2 and lays both
+levels out again. Every reset that reaches a lane now reaches both sides
+of its crossing, a core reset of one sampled edge restarts the lanes
+from the start depth, a lane reset pulse of any width has the full
+effect, a restarted lane rejoins only on its restarted write pointer and
+sets no slip flag, and the elastic margin is 4 words either way of a
+reference taken on the running read count (specification, section 4.2).
+The AHB slave holds a settings write or `COMMIT` right behind a
+`COMMIT`, so two `COMMIT` writes give two transfers, drives `hreadyout`
+high from the first edge of the AHB reset, and changes the reset flag and
+the settings toggle on different edges (interface datasheet, sections 5.2,
+6.1 and 6.2). The slip interrupt of release 1.2 (`hirq`, `IRQ_ENABLE`)
+stays RTL in `eco/rtl.patch` over the shared RTL, but the top is now
+synthesized and laid out from the patched copy like any other source, so
+no ECO is applied to a released database (specification, section 10).
+`flow/scripts/top_irq_eco.tcl`, the targets `top-irq-eco`,
+`top-irq-signoff`, `eco-synth` and `eco-lane-signoff`, and the
+configurations `dsk_top_eco` and `dsk_lane_eco` are release 1.2's ECO;
+they stay in the tree, outside the build and CI, and run at commit
+46963ee.
 
-Release 1.2 is built by the release run R13 (the lane), T12 and T12e
-(release 1.1's top and its repair round) and T12i (the ECO'd top): one
-`make signoff` and one `make handoff` from an empty build folder on a
-clean checkout beside the locked limits, in 2 h 36 min on 12 flow threads
-(the ECO stage with its final report and GDS 19 min, the ECO'd top's
-sign-off 27 min). The run started at
-commit a44b15b, and the clone took commits 3f3065b (the ECO script) and
-459d11d (the top's record rows) before the steps that read them, so every
-step ran on the files of 459d11d. Its records are in
-`runs/r13_t12_release.rst`, and the figures below are the release run's.
+Release 1.3 is built by the release run R15 (the lane), T14 and T14e (the
+top and its repair round): one `make signoff SIGNOFF_FLAGS=--record` from
+an empty build folder on a clean clone, on the files of commit 56a9078
+(section 1 of `runs/r14_r15_t14_release.rst` gives the pulls, and the
+repair round was run again with the hold mend of ebbc93b before the top's
+sign-off). Its records are in `runs/r14_r15_t14_release.rst`, and the
+figures below are the release run's.
 
-The lane `dsk_lane` is **signed off** under the duty-cycle constraint
-(`dsk_lane_eco`: SIGNOFF PASS, R13, with its layout frozen to 1.1's, and
-SIGNOFF PASS with `--release`). The ECO'd top passes every sign-off check
-but `ir` (`dsk_top_eco`: SIGNOFF OPEN, T12i; its `--release` run was
-not finished at these records), including the frozen comparison with 1.1's top, equivalence
-with the resynthesized patched RTL and the ECO's goals (`cells_moved` 0,
-`cells_added` 50 against at most 80). `ir` stays a `tool:` row: sign-off
-reads 3.11% on VSS against 2.5% because its solver joins each lane's pins
-at one terminal on the lane's centre column, and `make eco-check-top-ir`,
-which spreads each lane's current over its supply pins, stands in at
-1.50% on VDD and 1.56% on VSS. The block as a whole is therefore **not signed off**. The
-converter hold-cell bar of release 1.1 stays **missed** (1,823 against
-690, a pending row).
+The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R15). The top
+`dsk_top_irq` is **not signed off**: its sign-off (T14e) passes every
+check but `clocks`, which reads 60.409 ps of clock slew at TT on six clock
+pins of the tap link's snapshot register against 60 ps, and `ir`, the
+open `tool:` row (3.11% on VSS, because sign-off's solver joins each
+lane's pins at one terminal; the project's own check spreads each lane's
+current over its supply pins). The project's flat timing check misses
+hold at FF by 0.2 ps inside lane YI. The block as a whole is therefore
+**not signed off**, and the converter hold-cell bar of release 1.1 stays
+**missed** (a pending row).
 
-Release 1.1 is built from commit f6944a2 by R12 and T11e, with records at
-aa64ad6 (`runs/r11_t10_release.rst`); `make` still builds its databases,
-and `signoff/dsk_top.toml` and `signoff/dsk_lane.toml` still sign it off.
-Release 1.0 is built from commit 8c4ef94 by R9 and T8e, and its records
-are at commit 902f7d0 (`runs/r9_t8_release.rst`). It stays buildable from
-that commit. No document relies on a tag.
-
-The table gives the targets against the measured figures. The lane's and
-the top's sign-off figures are those of the release run of 1.2 (R13 and
-T12i); the lane's layout equals R12's, and figures marked 1.1 are R12 and
-T11e's, which the ECO does not touch.
+The table gives the targets against the measured figures of R15 and T14e.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput | 64 samples per core cycle | 64.00 (71.99 GS/s) | sign-off, `test=workload` |
 | Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency` |
-| Setup at SS | slack at least 0 | lane +5.3 ps, top +7.3 ps (func); shift +47.1 and +398.8 ps | sign-off |
-| Hold at SS and FF | slack at least 0 | lane +15.4 and +5.9 ps, top +25.2 and +6.4 ps | sign-off |
-| Lane clock duty cycle | 45% to 55% timed at both ends | lane setup into the regfiles +46.6 ps at SS at 45% (R12's lane alone), lane sign-off passes | sign-off (`dsk_lane_eco`) |
-| ECO | no start cell moved; at most 80 cells added | 0 moved, 50 added, 0 removed or resized, 366 nets rerouted | sign-off `frozen`, goals |
+| Setup at SS | slack at least 0 | lane +12.2 ps, top +0.5 ps (func); shift +63.1 and +410.9 ps | sign-off |
+| Hold at SS and FF | slack at least 0 | lane +8.8 and +1.2 ps, top +25.0 and +11.2 ps | sign-off |
+| Lane clock duty cycle | 45% to 55% timed at both ends | both ends timed in the lane's and the top's constraints; lane sign-off passes | sign-off |
 | `hirq` port budget | 2.0 ns | met within the top's sign-off (setup and hold at SS and FF, both modes) | sign-off |
-| Clock slew | at most 60 ps at TT | lane 58.3 ps, top 36.5 ps | sign-off |
-| Flat timing, both levels | slack at least 0 | setup +5.3 ps, hold +5.0 ps (FF) and +22.6 ps (SS); shift setup +371.9 ps, hold +2.4 ps (FF) | `make check-flat-timing` |
-| Flat hold into typical-only RAMs | at least 10 ps at FF (specification, section 6.3) | +20.1 ps | `make check-flat-timing` |
-| Clock insertion and skew, flat | at most 595 ps and 100 ps | core_clk 541.9 and 87.1 ps, lane clocks 128.9 and 52.3 ps (SS) | `make check-flat-clocks` |
-| Converter hold-delay cells | at most 690, a tenth of 1.0's 6,904 | 1,823 (26.4%), **missed** | `make check-converter` |
-| Converter ports, flat | slack at least 0, hold from the port's edge | setup +150.7 ps (SS), hold +28.4 ps (FF) and +75.1 ps (SS) | `make check-converter` |
-| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 264.2 ps, 62.6 ps | `make check-gray-bus` |
-| Partition utilization | 54.0% at the floorplan (outline derivation) | 55.8% routed, within the check's own 3-point tolerance | `make check-channels` |
+| Clock slew | at most 60 ps at TT | lane 42.7 ps; top 60.4 ps at six clock pins of `u_tap/snapshot_data`, **missed** | sign-off |
+| Flat timing, both levels | slack at least 0 | setup +7.0 ps; hold **-0.2 ps (FF), missed**, on a scan input inside lane YI, and +20.5 ps (SS); shift setup +365.3 ps, hold +10.1 ps (FF) | `make check-flat-timing` |
+| Flat hold into typical-only RAMs | at least 10 ps at FF (specification, section 6.3) | +11.1 ps | `make check-flat-timing` |
+| Clock insertion and skew, flat | at most 595 ps and 100 ps (skew alone for `hclk`) | core_clk 535.0 and 83.7 ps, lane clocks 126.8 and 50.0 ps, `hclk` 286.2 and 12.1 ps over its 445 sinks (SS) | `make check-flat-clocks` |
+| Converter hold-delay cells | at most 690, a tenth of 1.0's 6,904 | 1,802 (26.1%), **missed** | `make check-converter` |
+| Converter ports, flat | slack at least 0, hold from the port's edge | setup +149.0 ps (SS), hold +29.0 ps (FF) and +76.3 ps (SS) | `make check-converter` |
+| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 278.0 ps, 142.2 ps | `make check-gray-bus` |
+| Partition utilization | 54.0% at the floorplan (outline derivation) | 55.9% routed, within the check's own 3-point tolerance | `make check-channels` |
 | Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels` |
-| SLVT share | at most 28% of cells | 1.8% (top 0.4%, lane 2.0%) | `make check-slvt` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.38%; top 1.50% VDD, 1.55% VSS (own check); sign-off 3.11% VSS (`tool:` row) | sign-off, `make check-top-ir` |
-| Power at TT | below 1.0's 255.8 mW | lane 57.8 mW, block 253.9 mW on `test=workload` (top +0.004 mW against 1.1) | sign-off |
-| Cells and area | below 1.0's | block 243,062 cells (1.1: 243,012), top cell area +6.3 um2 against 1.1 | sign-off |
-| Scan shift | every chain flushes | lane 4 chains, 5,944 flops; top 20 chains, 27,650 flops, chain 18 439 | `make eco-scan-sims` |
-| Bench coverage | 90% lines and branches | lane 98.9% and 98.0%, top 99.8% and 99.5% | sign-off |
-| Mutants | 85% of all, 70% in control | lane 100% and 85.0%, top 93.3% and 90.0% | sign-off |
+| SLVT share | at most 28% of cells | 1.4% (top 0.4%, lane 1.5%) | `make check-slvt` |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.43%; top 1.16% VDD, 1.46% VSS (own check); sign-off 3.11% VSS (`tool:` row) | sign-off, `make eco-check-top-ir` |
+| Power at TT | below 1.0's 255.8 mW | lane 57.8 mW, block 254.1 mW on `test=workload` | sign-off |
+| Cells and area | below 1.0's | block 243,511 placed cells (1.2: 243,062), top cell area 3,646.0 um2, dies 15,004 and 79,376 um2 | sign-off |
+| Scan shift | every chain flushes | lane 4 chains, 5,952 flops; top 20 chains, 27,682 flops, chain 18 439 | `make eco-scan-sims` |
+| Bench coverage | 90% lines and branches | lane 99.0% and 98.2%, top 99.8% and 99.5% | sign-off |
+| Mutants | 85% of all, 70% in control | lane 96.7% and 85.0%, top 93.3% and 90.0% | sign-off |
 
 ## Release notes
+
+| Item | State |
+|---|---|
+| Version | 1.3 |
+| Built commit | ebbc93b, by the release run R15, T14 and T14e (`make signoff SIGNOFF_FLAGS=--record` started at d816955 on an empty build folder; 56a9078 was pulled before any step that reads its files, and the top's repair round and the steps after it ran again at ebbc93b); records in the commit that adds these notes |
+| `dsk_lane` | SIGNOFF PASS, 28 passed (R15) |
+| `dsk_top` | `dsk_top_irq`: SIGNOFF FAIL (not signed off), 27 passed; failed: clocks (60.409 ps of clock slew at TT against 60); open: ir (T14e) |
+| Hand-off | HANDOFF_STATE |
+| Previous | 1.2, built from 459d11d, records at 46963ee |
+
+Changes against 1.2:
+
+- RTL of the lane's crossing: both sides take every reset, the read side
+  is held six cycles after any reset, rejoins on the restarted write
+  side's run flag, and takes the margin's reference on the running read
+  count (specification, section 4.2).
+- RTL of the AHB slave: settings writes and `COMMIT` right behind a
+  `COMMIT` are held, `hreadyout` is high from the first edge of the AHB
+  reset, and the reset flag and the settings toggle change on different
+  edges.
+- The top is synthesized and laid out from the patched copy; `hirq` is
+  placed by `top_pins.tcl`. Sign-off configuration `dsk_top_irq`.
+- Flow: the lane's outline is held at its frozen width, the lane's clock
+  repair hangs outlying registers, and the top's repair round mends hold
+  at the tap link's registers to 15 ps and at every endpoint to 5 ps.
+- Tests: the crossing and AHB testbenches (ten runs, each failing on
+  release 1.2's RTL), `make check-settings-cdc`, and `hclk` in
+  `make check-flat-clocks`; the slip interrupt run streams STATUS across
+  a flag edge.
+- Documents: the interface and integration datasheets give the outcomes
+  and figures of the mended RTL, with the cases where requests meet.
+
+Open items of release 1.3:
+
+- `dsk_top` clock slew: 60.409 ps at TT on six clock pins of the tap
+  link's snapshot register (`u_tap/snapshot_data`), on a leaf of the
+  `u_tap` gate's tree, against 60 ps. The top is not signed off. A mend on
+  the routed top (a faster leaf buffer, or the leaf split) needs a new
+  repair round and sign-off, which this release did not run.
+- Flat hold at FF: -0.2 ps inside lane YI, `u_horner_0/.../sub_line[640]`
+  into `u_window/read_mu[4]` SI, where the lane alone keeps +1.2 ps. The
+  flat view reads hold inside a lane a little lower than the lane's own
+  sign-off, and R15's lane left only 1.2 ps; a larger hold margin in the
+  lane's repair is the mend for the next layout.
+- The top's setup at SS is +0.5 ps in sign-off (`tap_data` into the tap
+  link's registers), against +6.2 ps in the flow's report.
+- `dsk_top_irq:ir` stays a `tool:` row (3.11% on VSS in sign-off).
+- The lane and top `--release` runs were not made for 1.3.
+- Rows of the interface datasheet's section 8 marked none are shown by no
+  testbench run; their outcomes come from the RTL and from throwaway
+  simulations.
+- All open items of 1.2 and 1.1 below that these changes do not close:
+  the converter hold-cell bar, the thin margins, the port buffers, the
+  mutant survivors, the bench's limits and the typical-only memory views.
 
 | Item | State |
 |---|---|
@@ -226,11 +274,10 @@ missing and calls it.
 |---|---|
 | `make lane-place`, `make top-place` | Synthesis, floorplan, power grid and placement |
 | `make lane-final`, `make top-final` | Clock tree, routing, fill, final report and GDS, run only when the contents of their inputs change |
-| `make signoff` | Release 1.1's databases of both levels, then the ECO of release 1.2 with the sign-off runs of `dsk_lane_eco` and `dsk_top_eco`, the project's own checks and the shift simulations in the patched copy, independent steps side by side on 12 flow threads; each step's verdict and wall time in `build/steps/summary.txt` |
-| `make eco-source`, `make eco-synth` | The copy of the tree with the patches of `eco/` applied (`build/eco/src`), and the top's synthesis of the patched RTL (variant `irq`) |
-| `make top-irq-eco` | The slip interrupt ECO on the routed top of 1.1 (`top_irq_eco.tcl`), with the flow's final report and GDS (variant `irq`) |
-| `make eco-lane-signoff`, `make top-irq-signoff` | Sign-off of release 1.2's lane (duty-cycle constraint, frozen layout) and ECO'd top |
-| `make eco-checks`, `make eco-scan-sims`, `make eco-check-top-ir` | The project's checks and shift simulations run inside the patched copy, on the ECO'd top |
+| `make signoff` | Both levels from their sources (the top from the patched copy) with the sign-off runs of `dsk_lane` and `dsk_top_irq`, the project's own checks and the shift simulations in the patched copy, independent steps side by side on 12 flow threads; each step's verdict and wall time in `build/steps/summary.txt` |
+| `make eco-source` | The copy of the tree with the patches of `eco/` applied (`build/eco/src`), from which the top is built and checked |
+| `make eco-synth`, `make top-irq-eco`, `make eco-lane-signoff`, `make top-irq-signoff` | Release 1.2's slip interrupt ECO on release 1.1's routed top and its sign-off; they run at commit 46963ee and are outside the build |
+| `make eco-checks`, `make eco-scan-sims`, `make eco-check-top-ir` | The project's checks and shift simulations run inside the patched copy, on the repaired top |
 | `make lane-views` | The lane's LEF and Liberty views for the top |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
 | `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow and capture clock gates, flat timing, flat clocks, converter capture and the top's IR drop |
