@@ -31,7 +31,9 @@ synthesized RTL, so no ECO is applied to a released database.
   up to 56a9078 (documents, the repair round's hold mend of section 2 and
   ``make eco-checks -k``), and ``make eco-source`` ran again at once. The
   lane's flow, views and sign-off and the top's flow read no file that
-  these commits change, so every step ran on the files of 56a9078. The
+  these commits change. The repair round and the steps after it ran
+  again at ebbc93b (section 1 below), so the release's files are
+  ebbc93b's. The
   flow is pinned to 12 threads, the lane's sign-off to 3 jobs and the
   top's to 10.
 
@@ -57,7 +59,7 @@ niced trial run on the same machine.
    top-eco         0:21  pass
    top-signoff     0:27  SIGNOFF FAIL dsk_top_irq (not signed off): 27 passed; failed: clocks; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
    top-ir          0:02  pass (1.16% VDD, 1.46% VSS)
-   checks          CHECKS_TIME  FAIL (status 2), check-flat-timing
+   checks          0:33  FAIL (status 2): check-flat-timing, check-converter (the pending row)
    scan-sims       0:05  pass
 
 2 Faults found by R14 and T13e
@@ -126,9 +128,72 @@ Flat ``hclk`` skew at SS (ps)              not measured   12.1
 4 Release run
 =============
 
-RELEASE_VERDICTS
+The table gives every verdict of the release run and the hand-off.
+
+=========================================  ==========================================================
+Run                                        Verdict
+=========================================  ==========================================================
+R15, ``dsk_lane``                          SIGNOFF PASS, 28 passed; record written (``--record``)
+T14e, ``dsk_top_irq``                      SIGNOFF FAIL, 27 passed; failed: clocks (60.409 ps of slew
+                                           at TT on ``u_tap/snapshot_data[0]`` CLK, 6 of 3,886 pins
+                                           over 60 ps); open: ir (3.1127% on VSS at lane YQ's
+                                           terminal, the ``tool:`` row); record written
+``make eco-check-top-ir``                  1.16% VDD, 1.46% VSS (at most 2.5%)
+``make eco-scan-sims``                     Lane 4 chains, 5,952 flops; top 20 chains, 27,682 flops;
+                                           chain 18 439 flops; the cut chain fails as required
+``make eco-checks``                        Passed: Gray buses (278.0 ps, 142.2 ps), latency (12 on
+                                           all four), SLVT (1.4%), channels, four-state reset with
+                                           ``hirq``, flat timing in shift mode, flat RAM hold
+                                           (+11.1 ps), flat clocks (``hclk`` 445 sinks, 12.1 ps),
+                                           snapshot RAM enable, Farrow and capture gates, settings
+                                           crossing (384 trials, 0 failed). Failed: flat timing in
+                                           func mode (hold at FF -0.2 ps, ``u_lane_yi`` scan input
+                                           of ``u_window/read_mu[4]``), converter hold cells (1,802
+                                           against 690, the pending row)
+``check_flat_clocks.tcl`` with             FAIL on ``hclk`` skew (160.8 ps), as required
+``late_hclk.tcl``
+``make handoff``                           PASS, 20 files, runs R15 and T14e
+=========================================  ==========================================================
+
+The converter ports keep setup +149.0 ps at SS and hold +29.0 ps at FF.
+The hand-off's checksums follow.
+
+.. code-block:: text
+
+   a71b6539cff9dd8992fc8a90879b5d21bbac965b30fa8e0cc0c703142a52dacc  dsk_lane/dsk_lane.lef
+   1155e4f92b07fbe70782c7cc942f5fd7c27baa904d280b1614006e752c381176  dsk_lane/dsk_lane.v
+   ae725e83edf4edf8ef257b638e534992a6a8fd945a67900d9b64b26de2f69e1e  dsk_lane/dsk_lane_slow.lib
+   2e32f5e7098bef61a268a146904f1f88bd40cc89a99e425701386ee7c5848d58  dsk_lane/dsk_lane_slow_clocks.tcl
+   54e2faf625afc793db425c438ddbd3e76527c3b8a3701e439e1213b9b5aca885  dsk_lane/dsk_lane_typical.lib
+   dd79c3f6d921b064d94dc893aa2aab25f3271271957faceb9cbe99046b2e3c66  dsk_lane/dsk_lane_typical_clocks.tcl
+   b919f986f73616d29cc490257fdbd5929422776d1777ecec017ed2da84a08405  dsk_lane/dsk_lane_fast.lib
+   f0984d172cbb92c6ef95d077bfa9f0fbb6019895399edc58d41353475a6b7bbb  dsk_lane/dsk_lane_fast_clocks.tcl
+   60101a70a16b175a65f57f47770c2600be092582fba446dab533f2b31a8376e0  dsk_lane/dsk_lane_func.sdc
+   da16083822e32445d3b3d2cb601083eec2ed4e1112aded7a46f90224d2d55080  dsk_lane/dsk_lane_shift.sdc
+   defd864beb96d3cff54bc4a34539e251b3f84fa14bf4cab166730700e709a018  dsk_lane/dsk_lane_SS.spef
+   defd864beb96d3cff54bc4a34539e251b3f84fa14bf4cab166730700e709a018  dsk_lane/dsk_lane_TT.spef
+   defd864beb96d3cff54bc4a34539e251b3f84fa14bf4cab166730700e709a018  dsk_lane/dsk_lane_FF.spef
+   593865439f7898375af008c4777723fc5d9ef9acdf63e097cdaa64577d1664b8  dsk_top/dsk_top.gds
+   770e20fdf369e5901efbdd28e40f38c9613b957b68537e914c6dd40cb8873493  dsk_top/dsk_top.v
+   71a7688910ba9a467b715d447a2548458aa5145830c76feb85256b8c9fd2e7e3  dsk_top/dsk_top_func.sdc
+   3da478cc7c86857d128a00ba6166a0b392750cecd0238939034c262aef7612f3  dsk_top/dsk_top_shift.sdc
+   2e1b39218a5b8f818c7661eb7d9736c719d71744229e94d73b48f6efebee4735  dsk_top/dsk_top_SS.spef
+   2e1b39218a5b8f818c7661eb7d9736c719d71744229e94d73b48f6efebee4735  dsk_top/dsk_top_TT.spef
+   2e1b39218a5b8f818c7661eb7d9736c719d71744229e94d73b48f6efebee4735  dsk_top/dsk_top_FF.spef
 
 5 What was not run
 ==================
 
-NOT_RUN
+The clock slew of the top was not mended: a faster or split leaf on the
+``u_tap`` gate's tree needs another repair round and a sign-off run of
+the top, which did not fit in this release. The flat hold miss inside
+lane YI needs a larger hold margin in the lane's repair and a new lane.
+Neither level ran ``signoff run --release``. The bad inputs of every
+check (``make check-cases``) were not run on R15 and T14e, except the new
+``hclk`` case of the flat clock check above and the settings crossing's
+case, which failed as required. The rows of the interface datasheet's
+section 8 marked none are shown by no testbench run; their outcomes and
+the figures of sections 4.3, 5 and 6 come from the RTL and from throwaway
+simulations of the shared RTL at commit cf83948, which are not kept.
+T13e ran on R14's wider lane, so its figures show the trial, not a
+release.

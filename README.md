@@ -36,12 +36,12 @@ they stay in the tree, outside the build and CI, and run at commit
 46963ee.
 
 Release 1.3 is built by the release run R15 (the lane), T14 and T14e (the
-top and its repair round): one `make signoff SIGNOFF_FLAGS=--record` from
-an empty build folder on a clean clone, on the files of commit 56a9078
-(section 1 of `runs/r14_r15_t14_release.rst` gives the pulls, and the
-repair round was run again with the hold mend of ebbc93b before the top's
-sign-off). Its records are in `runs/r14_r15_t14_release.rst`, and the
-figures below are the release run's.
+top and its repair round): `make signoff SIGNOFF_FLAGS=--record` from an
+empty build folder on a clean clone, started at commit d816955. The clone
+took 56a9078 before any step that reads its files, and the top's repair
+round and the steps after it ran at ebbc93b, whose repair round mends hold
+at every endpoint (section 1 of `runs/r14_r15_t14_release.rst`). The
+figures below are the release run's and came from the files of ebbc93b.
 
 The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R15). The top
 `dsk_top_irq` is **not signed off**: its sign-off (T14e) passes every
@@ -89,7 +89,7 @@ The table gives the targets against the measured figures of R15 and T14e.
 | Built commit | ebbc93b, by the release run R15, T14 and T14e (`make signoff SIGNOFF_FLAGS=--record` started at d816955 on an empty build folder; 56a9078 was pulled before any step that reads its files, and the top's repair round and the steps after it ran again at ebbc93b); records in the commit that adds these notes |
 | `dsk_lane` | SIGNOFF PASS, 28 passed (R15) |
 | `dsk_top` | `dsk_top_irq`: SIGNOFF FAIL (not signed off), 27 passed; failed: clocks (60.409 ps of clock slew at TT against 60); open: ir (T14e) |
-| Hand-off | HANDOFF_STATE |
+| Hand-off | `make handoff`: PASS, 20 views of R15 and T14e, the patched constraints of both levels; checksums in `runs/r14_r15_t14_release.rst` |
 | Previous | 1.2, built from 459d11d, records at 46963ee |
 
 Changes against 1.2:
