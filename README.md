@@ -54,6 +54,11 @@ hold at FF by 0.2 ps inside lane YI. The block as a whole is therefore
 **not signed off**, and the converter hold-cell bar of release 1.1 stays
 **missed** (a pending row).
 
+Release 1.2 is built from commit 459d11d with records at 46963ee
+(`runs/r13_t12_release.rst`), release 1.1 from f6944a2 with records at
+aa64ad6, and release 1.0 from 8c4ef94 with records at 902f7d0. Each stays
+buildable from its own commit.
+
 The table gives the targets against the measured figures of R15 and T14e.
 
 | Target | Limit | Measured | Check |
