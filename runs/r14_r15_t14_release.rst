@@ -134,6 +134,7 @@ The table gives every verdict of the release run and the hand-off.
 Run                                        Verdict
 =========================================  ==========================================================
 R15, ``dsk_lane``                          SIGNOFF PASS, 28 passed; record written (``--record``)
+R15, ``dsk_lane --release``                SIGNOFF PASS, 29 passed (after the release run, ``-j 10``)
 T14e, ``dsk_top_irq``                      SIGNOFF FAIL, 27 passed; failed: clocks (60.409 ps of slew
                                            at TT on ``u_tap/snapshot_data[0]`` CLK, 6 of 3,886 pins
                                            over 60 ps); open: ir (3.1127% on VSS at lane YQ's
@@ -188,7 +189,7 @@ The clock slew of the top was not mended: a faster or split leaf on the
 ``u_tap`` gate's tree needs another repair round and a sign-off run of
 the top, which did not fit in this release. The flat hold miss inside
 lane YI needs a larger hold margin in the lane's repair and a new lane.
-Neither level ran ``signoff run --release``. The bad inputs of every
+The top did not run ``signoff run --release``. The bad inputs of every
 check (``make check-cases``) were not run on R15 and T14e, except the new
 ``hclk`` case of the flat clock check above and the settings crossing's
 case, which failed as required. The rows of the interface datasheet's

@@ -144,5 +144,6 @@ dsk_top    T12i, ``--release``             not finished at these records        
 dsk_lane   R14                             FAIL, 25 passed; failed: crossings, clocks, goals    clock slew 147.4 ps at TT, port skew 50.6 ps, die 15,014 um2, the run flag's netlist name
 dsk_top    T13e (``dsk_top_irq``)          FAIL, 26 passed; failed: levels, goals; open: ir     R14's verdict, die 79,407 um2; ir: 3.15% on VSS, the ``tool:`` row
 dsk_lane   R15                             PASS, 28 passed (``--record``)                       none
+dsk_lane   R15, ``--release``              PASS, 29 passed                                      none
 dsk_top    T14e (``dsk_top_irq``)          FAIL, 27 passed; failed: clocks; open: ir            clock slew 60.409 ps at TT on ``u_tap/snapshot_data[0]``, 6 pins over 60 ps; ir: 3.11% on VSS, the ``tool:`` row
 =========  ==============================  ===================================================  ==========================================================

@@ -92,7 +92,7 @@ The table gives the targets against the measured figures of R15 and T14e.
 |---|---|
 | Version | 1.3 |
 | Built commit | ebbc93b, by the release run R15, T14 and T14e (`make signoff SIGNOFF_FLAGS=--record` started at d816955 on an empty build folder; 56a9078 was pulled before any step that reads its files, and the top's repair round and the steps after it ran again at ebbc93b); records in the commit that adds these notes |
-| `dsk_lane` | SIGNOFF PASS, 28 passed (R15) |
+| `dsk_lane` | SIGNOFF PASS, 28 passed (R15); `--release`: SIGNOFF PASS, 29 passed |
 | `dsk_top` | `dsk_top_irq`: SIGNOFF FAIL (not signed off), 27 passed; failed: clocks (60.409 ps of clock slew at TT against 60); open: ir (T14e) |
 | Hand-off | `make handoff`: PASS, 20 views of R15 and T14e, the patched constraints of both levels; checksums in `runs/r14_r15_t14_release.rst` |
 | Previous | 1.2, built from 459d11d, records at 46963ee |
@@ -134,7 +134,7 @@ Open items of release 1.3:
 - The top's setup at SS is +0.5 ps in sign-off (`tap_data` into the tap
   link's registers), against +6.2 ps in the flow's report.
 - `dsk_top_irq:ir` stays a `tool:` row (3.11% on VSS in sign-off).
-- The lane and top `--release` runs were not made for 1.3.
+- The top's `--release` run was not made for 1.3; it would fail on `clocks` and on the open `ir` row.
 - Rows of the interface datasheet's section 8 marked none are shown by no
   testbench run; their outcomes come from the RTL and from throwaway
   simulations.
