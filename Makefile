@@ -36,6 +36,13 @@ RAM_HOLD_MARGIN := 10
 
 LANE_RESULTS = $(BUILD)/dsk_lane/results/asap7/dsk_lane/base
 LANE_ECO     = $(BUILD)/dsk_lane/results/asap7/dsk_lane/eco
+# The hold round on the routed lane (make lane-hold) writes the variant
+# hold, which the views, sign-off, the top, the checks and the hand-off read
+LANE_HOLD    = $(BUILD)/dsk_lane/results/asap7/dsk_lane/hold
+# Register-to-register hold margin of that round at FF (ps)
+LANE_HOLD_MARGIN := 12
+# Views of an earlier stage (DSK_VIEW_STAGE) come from the flow's results
+LANE_VIEW_RESULTS = $(if $(filter-out 6_final,$(or $(DSK_VIEW_STAGE),6_final)),$(LANE_RESULTS),$(LANE_HOLD))
 TOP_RESULTS  = $(BUILD)/dsk_top/results/asap7/dsk_top/base
 # The top's repair round on its routed database (make top-eco) writes the
 # variant eco, which sign-off, the checks and the hand-off read
@@ -91,13 +98,38 @@ lane-final:
 	    --outputs $(call final_files,$(LANE_RESULTS)) --clean $(call flow_folders,dsk_lane) \
 	    -- $(LANE) finish
 
+# A hold round on the routed lane (lane_hold_eco.tcl), then the flow's
+# final report and GDS of the mended database as the variant hold
+.PHONY: lane-hold lane-hold-round
+lane-hold: lane-final
+	$(STAMP) --stamp $(LANE_STAMPS)/hold.json --inputs $(LANE_HOLD_INPUTS) \
+	    --variable LANE_HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+	    --outputs $(call final_files,$(LANE_HOLD)) --clean $(call hold_folders,dsk_lane) \
+	    -- $(MAKE) --no-print-directory lane-hold-round
+
+lane-hold-round:
+	rm -rf $(call hold_folders,dsk_lane)
+	mkdir -p $(LANE_HOLD) $(BUILD)/dsk_lane/logs/asap7/dsk_lane/hold
+	DSK_ECO_IN=$(LANE_RESULTS) DSK_ECO_OUT=$(LANE_HOLD) DSK_HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+	    DSK_THREADS=$(FLOW_THREADS) DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	    openroad -exit -no_init flow/scripts/lane_hold_eco.tcl \
+	    > $(BUILD)/dsk_lane/logs/asap7/dsk_lane/hold/6_0_hold.log 2>&1
+	cp $(LANE_HOLD)/6_1_fill.sdc $(LANE_HOLD)/6_final.sdc
+	$(LANE) FLOW_VARIANT=hold do-6_report do-gds
+	DSK_HOLD_DB=$(LANE_HOLD)/6_final.odb DSK_HOLD_SPEF=$(LANE_HOLD)/6_final.spef \
+	    DSK_HOLD_SDC=constraints/dsk_lane_func.sdc DSK_HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+	    DSK_HOLD_LIST=$(LANE_HOLD)/hold_list_after.txt \
+	    openroad -exit -no_init flow/scripts/lane_hold_list.tcl \
+	    > $(BUILD)/dsk_lane/logs/asap7/dsk_lane/hold/6_9_hold_after.log 2>&1
+	grep -h "^Lane hold list: " $(BUILD)/dsk_lane/logs/asap7/dsk_lane/hold/6_9_hold_after.log
+
 # Views of an earlier stage (DSK_VIEW_STAGE) never pass for the routed lane's.
 # Each corner is written in a session of its own, the three side by side.
-lane-views: lane-final
+lane-views: lane-hold
 	$(STAMP) --stamp $(LANE_STAMPS)/views.json --inputs $(LANE_VIEW_INPUTS) \
 	    --outputs $(LANE_VIEW_FILES) --variable DSK_VIEW_STAGE=$(DSK_VIEW_STAGE) \
 	    -- sh -c 'mkdir -p $(LANE_VIEWS) && pids= && for corner in slow typical fast; do \
-	        DSK_VIEW_CORNER=$$corner DSK_RESULTS=$(LANE_RESULTS) DSK_VIEWS_DIR=$(LANE_VIEWS) \
+	        DSK_VIEW_CORNER=$$corner DSK_RESULTS=$(LANE_VIEW_RESULTS) DSK_VIEWS_DIR=$(LANE_VIEWS) \
 	        openroad -exit -no_init flow/scripts/lane_views.tcl \
 	            > $(LANE_VIEWS)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	    done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status'
@@ -126,8 +158,9 @@ top-port-nets:
 lane-signoff: lane-views
 	signoff run signoff/dsk_lane.toml
 
-LANE_REPORTS = $(BUILD)/dsk_lane/reports/asap7/dsk_lane/base
+LANE_REPORTS = $(BUILD)/dsk_lane/reports/asap7/dsk_lane/hold
 LANE_LOGS    = $(BUILD)/dsk_lane/logs/asap7/dsk_lane/base
+LANE_HOLD_LOGS = $(BUILD)/dsk_lane/logs/asap7/dsk_lane/hold
 LANE_ROUTE   = $(LANE_LOGS)
 
 .PHONY: lane-report lane-image top-image top-ir-map top-port-nets
@@ -135,9 +168,10 @@ LANE_ROUTE   = $(LANE_LOGS)
 # Key lines of the routed lane's reports and of its last sign-off run
 lane-report:
 	{ echo "Commit $$(git rev-parse --short HEAD)"; \
-	  grep -h "^Design area" $(LANE_LOGS)/6_report.log; \
-	  grep -h -A3 "Cell type report" $(LANE_LOGS)/6_report.log | tail -1; \
-	  grep -h "^  Total " $(LANE_LOGS)/6_report.log | tail -1; \
+	  grep -h "^Design area" $(LANE_HOLD_LOGS)/6_report.log; \
+	  grep -h -A3 "Cell type report" $(LANE_HOLD_LOGS)/6_report.log | tail -1; \
+	  grep -h "^  Total " $(LANE_HOLD_LOGS)/6_report.log | tail -1; \
+	  grep -h "^Lane hold list: " $(LANE_HOLD_LOGS)/6_9_hold_after.log; \
 	  cat $(LANE_REPORTS)/6_lane_timing.txt; \
 	  sed -n '1,12p' $(LANE_REPORTS)/6_clocks.txt; \
 	  grep -h -E "^ *[0-9.]+ +[0-9.]+ latency|^ +[0-9.]+ skew" $(LANE_REPORTS)/6_clocks.txt; \
@@ -151,7 +185,7 @@ lane-report:
 
 # Pictures of the routed levels, reduced to 64 colours
 lane-image:
-	QT_QPA_PLATFORM=offscreen DSK_ODB=$(LANE_RESULTS)/6_final.odb DSK_IMAGE=$(BUILD)/dsk_lane/route.png \
+	QT_QPA_PLATFORM=offscreen DSK_ODB=$(LANE_HOLD)/6_final.odb DSK_IMAGE=$(BUILD)/dsk_lane/route.png \
 	    openroad -exit -no_init flow/scripts/route_image.tcl > $(BUILD)/dsk_lane/route_image.log 2>&1
 	convert $(BUILD)/dsk_lane/route.png -resize 1000x -colors 64 PNG8:runs/route_dsk_lane.png
 

@@ -11,8 +11,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 CHECKS_BUILD       := $(CURDIR)/build/checks
-CHECK_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base
-# The top's sign-off reads its repair round, the flow variant eco
+# Sign-off reads the lane's hold round (variant hold) and the top's repair
+# round (variant eco)
+CHECK_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/hold
 CHECK_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/eco
 CHECK_LANE_ODB     ?= $(CHECK_LANE_RESULTS)/6_final.odb
 CHECK_TOP_ODB      ?= $(CHECK_TOP_RESULTS)/6_final.odb

@@ -49,7 +49,7 @@ top-irq-signoff: top-irq-eco lane-signoff
 # so that they read its RTL, benches and constraints, on the repaired top
 # and the lane. Every check runs and reports, also after one has
 # failed, and the target then fails.
-ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(TOP_ECO) CHECK_LANE_RESULTS=$(LANE_RESULTS) \
+ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(TOP_ECO) CHECK_LANE_RESULTS=$(LANE_HOLD) \
                  CHECK_TOP_SIGNOFF=$(BUILD)/signoff/dsk_top_irq CHECK_LANE_SIGNOFF=$(BUILD)/signoff/dsk_lane \
                  RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN)
 
@@ -70,6 +70,6 @@ eco-check-top-ir: eco-source
 
 eco-scan-sims: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) scan-sim-lane scan-sim-top scan-sim-cut \
-	    SCAN_TOP_FINAL=$(TOP_ECO)/6_final.v SCAN_LANE_FINAL=$(LANE_RESULTS)/6_final.v \
-	    SCAN_LANE_FINAL_ODB=$(LANE_RESULTS)/6_final.odb \
+	    SCAN_TOP_FINAL=$(TOP_ECO)/6_final.v SCAN_LANE_FINAL=$(LANE_HOLD)/6_final.v \
+	    SCAN_LANE_FINAL_ODB=$(LANE_HOLD)/6_final.odb \
 	    SCAN_VIEWS=$(LANE_VIEWS)

@@ -6,12 +6,12 @@
 # Included by the Makefile, after make signoff. Every input can be given on
 # the command line, for example HANDOFF_LANE_RESULTS=.../base_r3.
 
-# The lane from the shared RTL, the top from the patched copy with the
-# slip interrupt (variant eco, after its repair round), and the constraints
-# of that copy. Views of release 1.2, laid out by an ECO, come from commit
-# 46963ee.
+# The lane from the shared RTL (variant hold, after its hold round), the top
+# from the patched copy with the slip interrupt (variant eco, after its
+# repair round), and the constraints of that copy. Views of release 1.2,
+# laid out by an ECO, come from commit 46963ee.
 HANDOFF_DIR          ?= $(CURDIR)/build/handoff
-HANDOFF_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base
+HANDOFF_LANE_RESULTS ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/hold
 HANDOFF_LANE_VIEWS   ?= $(CURDIR)/build/dsk_lane/views
 HANDOFF_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/dsk_lane
 HANDOFF_TOP_RESULTS  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/eco

@@ -18,10 +18,11 @@ SCAN_LANE_ODB ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base/3_place.od
 SCAN_TOP_ODB  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/base/3_place.odb
 SCAN_VIEWS    ?= $(CURDIR)/build/dsk_lane/views
 
-# The shift simulations run on the flow's final netlists, whose chains were
-# stitched in the flow and then met the tree, hold repair and routing; the
-# top's is that of its repair round (variant eco), which sign-off reads
-SCAN_LANE_FINAL ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base/6_final.v
+# The shift simulations run on the final netlists, whose chains were
+# stitched in the flow and then met the tree, hold repair and routing: the
+# lane's of its hold round (variant hold), the top's of its repair round
+# (variant eco), which sign-off reads
+SCAN_LANE_FINAL ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/hold/6_final.v
 SCAN_TOP_FINAL  ?= $(CURDIR)/build/dsk_top/results/asap7/dsk_top/eco/6_final.v
 
 SCAN_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(SCAN_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
@@ -78,7 +79,7 @@ scan-sim-top: $(SCAN_TOP_FINAL) $(SCAN_LANE_FINAL)
 # The cut chain must fail, and on chain 2. The cut is made in the routed
 # lane, whose chains the flow stitched: stitching its placed database again
 # gave scan outputs with two drivers.
-SCAN_LANE_FINAL_ODB ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/base/6_final.odb
+SCAN_LANE_FINAL_ODB ?= $(CURDIR)/build/dsk_lane/results/asap7/dsk_lane/hold/6_final.odb
 
 scan-sim-cut: $(SCAN_LANE_FINAL_ODB)
 	mkdir -p $(SCAN_CUT)

@@ -22,6 +22,7 @@ config_sources = $(shell $(MAKE) -s --no-print-directory -f $(1) --eval '.PHONY:
 flow_folders = $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)/asap7/$(1)/base)
 final_files  = $(addprefix $(1)/6_final.,odb spef v sdc gds)
 eco_folders  = $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)/asap7/$(1)/eco)
+hold_folders = $(foreach kind,results logs reports objects,$(BUILD)/$(1)/$(kind)/asap7/$(1)/hold)
 
 # ==========================================================================
 # Inputs
@@ -35,7 +36,12 @@ LANE_FLOW_SCRIPTS = connect_supplies lane_cts lane_cts_repair lane_final_report 
 LANE_FLOW_INPUTS = $(call config_sources,flow/dsk_lane/config.mk) flow/dsk_lane/config.mk \
                    $(patsubst %,flow/scripts/%.tcl,$(LANE_FLOW_SCRIPTS)) 'constraints/dsk_lane_*.sdc'
 
-LANE_VIEW_INPUTS = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef \
+# The hold round reads the routed lane; its final report and GDS take the
+# lane's config and hooks
+LANE_HOLD_INPUTS = $(LANE_FLOW_INPUTS) $(call final_files,$(LANE_RESULTS)) \
+                   $(patsubst %,flow/scripts/%.tcl,lane_hold_eco lane_hold_list eco_route asap7_libs)
+
+LANE_VIEW_INPUTS = $(LANE_VIEW_RESULTS)/6_final.odb $(LANE_VIEW_RESULTS)/6_final.spef \
                    flow/scripts/lane_views.tcl constraints/dsk_lane_func.sdc
 LANE_VIEW_FILES  = $(LANE_VIEWS)/dsk_lane.lef \
                    $(foreach corner,slow typical fast,$(LANE_VIEWS)/dsk_lane_$(corner).lib \
@@ -48,13 +54,13 @@ TOP_FLOW_SCRIPTS = top_outline top_pins top_macros top_pdn top_clock_tree top_cl
                    hold_mend synth
 TOP_FLOW_INPUTS  = $(call config_sources,flow/dsk_top/config.mk) flow/dsk_top/config.mk \
                    $(patsubst %,flow/scripts/%.tcl,$(TOP_FLOW_SCRIPTS)) 'constraints/dsk_top_*.sdc' \
-                   $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.gds \
+                   $(LANE_VIEW_FILES) $(LANE_HOLD)/6_final.gds \
                    $(ECO_TOP_SOURCES) $(ECO_TOP_SDC)
 
 # The repair round reads the routed top, the views and the SDC; the final
 # report and GDS that follow it take the top's config and scripts
 TOP_ECO_INPUTS   = $(TOP_FLOW_INPUTS) $(call final_files,$(TOP_RESULTS)) flow/scripts/top_eco.tcl \
-                   flow/scripts/hold_window.tcl
+                   flow/scripts/hold_window.tcl flow/scripts/eco_route.tcl flow/scripts/asap7_libs.tcl
 
 # ==========================================================================
 # Bad inputs

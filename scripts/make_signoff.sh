@@ -10,7 +10,7 @@
 # make eco-source, which adds the slip interrupt. Independent steps run
 # side by side:
 #
-#   lane-flow, lane-views
+#   lane-flow, lane-hold, lane-views
 #   lane-signoff                 | top-flow, top-eco
 #   top-signoff, top-ir          | checks | scan-sims
 #
@@ -66,10 +66,11 @@ top_signoff_branch() {
     step top-ir $MAKE --no-print-directory eco-check-top-ir
 }
 
-STEPS="lane-flow lane-views lane-signoff top-flow top-eco top-signoff top-ir checks scan-sims"
+STEPS="lane-flow lane-hold lane-views lane-signoff top-flow top-eco top-signoff top-ir checks scan-sims"
 
 begin=$(date +%s)
 if step lane-flow $MAKE --no-print-directory lane-final &&
+   step lane-hold $MAKE --no-print-directory lane-hold &&
    step lane-views $MAKE --no-print-directory lane-views; then
     step lane-signoff lane_signoff &
     lane=$!
@@ -89,9 +90,10 @@ if step lane-flow $MAKE --no-print-directory lane-final &&
         done
     fi
 else
-    [ -f "$steps/lane-views.rc" ] || skipped lane-views "the lane's flow failed"
+    [ -f "$steps/lane-hold.rc" ] || skipped lane-hold "the lane's flow failed"
+    [ -f "$steps/lane-views.rc" ] || skipped lane-views "the lane's flow or hold round failed"
     for name in lane-signoff top-flow top-eco top-signoff top-ir checks scan-sims; do
-        skipped $name "the lane's flow or views failed"
+        skipped $name "the lane's flow, hold round or views failed"
     done
 fi
 

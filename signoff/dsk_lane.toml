@@ -8,7 +8,7 @@ design  = "designs/dsk_lane.json"
 
 [vars]
 stage   = "6_final"
-variant = "base"
+variant = "hold"
 
 [files]
 synth = "build/dsk_lane/results/asap7/dsk_lane/base/1_2_yosys.v"

@@ -57,7 +57,7 @@ model = ["rtl/model/fakeregfile_64x64.sv"]
 [[macro]]
 name = "dsk_lane"
 lef  = "$views/dsk_lane.lef"
-gds  = "build/dsk_lane/results/asap7/dsk_lane/base/6_final.gds"
+gds  = "build/dsk_lane/results/asap7/dsk_lane/hold/6_final.gds"
 lib  = { slow = "$views/dsk_lane_slow.lib", typical = "$views/dsk_lane_typical.lib", fast = "$views/dsk_lane_fast.lib" }
 report = "$lane_report"
 

@@ -116,7 +116,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_route_repair.tcl
 
 # ---- Finishing -------------------------------------------------------------
 
-LANE_GDS ?= $(PROJECT_DIR)/build/dsk_lane/results/asap7/dsk_lane/base/6_final.gds
+LANE_GDS ?= $(PROJECT_DIR)/build/dsk_lane/results/asap7/dsk_lane/hold/6_final.gds
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/top_final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl

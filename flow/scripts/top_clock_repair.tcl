@@ -117,6 +117,66 @@ foreach entry $::dsk_ram_clocks {
         [[lindex $best 1] getName] [ram_offset $name $root]]
 }
 
+# ---- Off-centre drivers ----------------------------------------------------
+
+# The tree builder leaves the last level of a small gated tree beside its
+# root: in T14 five level-3 buffers of u_tap/buffer_clk stood 36 to 54 um
+# from the centre of their registers, and the longest of those wires gave
+# six snapshot_data clock pins 60.4 ps of slew at TT, over the limit of 60.
+# A tree buffer that drives registers alone (beside the tree builder's
+# dummy loads, clkload*) and stands more than 10 um from their centre is
+# moved there, so that the long wire from its parent carries one input pin
+# instead of the registers. The branch balance below
+# then measures the moved branches.
+set moved 0
+foreach net [$block getNets] {
+    set driver ""
+    set sinks  {}
+    set other  0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
+            ([string match SDFH* [$master getName]] || [string match DFF* [$master getName]])} {
+            lappend sinks $iterm
+        } else {
+            incr other
+        }
+    }
+    if {$driver eq "" || $other || [llength $sinks] < 2} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+    if {$distance > 10.0} {
+        $inst setLocation $centre_x $centre_y
+        incr moved
+        utl::info FLW 216 [format "%s: %d registers, moved %.1f um to their centre." \
+            [$inst getName] [llength $sinks] $distance]
+    }
+}
+utl::info FLW 217 "Off-centre tree buffers moved: $moved"
+estimate_parasitics -placement
+
 # ---- Branch balance --------------------------------------------------------
 
 # The tree builder balances a lane's pin against the top's registers with

@@ -27,15 +27,10 @@ set_thread_count $::env(DSK_THREADS)
 
 # ---- Libraries, database and parasitics ------------------------------------
 
+source $::env(DSK_FLOW_SCRIPTS)/asap7_libs.tcl
 define_corners slow fast
 foreach {corner tag view} {slow SS slow fast FF fast} {
-    foreach flavour {LVT RVT SLVT} {
-        read_liberty -corner $corner $libs/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
-        read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
-        read_liberty -corner $corner $libs/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
-        read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
-        read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-    }
+    dsk_read_cell_libs $tag $corner
     read_liberty -corner $corner $libs/fakeram7_128x64.lib
     read_liberty -corner $corner $views/dsk_lane_${view}.lib
 }
@@ -52,18 +47,7 @@ foreach corner {slow fast} {
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set fill_masters {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master] || [string match DECAP* $master]} {
-        dict set fill_masters $master 1
-    }
-}
+source $::env(DSK_FLOW_SCRIPTS)/eco_route.tcl
 
 # ---- Repair ----------------------------------------------------------------
 
@@ -71,8 +55,7 @@ foreach inst [$block getInsts] {
 # as the buffers of long wires, 146 ps each at SS (first trial of this
 # round on T4: setup -184.4 ps). The wires of new nets are estimated from
 # placement until they are routed.
-remove_fillers
-global_route -start_incremental
+set state [eco_start]
 set_dont_use [get_lib_cells */HB*]
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -98,67 +81,6 @@ hold_mend 5 4 none 30 {*}
 source $::env(DSK_FLOW_SCRIPTS)/hold_window.tcl
 hold_window 5 30 8
 
-# ---- Legalize the changed cells --------------------------------------------
+# ---- Legalize, route and fill ---------------------------------------------
 
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {![$inst isFixed]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# ---- Routing ---------------------------------------------------------------
-
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] && \
-            [lsearch -exact $changed $inst] < 0} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 244 "Top eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
-global_route -end_incremental
-# A round with nothing to repair keeps the routed wires as they are: the
-# detailed router would otherwise run its passes over the whole die.
-if {[dict size $touched]} {
-    detailed_route -verbose 1 -output_drc $out/eco_route_drc.rpt -drc_report_iter_step 1
-    set handle [open $out/eco_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-    if {$violations > 0 || ![design_is_routed]} {
-        error "top eco: $violations routing violations remain, see $out/eco_route_drc.rpt"
-    }
-} else {
-    utl::info FLW 245 "Top eco: nothing to repair, routing kept"
-}
-
-# ---- Fill ------------------------------------------------------------------
-
-filler_placement [dict keys $fill_masters]
-global_connect
-check_placement -verbose
-write_db $out/6_1_fill.odb
-write_sdc $out/6_1_fill.sdc
+eco_finish $state $out "Top eco"

@@ -283,7 +283,8 @@ missing and calls it.
 | `make eco-source` | The copy of the tree with the patches of `eco/` applied (`build/eco/src`), from which the top is built and checked |
 | `make eco-synth`, `make top-irq-eco`, `make eco-lane-signoff`, `make top-irq-signoff` | Release 1.2's slip interrupt ECO on release 1.1's routed top and its sign-off; they run at commit 46963ee and are outside the build |
 | `make eco-checks`, `make eco-scan-sims`, `make eco-check-top-ir` | The project's checks and shift simulations run inside the patched copy, on the repaired top |
-| `make lane-views` | The lane's LEF and Liberty views for the top |
+| `make lane-hold` | A hold round on the routed lane: register-to-register endpoints under 12 ps at FF, judged with the fast corner alone, get RVT BUFx2 delay cells, which alone are legalized and whose nets alone are routed again; the variant `hold` that the views, sign-off, the top, the checks and the hand-off read |
+| `make lane-views` | The lane's LEF and Liberty views for the top, from the variant `hold` |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
 | `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow and capture clock gates, flat timing, flat clocks, converter capture and the top's IR drop |
 | `make check-cases`, `make stamp-case`, `make handoff-case` | Each own check, the flow stamps and the hand-off on a bad input, which must fail |
