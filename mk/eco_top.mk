@@ -12,7 +12,7 @@
 TOP_IRQ      = $(ECO_RESULTS)
 TOP_IRQ_LOGS = $(BUILD)/dsk_top/logs/asap7/dsk_top/irq
 
-.PHONY: top-irq-eco top-irq-eco-round top-irq-signoff eco-checks eco-check-case eco-check-top-ir eco-scan-sims
+.PHONY: top-irq-eco top-irq-eco-round top-irq-signoff eco-checks eco-check-case eco-check-top-ir eco-check-cases eco-scan-sims
 
 TOP_IRQ_INPUTS = $(TOP_ECO_INPUTS) $(call final_files,$(TOP_ECO)) flow/scripts/top_irq_eco.tcl \
                  $(ECO_TOP_SDC) $(TOP_IRQ)/1_2_yosys.v
@@ -64,6 +64,11 @@ eco-check-case: eco-source
 	fi
 	@grep -m 1 '^FAIL  hirq unknown' $(BUILD)/eco/reset_x_case.log \
 	    || { echo "FAIL  reset_x_eco: not failed on hirq, see $(BUILD)/eco/reset_x_case.log"; exit 1; }
+
+# Each own check on its bad input inside the patched copy, on the repaired
+# top and the lane's hold round (after make signoff)
+eco-check-cases: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) check-cases $(ECO_CHECK_VARS)
 
 eco-check-top-ir: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) check-top-ir $(ECO_CHECK_VARS)

@@ -287,7 +287,7 @@ missing and calls it.
 | `make lane-views` | The lane's LEF and Liberty views for the top, from the variant `hold` |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers, scan |
 | `make checks` | Gray buses, latency, SLVT share, channels, four-state reset, snapshot RAM enable, Farrow and capture clock gates, flat timing, flat clocks, converter capture and the top's IR drop |
-| `make check-cases`, `make stamp-case`, `make handoff-case` | Each own check, the flow stamps and the hand-off on a bad input, which must fail |
+| `make check-cases`, `make eco-check-cases`, `make stamp-case`, `make handoff-case` | Each own check (in the tree, or in the patched copy on the repaired top), the flow stamps and the hand-off on a bad input, which must fail |
 | `make handoff` | The hand-off views of both levels with their manifest (after `make signoff`) |
 | `make lane-eco` | Slew repair on the routed lane by splitting nets (tried on R4, not converged; R6 needs none) |
 | `make top-eco` | A repair round on the routed top: repair, legalization of changed cells alone, routing of their nets; part of `make signoff`, and read by its sign-off, checks and hand-off |
