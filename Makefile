@@ -112,8 +112,8 @@ lane-hold-round:
 	mkdir -p $(LANE_HOLD) $(BUILD)/dsk_lane/logs/asap7/dsk_lane/hold
 	DSK_ECO_IN=$(LANE_RESULTS) DSK_ECO_OUT=$(LANE_HOLD) DSK_HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
 	    DSK_THREADS=$(FLOW_THREADS) DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
-	    openroad -exit -no_init flow/scripts/lane_hold_eco.tcl \
-	    > $(BUILD)/dsk_lane/logs/asap7/dsk_lane/hold/6_0_hold.log 2>&1
+	    flow/scripts/eco_round.sh $(BUILD)/dsk_lane/logs/asap7/dsk_lane/hold/6_0_hold.log \
+	    flow/scripts/lane_hold_eco.tcl
 	cp $(LANE_HOLD)/6_1_fill.sdc $(LANE_HOLD)/6_final.sdc
 	$(LANE) FLOW_VARIANT=hold do-6_report do-gds
 	DSK_HOLD_DB=$(LANE_HOLD)/6_final.odb DSK_HOLD_SPEF=$(LANE_HOLD)/6_final.spef \
@@ -250,7 +250,8 @@ top-eco-round:
 	mkdir -p $(TOP_ECO) $(BUILD)/dsk_top/logs/asap7/dsk_top/eco
 	DSK_ECO_IN=$(TOP_RESULTS) DSK_ECO_OUT=$(TOP_ECO) DSK_LANE_VIEWS=$(LANE_VIEWS) DSK_TOP_SDC=$(ECO_TOP_SDC) \
 	    DSK_THREADS=$(FLOW_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' DSK_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
-	    DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) openroad -exit -no_init flow/scripts/top_eco.tcl > $(BUILD)/dsk_top/logs/asap7/dsk_top/eco/6_0_eco.log 2>&1
+	    DSK_RAM_HOLD_MARGIN=$(RAM_HOLD_MARGIN) \
+	    flow/scripts/eco_round.sh $(BUILD)/dsk_top/logs/asap7/dsk_top/eco/6_0_eco.log flow/scripts/top_eco.tcl
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/1_2_yosys.v
 	$(TOP) $(TOP_PATCHED) FLOW_VARIANT=eco do-6_report do-gds

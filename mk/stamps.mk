@@ -39,7 +39,7 @@ LANE_FLOW_INPUTS = $(call config_sources,flow/dsk_lane/config.mk) flow/dsk_lane/
 # The hold round reads the routed lane; its final report and GDS take the
 # lane's config and hooks
 LANE_HOLD_INPUTS = $(LANE_FLOW_INPUTS) $(call final_files,$(LANE_RESULTS)) \
-                   $(patsubst %,flow/scripts/%.tcl,lane_hold_eco lane_hold_list eco_route asap7_libs)
+                   $(patsubst %,flow/scripts/%.tcl,lane_hold_eco lane_hold_list eco_route asap7_libs) flow/scripts/eco_round.sh
 
 LANE_VIEW_INPUTS = $(LANE_VIEW_RESULTS)/6_final.odb $(LANE_VIEW_RESULTS)/6_final.spef \
                    flow/scripts/lane_views.tcl constraints/dsk_lane_func.sdc
@@ -60,7 +60,8 @@ TOP_FLOW_INPUTS  = $(call config_sources,flow/dsk_top/config.mk) flow/dsk_top/co
 # The repair round reads the routed top, the views and the SDC; the final
 # report and GDS that follow it take the top's config and scripts
 TOP_ECO_INPUTS   = $(TOP_FLOW_INPUTS) $(call final_files,$(TOP_RESULTS)) flow/scripts/top_eco.tcl \
-                   flow/scripts/hold_window.tcl flow/scripts/eco_route.tcl flow/scripts/asap7_libs.tcl
+                   flow/scripts/hold_window.tcl flow/scripts/eco_route.tcl flow/scripts/asap7_libs.tcl \
+                   flow/scripts/eco_round.sh
 
 # ==========================================================================
 # Bad inputs

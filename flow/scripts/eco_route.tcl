@@ -10,7 +10,9 @@
 # resized or moved, fills, and writes 6_1_fill.odb and .sdc. It fails
 # unless the router ends with no violation. A round with nothing changed
 # keeps the routed wires as they are: the detailed router would otherwise
-# run its passes over the whole die.
+# run its passes over the whole die. The nets of the pins that
+# DSK_ECO_REROUTE names (odb names, from eco_round.sh) are routed again
+# as well.
 
 proc eco_start {} {
     set block [ord::get_db_block]
@@ -61,6 +63,17 @@ proc eco_finish {state out tag} {
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set touched [$net getName] $net
             }
+        }
+    }
+    if {[info exists ::env(DSK_ECO_REROUTE)]} {
+        foreach name [regexp -all -inline {\S+} $::env(DSK_ECO_REROUTE)] {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "$tag: no pin $name to route again"
+            }
+            set net [$iterm getNet]
+            dict set touched [$net getName] $net
+            utl::info FLW 246 "$tag: the net of $name is routed again ([$net getName])"
         }
     }
     dict for {name net} $touched {
