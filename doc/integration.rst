@@ -204,12 +204,12 @@ their difference.
 =============  =======  ==================  ========  ==================  ========  ===========
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
-``core_clk``   26,491   451.3 to 535.0      83.7      263.9 to 323.0      59.1      R15, T14e
-``lane_clk0``  246      76.7 to 126.7       50.0      43.4 to 72.7        29.3      R15, T14e
-``lane_clk1``  246      76.7 to 126.7       50.0      43.4 to 72.7        29.3      R15, T14e
-``lane_clk2``  246      76.7 to 126.7       50.0      43.4 to 72.7        29.3      R15, T14e
-``lane_clk3``  246      76.8 to 126.8       50.0      43.4 to 72.7        29.3      R15, T14e
-``hclk``       445      274.1 to 286.2      12.1      154.5 to 165.9      11.4      T14e
+``core_clk``   26,491   452.9 to 534.3      81.4      265.1 to 321.2      56.1      R16, T15e
+``lane_clk0``  246      76.5 to 126.7      50.2      43.4 to 72.9        29.5      R16, T15e
+``lane_clk1``  246      76.5 to 126.7      50.2      43.4 to 72.9        29.5      R16, T15e
+``lane_clk2``  246      76.5 to 126.7      50.2      43.3 to 72.8        29.5      R16, T15e
+``lane_clk3``  246      76.6 to 126.8      50.2      43.4 to 72.9        29.5      R16, T15e
+``hclk``       445      270.3 to 286.2      15.9      150.7 to 167.2      16.5      T15e
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
@@ -219,7 +219,8 @@ regfile write clocks. The regfile write clocks take the falling edge
 through an inverter, and their insertion counts from that edge: 110.2 to
 115.6 ps at SS and 60.6 to 67.0 ps at FF (``make check-converter``), inside
 the spread of the other sinks (R12 and T11e). The rows of the table are
-from the release run of release 1.3.
+from the run of release 1.4; the earliest arrivals are derived from each
+latest arrival less the skew.
 ``hclk`` has the skew bound alone, and its 445 sinks are the AHB
 slave's, the settings and status crossings' and the slip interrupt's
 registers, all at the top.

@@ -49,7 +49,10 @@ off with ``signoff/dsk_lane_eco.toml``, under the duty-cycle constraint.
 R14, T13 and T13e are the first run of release 1.3's RTL, and R15, T14
 and T14e its release run, one ``make signoff SIGNOFF_FLAGS=--record`` from
 an empty build folder; T14e is T14 after the repair round of commit
-ebbc93b. Their commits are those of the files each step read.
+ebbc93b. R16, T15 and T15e are release 1.4's run: R16 is R15's flow
+result after the lane's hold round (variant ``hold``), and T15e is T15
+after the repair round of commit 12dd371. Their commits are those of the
+files each step read.
 Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
 of SS and FF. Hold, overflow and DRC are given once the run reaches the
@@ -105,6 +108,9 @@ T13e  dsk_top   93e41ae  sign-off   +7.6    0       +8.4     0         0        
 R15   dsk_lane  d816955  sign-off   +12.2   0       +1.2     0         0           15,004 (die)  ``r14_r15_t14_release.rst``
 T14   dsk_top   56a9078  route      +6.2    0       -1.3     0         0 (router)  79,376 (die)  ``r14_r15_t14_release.rst``
 T14e  dsk_top   ebbc93b  sign-off   +0.5    0       +11.2    0         0           79,376 (die)  ``r14_r15_t14_release.rst``
+R16   dsk_lane  4adc09e  sign-off   +13.5   0       +5.6     0         0           15,004 (die)  ``r16_t15_release.rst``
+T15   dsk_top   4adc09e  route      +17.5   0       +2.4     0         0 (router)  79,376 (die)  ``r16_t15_release.rst``
+T15e  dsk_top   12dd371  sign-off   +17.6   0       +8.4     0         0           79,376 (die)  ``r16_t15_release.rst``
 ====  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts
@@ -146,4 +152,7 @@ dsk_top    T13e (``dsk_top_irq``)          FAIL, 26 passed; failed: levels, goal
 dsk_lane   R15                             PASS, 28 passed (``--record``)                       none
 dsk_lane   R15, ``--release``              PASS, 29 passed                                      none
 dsk_top    T14e (``dsk_top_irq``)          FAIL, 27 passed; failed: clocks; open: ir            clock slew 60.409 ps at TT on ``u_tap/snapshot_data[0]``, 6 pins over 60 ps; ir: 3.11% on VSS, the ``tool:`` row
+dsk_lane   R16 (variant ``hold``)          PASS, 28 passed (``--record``)                       none
+dsk_top    T15e, first run                 FAIL, 28 passed; failed: levels                      the lane's GDS had been streamed again (same database, new dates) after R16's sign-off
+dsk_top    T15e (``dsk_top_irq``)          OPEN, 28 passed; open: ir (``--record``)             ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
 =========  ==============================  ===================================================  ==========================================================

@@ -5,19 +5,19 @@ dsk_lane,bench_latency_t1,49
 dsk_lane,bench_latency_t2,49
 dsk_lane,bench_latency_t3,49
 dsk_lane,bench_samples_per_cycle,64
-dsk_lane,cell_area_um2,7692.5
+dsk_lane,cell_area_um2,7693.15
 dsk_lane,core_area_um2,14685.7
 dsk_lane,die_area_um2,15003.8
 dsk_lane,excepted_endpoints,132
 dsk_lane,exceptions,14
-dsk_lane,hold_slack_ns,0.001248
+dsk_lane,hold_slack_ns,0.005628
 dsk_lane,max_delays_ns,0.8
 dsk_lane,period_ns,0.889
-dsk_lane,power_mw,57.8304
-dsk_lane,setup_slack_ns,0.012232
+dsk_lane,power_mw,57.8316
+dsk_lane,setup_slack_ns,0.013543
 dsk_lane,synth_cells,51298
 dsk_lane,timed_endpoints,24227
-dsk_lane,wire_length_um,241611
+dsk_lane,wire_length_um,241623
 dsk_lane_eco,bench_cycles,6953
 dsk_lane_eco,bench_latency_t0,49
 dsk_lane_eco,bench_latency_t1,49
@@ -83,17 +83,17 @@ dsk_top_irq,bench_latency_t1,49
 dsk_top_irq,bench_latency_t2,49
 dsk_top_irq,bench_latency_t3,49
 dsk_top_irq,bench_samples_per_cycle,64
-dsk_top_irq,cell_area_um2,3645.96
+dsk_top_irq,cell_area_um2,3639.2
 dsk_top_irq,core_area_um2,78768.3
 dsk_top_irq,die_area_um2,79375.9
 dsk_top_irq,excepted_endpoints,1640
 dsk_top_irq,exceptions,14
-dsk_top_irq,hold_slack_ns,0.01118
+dsk_top_irq,hold_slack_ns,0.008352
 dsk_top_irq,max_delays_ns,0.8
 dsk_top_irq,period_ns,0.889
-dsk_top_irq,power_mw,254.072
-dsk_top_irq,setup_slack_ns,0.00045
+dsk_top_irq,power_mw,254.067
+dsk_top_irq,setup_slack_ns,0.017646
 dsk_top_irq,synth_cells,21203
 dsk_top_irq,throughput_gsps,71.991
 dsk_top_irq,timed_endpoints,18264
-dsk_top_irq,wire_length_um,146744
+dsk_top_irq,wire_length_um,146079

@@ -10,7 +10,7 @@ loop filter, and an AHB-Lite slave carries gains, overrides and status. The
 design is ASAP7, built hierarchically: the lane partition `dsk_lane` is placed
 four times by the top `dsk_top`.
 
-![Routed top with its four lanes, run T14e of release 1.3](runs/route_dsk_top.png)
+![Routed top with its four lanes, run T15e of release 1.4](runs/route_dsk_top.png)
 
 ## Status
 
@@ -35,53 +35,56 @@ configurations `dsk_top_eco` and `dsk_lane_eco` are release 1.2's ECO;
 they stay in the tree, outside the build and CI, and run at commit
 46963ee.
 
-Release 1.3 is built by the release run R15 (the lane), T14 and T14e (the
-top and its repair round): `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder on a clean clone, started at commit d816955. The clone
-took 56a9078 before any step that reads its files, and the top's repair
-round and the steps after it ran at ebbc93b, whose repair round mends hold
-at every endpoint (section 1 of `runs/r14_r15_t14_release.rst`). The
-figures below are the release run's and came from the files of ebbc93b.
+Release 1.4 lays release 1.3's RTL out again with two flow mends: a hold
+round on the routed lane (`make lane-hold`) and the top's tree buffers
+moved to their registers. It is built by R16 (the lane), T15 and T15e
+(the top and its repair round): `make signoff SIGNOFF_FLAGS=--record` from
+an empty build folder on a clean clone of 4adc09e; the repair round and
+the steps after it ran at 12dd371, and the top's sign-off ran once more
+on the lane GDS that R16's sign-off judged (`runs/r16_t15_release.rst`).
+The figures below are that run's. Release 1.3 is built from ebbc93b with
+records at c05b15f.
 
-The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R15). The top
-`dsk_top_irq` is **not signed off**: its sign-off (T14e) passes every
-check but `clocks`, which reads 60.409 ps of clock slew at TT on six clock
-pins of the tap link's snapshot register against 60 ps, and `ir`, the
+The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R16). The top
+`dsk_top_irq` reads SIGNOFF OPEN (T15e): every check passes but `ir`, the
 open `tool:` row (3.11% on VSS, because sign-off's solver joins each
 lane's pins at one terminal; the project's own check spreads each lane's
-current over its supply pins). The project's flat timing check misses
-hold at FF by 0.2 ps inside lane YI. The block as a whole is therefore
-**not signed off**, and the converter hold-cell bar of release 1.1 stays
-**missed** (a pending row).
+current over its supply pins and reads 1.64% and 1.48%). The clock slew
+miss of release 1.3 is closed (45.5 ps). The project's flat timing check
+misses hold at FF by 1.8 ps on the port path `tap_data[43]` into the tap
+link's register, which the top's sign-off meets; hold inside the lanes,
+missed by 0.2 ps in 1.3, is now +7.6 ps. The block as a whole is
+therefore **not signed off**, and the converter hold-cell bar of release
+1.1 stays **missed** (a pending row).
 
 Release 1.2 is built from commit 459d11d with records at 46963ee
 (`runs/r13_t12_release.rst`), release 1.1 from f6944a2 with records at
 aa64ad6, and release 1.0 from 8c4ef94 with records at 902f7d0. Each stays
 buildable from its own commit.
 
-The table gives the targets against the measured figures of R15 and T14e.
+The table gives the targets against the measured figures of R16 and T15e.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput | 64 samples per core cycle | 64.00 (71.99 GS/s) | sign-off, `test=workload` |
 | Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency` |
-| Setup at SS | slack at least 0 | lane +12.2 ps, top +0.5 ps (func); shift +63.1 and +410.9 ps | sign-off |
-| Hold at SS and FF | slack at least 0 | lane +8.8 and +1.2 ps, top +25.0 and +11.2 ps | sign-off |
+| Setup at SS | slack at least 0 | lane +13.5 ps, top +17.6 ps (func) | sign-off |
+| Hold at SS and FF | slack at least 0 | lane +5.6 ps (FF, at the `adc_valid` port; register to register +10.3 ps), top +8.4 ps (FF) | sign-off |
 | Lane clock duty cycle | 45% to 55% timed at both ends | both ends timed in the lane's and the top's constraints; lane sign-off passes | sign-off |
 | `hirq` port budget | 2.0 ns | met within the top's sign-off (setup and hold at SS and FF, both modes) | sign-off |
-| Clock slew | at most 60 ps at TT | lane 42.7 ps; top 60.4 ps at six clock pins of `u_tap/snapshot_data`, **missed** | sign-off |
-| Flat timing, both levels | slack at least 0 | setup +7.0 ps; hold **-0.2 ps (FF), missed**, on a scan input inside lane YI, and +20.5 ps (SS); shift setup +365.3 ps, hold +10.1 ps (FF) | `make check-flat-timing` |
+| Clock slew | at most 60 ps at TT | lane 42.8 ps, top 45.5 ps | sign-off |
+| Flat timing, both levels | slack at least 0 | hold **-1.8 ps (FF), missed**, on `tap_data[43]` into `u_tap/snapshot_data[43]`; inside the lanes +7.6 ps (FF); shift: every class met | `make check-flat-timing` |
 | Flat hold into typical-only RAMs | at least 10 ps at FF (specification, section 6.3) | +11.1 ps | `make check-flat-timing` |
-| Clock insertion and skew, flat | at most 595 ps and 100 ps (skew alone for `hclk`) | core_clk 535.0 and 83.7 ps, lane clocks 126.8 and 50.0 ps, `hclk` 286.2 and 12.1 ps over its 445 sinks (SS) | `make check-flat-clocks` |
-| Converter hold-delay cells | at most 690, a tenth of 1.0's 6,904 | 1,802 (26.1%), **missed** | `make check-converter` |
+| Clock insertion and skew, flat | at most 595 ps and 100 ps (skew alone for `hclk`) | core_clk 534.3 and 81.4 ps, lane clocks 126.8 and 50.2 ps, `hclk` 286.2 and 15.9 ps over its 445 sinks (SS) | `make check-flat-clocks` |
+| Converter hold-delay cells | at most 690, a tenth of 1.0's 6,904 | 1,810, **missed** | `make check-converter` |
 | Converter ports, flat | slack at least 0, hold from the port's edge | setup +149.0 ps (SS), hold +29.0 ps (FF) and +76.3 ps (SS) | `make check-converter` |
-| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 278.0 ps, 142.2 ps | `make check-gray-bus` |
+| Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 277.8 ps, 143.1 ps | `make check-gray-bus` |
 | Partition utilization | 54.0% at the floorplan (outline derivation) | 55.9% routed, within the check's own 3-point tolerance | `make check-channels` |
 | Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels` |
 | SLVT share | at most 28% of cells | 1.4% (top 0.4%, lane 1.5%) | `make check-slvt` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.43%; top 1.16% VDD, 1.46% VSS (own check); sign-off 3.11% VSS (`tool:` row) | sign-off, `make eco-check-top-ir` |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.43% (R15, same grid); top 1.64% VDD, 1.48% VSS (own check); sign-off 3.11% VSS (`tool:` row) | sign-off, `make eco-check-top-ir` |
 | Power at TT | below 1.0's 255.8 mW | lane 57.8 mW, block 254.1 mW on `test=workload` | sign-off |
-| Cells and area | below 1.0's | block 243,511 placed cells (1.2: 243,062), top cell area 3,646.0 um2, dies 15,004 and 79,376 um2 | sign-off |
+| Cells and area | below 1.0's | top cell area 3,639.2 um2, lane 7,693.2 um2, dies 15,004 and 79,376 um2 | sign-off |
 | Scan shift | every chain flushes | lane 4 chains, 5,952 flops; top 20 chains, 27,682 flops, chain 18 439 | `make eco-scan-sims` |
 | Bench coverage | 90% lines and branches | lane 99.0% and 98.2%, top 99.8% and 99.5% | sign-off |
 | Mutants | 85% of all, 70% in control | lane 96.7% and 85.0%, top 93.3% and 90.0% | sign-off |
@@ -90,14 +93,22 @@ The table gives the targets against the measured figures of R15 and T14e.
 
 | Item | State |
 |---|---|
-| Version | 1.3 |
-| Built commit | ebbc93b, by the release run R15, T14 and T14e (`make signoff SIGNOFF_FLAGS=--record` started at d816955 on an empty build folder; 56a9078 was pulled before any step that reads its files, and the top's repair round and the steps after it ran again at ebbc93b); records in the commit that adds these notes |
-| `dsk_lane` | SIGNOFF PASS, 28 passed (R15); `--release`: SIGNOFF PASS, 29 passed |
-| `dsk_top` | `dsk_top_irq`: SIGNOFF FAIL (not signed off), 27 passed; failed: clocks (60.409 ps of clock slew at TT against 60); open: ir (T14e) |
-| Hand-off | `make handoff`: PASS, 20 views of R15 and T14e, the patched constraints of both levels; checksums in `runs/r14_r15_t14_release.rst` |
-| Previous | 1.2, built from 459d11d, records at 46963ee |
+| Version | 1.4 |
+| Built commit | 12dd371, by R16, T15 and T15e (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 4adc09e; the repair round and later steps at 12dd371); records in the commit that adds these notes |
+| `dsk_lane` | SIGNOFF PASS, 28 passed (R16); `--release` not run on R16 |
+| `dsk_top` | `dsk_top_irq`: SIGNOFF OPEN (not signed off), 28 passed; open: ir, the `tool:` row (T15e); `--release` not run |
+| Hand-off | not made for 1.4; 1.3's is that of R15 and T14e |
+| Previous | 1.3, built from ebbc93b, records at c05b15f |
 
-Changes against 1.2:
+Changes against 1.3:
+
+- Flow: the hold round on the routed lane (`make lane-hold`, variant
+  `hold`, read by the views, both sign-off runs, the checks, the scan
+  simulations and the hand-off), the top's tree buffers moved to the
+  centre of their registers, ECO rounds run again on DRT-1231
+  (`eco_round.sh`), and `make eco-check-cases`.
+
+Changes of 1.3 against 1.2:
 
 - RTL of the lane's crossing: both sides take every reset, the read side
   is held six cycles after any reset, rejoins on the restarted write
