@@ -69,10 +69,14 @@ unset_dont_use [get_lib_cells */HB*]
 source $::env(DSK_FLOW_SCRIPTS)/hold_mend.tcl
 hold_mend 5 4 none 30
 hold_mend [expr {5 + $::env(DSK_RAM_HOLD_MARGIN)}] 4 none 30 {u_estimator/u_*_ram/u_ram/*}
-# The tap link's registers behind the input ports keep 15 ps, because flat
-# timing read tap_last into u_tap/beat_marked 11.3 ps below the top's
-# sign-off (T13e: +9.8 ps in sign-off, -1.5 ps flat at FF)
-hold_mend 15 4 none 30 {u_tap/*}
+# The tap link's registers behind the input ports keep 25 ps. Their clock
+# comes through the link's gate about 27 ps after the mean arrival that the
+# port budgets count from (FF), so hold from tap_data is short there. Flat
+# timing reads these ports about 10 ps below the top's sign-off, and
+# sign-off read tap_data[43] at +8.4 ps where this round, with both corners
+# loaded, had left it without a delay cell at a margin of 15 ps (T15e: -1.8
+# ps flat at FF). Setup from tap_data has 85 ps or more at SS.
+hold_mend 25 4 none 30 {u_tap/*}
 # Every other endpoint keeps 5 ps (T14: a scan input of the output
 # registers, g_out[3].u_out/out_data[53] SI, at -1.3 ps at FF after routing)
 hold_mend 5 4 none 30 {*}
