@@ -286,11 +286,14 @@ range. C_0 is always 0.
 
 A pass starts 3 cycles after the beat that completes its snapshot when the
 estimator is idle and not waiting. From the cycle in which it starts to
-read the snapshot, its result reaches C_t after 1,184 ``core_clk`` cycles
-in a tracking pass and after 527 + 526s - 2s^2 cycles in an acquisition
-pass of span s (18,367 at s = 40, 25,727 at s = 63). The delay targets take
-it two cycles later, and ``CORRECTION_t`` and ``LAG_t`` within the 9
-``hclk`` cycles of section 6.2.
+read the snapshot, its result reaches C_t after 527 + 526s - 2s^2
+``core_clk`` cycles in an acquisition pass of span s (18,367 at s = 40,
+25,727 at s = 63). In a tracking pass with E above 0 it reaches C_t after
+1,182 + 2n cycles, n being the number of tributaries whose D_t is
+negative, less 36 for each whose \|D_t\| is at least E (its eps_t
+limited). The delay targets take it two cycles later, and
+``CORRECTION_t`` and ``LAG_t`` within the 9 ``hclk`` cycles of section
+6.2.
 
 4.4 Estimator sequence
 ----------------------
@@ -649,8 +652,21 @@ or the end of a pass                             estimator before the 2nd ``core
                                                  edges after the core takes the transfer, and a lane
                                                  restart from the 4th edge after ``lane_rst_n<t>``
                                                  falls until the lane rejoins. A pass's own acquisition
-                                                 step reaches it as the pass ends. Within the take
-                                                 window of a committed step either outcome may occur
+                                                 step reaches it as the pass ends. A lane's own
+                                                 realignment reaches it at the 3rd edge after the one
+                                                 at which ``tap_ready`` rises at a start after a core
+                                                 reset, so that a beat waiting then begins a snapshot
+                                                 that does not count. At a start by ``CONTROL.enable``,
+                                                 where ``tap_ready`` stays high, it comes when the
+                                                 lanes' crossings allow (28 edges after the core took
+                                                 the transfer in the bench's ``start`` run), and either
+                                                 outcome may occur. A re-enable by ``lane_enable``
+                                                 reaches it 2 edges after the core takes the transfer,
+                                                 14 edges before lane t's first valid word, and an exit
+                                                 from the fine range 11 edges before the edge that
+                                                 brings the first of the three invalid ``out_valid[t]``
+                                                 words that it causes. Within the take window of a
+                                                 committed step either outcome may occur
 Snapshot completed while ``CONTROL.enable`` is   Counted, and passed by the estimator as at any other    none
 low                                              time
 ``LOOP_GAIN`` change during a tracking pass      The pass uses the gains in force when it loads them at  ``collide``

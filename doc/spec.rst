@@ -438,8 +438,11 @@ correlates from the profile RAM alone, reading address i and i + L in turn,
 so that each multiply-accumulate step takes two cycles. From the cycle in
 which a pass starts to read its snapshot, its result reaches the
 corrections after 527 + 526s - 2s^2 cycles in an acquisition pass of span
-s (21,167 cycles, 18.8 us, at s = 48) and after 1,184 cycles in a tracking
-pass, and the delay targets two cycles later. Products are 16 x 16 bits in a pipelined
+s (21,167 cycles, 18.8 us, at s = 48), and the delay targets two cycles
+later. A tracking pass with E above 0 takes 1,182 cycles to the
+corrections, two more for each tributary whose D_t is negative and 36
+fewer for each whose \|D_t\| is at least E (interface datasheet, section
+4.3). Products are 16 x 16 bits in a pipelined
 multiplier for each of XQ, YI and YQ, and sums are 40 bits. The division of
 the tracking error is a serial divider of 13 steps.
 
