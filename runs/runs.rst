@@ -51,7 +51,12 @@ and T14e its release run, one ``make signoff SIGNOFF_FLAGS=--record`` from
 an empty build folder; T14e is T14 after the repair round of commit
 ebbc93b. R16, T15 and T15e are release 1.4's run: R16 is R15's flow
 result after the lane's hold round (variant ``hold``), and T15e is T15
-after the repair round of commit 12dd371. Their commits are those of the
+after the repair round of commit 12dd371. R16, T16 and T16e are release 1.5's
+run, one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+af2a9a4 whose build folder held release 1.4's: the lane's steps were
+taken from their stamps and R16 signed off again, T16 repeats T15 byte for
+byte, and T16e is T16 after the repair round that mends the tap link's
+registers to 25 ps. Their commits are those of the
 files each step read.
 Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
@@ -111,6 +116,8 @@ T14e  dsk_top   ebbc93b  sign-off   +0.5    0       +11.2    0         0        
 R16   dsk_lane  4adc09e  sign-off   +13.5   0       +5.6     0         0           15,004 (die)  ``r16_t15_release.rst``
 T15   dsk_top   4adc09e  route      +17.5   0       +2.4     0         0 (router)  79,376 (die)  ``r16_t15_release.rst``
 T15e  dsk_top   12dd371  sign-off   +17.6   0       +8.4     0         0           79,376 (die)  ``r16_t15_release.rst``
+T16   dsk_top   af2a9a4  route      +17.5   0       +2.4     0         0 (router)  79,376 (die)  ``r16_t16_release.rst``
+T16e  dsk_top   af2a9a4  sign-off   +16.3   0       +10.3    0         0           79,376 (die)  ``r16_t16_release.rst``
 ====  ========  =======  =========  ======  ======  =======  ========  ==========  ============  =====================
 
 Sign-off verdicts
@@ -155,4 +162,7 @@ dsk_top    T14e (``dsk_top_irq``)          FAIL, 27 passed; failed: clocks; open
 dsk_lane   R16 (variant ``hold``)          PASS, 28 passed (``--record``)                       none
 dsk_top    T15e, first run                 FAIL, 28 passed; failed: levels                      the lane's GDS had been streamed again (same database, new dates) after R16's sign-off
 dsk_top    T15e (``dsk_top_irq``)          OPEN, 28 passed; open: ir (``--record``)             ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
+dsk_lane   R16, in release 1.5's run       PASS, 28 passed                                      none
+dsk_lane   R16, ``--release``              PASS, 29 passed                                      none
+dsk_top    T16e (``dsk_top_irq``)          OPEN, 28 passed; open: ir (``--record``)             ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
 =========  ==============================  ===================================================  ==========================================================

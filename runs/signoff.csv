@@ -83,17 +83,17 @@ dsk_top_irq,bench_latency_t1,49
 dsk_top_irq,bench_latency_t2,49
 dsk_top_irq,bench_latency_t3,49
 dsk_top_irq,bench_samples_per_cycle,64
-dsk_top_irq,cell_area_um2,3639.2
+dsk_top_irq,cell_area_um2,3644.97
 dsk_top_irq,core_area_um2,78768.3
 dsk_top_irq,die_area_um2,79375.9
 dsk_top_irq,excepted_endpoints,1640
 dsk_top_irq,exceptions,14
-dsk_top_irq,hold_slack_ns,0.008352
+dsk_top_irq,hold_slack_ns,0.010348
 dsk_top_irq,max_delays_ns,0.8
 dsk_top_irq,period_ns,0.889
-dsk_top_irq,power_mw,254.067
-dsk_top_irq,setup_slack_ns,0.017646
+dsk_top_irq,power_mw,254.085
+dsk_top_irq,setup_slack_ns,0.016273
 dsk_top_irq,synth_cells,21203
 dsk_top_irq,throughput_gsps,71.991
 dsk_top_irq,timed_endpoints,18264
-dsk_top_irq,wire_length_um,146079
+dsk_top_irq,wire_length_um,146327

@@ -1,0 +1,83 @@
+.. ==========================================================================
+.. r16_t16_release.rst
+.. Release 1.5's run: the tap link's hold at the top's repair round
+.. ==========================================================================
+
+=================================================
+R16 to T16e: the Tap Link's Hold and Release 1.5
+=================================================
+
+1 Runs
+======
+
+Release 1.5 keeps release 1.4's RTL and lanes and changes one line of the
+top's repair round (``flow/scripts/top_eco.tcl``): the tap link's
+registers behind the input ports are mended to 25 ps of hold, where 1.4
+mended them to 15 ps. It closes release 1.4's flat hold miss of -1.8 ps at
+FF on ``tap_data[43]`` into ``u_tap/snapshot_data[43]``.
+
+The cause, read on T15e's sign-off database with one corner loaded at a
+time: the snapshot registers are clocked through the link's gate about
+27 ps after the mean arrival that the port budgets count from (0.2933 ns
+against 0.2661 ns at FF), so hold from ``tap_data`` is short there while
+setup from it keeps 85 ps or more at SS. The repair round, with both
+corners loaded, gave ``tap_data[43]`` no delay cell at a target of 15 ps,
+and sign-off read it at +8.4 ps; flat timing reads these ports about
+10 ps below the top's sign-off.
+
+* R16, T16 and T16e: ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+  clone of commit af2a9a4, started at 15:30:03, with the build folder of
+  release 1.4's run copied in. The lane's flow, hold round and views were
+  taken from their stamps (inputs unchanged), and R16 was signed off
+  again. The top's flow ran again, because its stamp had recorded the lane
+  GDS of 1.4's first streaming (same database, other dates); T16's
+  database and netlist have the same SHA-256 as T15's (08ca1d70...,
+  c5d98902...). The repair round then ran once, without DRT-1231.
+* ``signoff run --release`` ran on both levels with their own ``--out``,
+  beside the invocation.
+
+.. code-block:: text
+
+   make signoff: af2a9a4, flow threads 12, sign-off jobs 3 (lane) and 10 (top)
+   lane-flow       0:00  pass
+   lane-hold       0:00  pass
+   lane-views      0:00  pass
+   lane-signoff    0:42  SIGNOFF PASS dsk_lane: 28 passed
+   top-flow        0:51  pass
+   top-eco         0:20  pass
+   top-signoff     0:26  SIGNOFF OPEN dsk_top_irq (not signed off): 28 passed; open: ir
+   top-ir          0:02  pass
+   checks          0:33  FAIL (status 2): check-converter only
+   scan-sims       0:04  pass
+   total           1:45
+
+2 Results
+=========
+
+* R16 (``dsk_lane``): SIGNOFF PASS, 28 passed, and SIGNOFF PASS with 29
+  passed under ``--release``. The figures are release 1.4's: setup +13.5
+  ps at SS, hold +5.6 ps at FF, cell area 7,693.2 um2, power 57.83 mW.
+* T16e (``dsk_top_irq``): SIGNOFF OPEN, 28 passed; open: ir, the
+  ``tool:`` row, tried again: 3.1127% on VSS at ``u_lane_yq`` (119.418,
+  32.929), 21.8 mV. Setup +16.3 ps at SS, hold +10.3 ps at FF
+  (``u_estimator/lag[6]`` to ``acquisition_step[0]``), clock slew 45.5 ps
+  at TT, die 79,376 um2, cell area 3,645.0 um2 (T15e 3,639.2), power
+  254.09 mW, wire length 146,327 um.
+* Repair round: 75 delay cells at ``u_tap`` (15 in T15e), 2 at the
+  estimator's RAMs, 1 elsewhere; 109 cells new or resized and 204 nets
+  routed again. The round's own report reads setup +16.3 ps at SS and
+  hold +8.1 ps at FF (``scan_in[18]`` to ``u_ahb/irq`` SI).
+* Flat timing (``make eco-checks``): every class met in func and shift.
+  Hold at FF: port to top +7.5 ps (``tap_data[61]``, was -1.8 ps), lane
+  to lane +7.6 ps, top to top +9.3 ps, lane to top +10.0 ps. Setup at SS:
+  +13.5 ps (inside lane XQ). RAM hold at FF +19.3 ps against 10.
+* Other checks: flat clocks pass (``core_clk`` 533.9 ps and 81.4 ps of
+  skew at SS, lane clocks 126.8 and 50.2 ps, ``hclk`` 285.6 and 15.7 ps
+  over 445 sinks); Gray buses 277.8 and 143.1 ps; the top's own IR 1.65%
+  VDD and 1.48% VSS; latency 12 cycles on all four; SLVT 1.4%; channels
+  8.08 to 8.15 um; reset-x, RAM enable, Farrow and capture gates and the
+  settings crossing pass. Converter ports: setup +149.9 ps at SS, hold
+  +29.1 ps at FF.
+* Missed: converter hold cells 1,810 against 690 (the pending row).
+* Scan: lane 4 chains, 5,952 flops; top 20 chains, 27,682 flops, chain 18
+  at 439; the cut chain fails as required.
