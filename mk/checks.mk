@@ -171,16 +171,26 @@ define expect_fail
 	echo "PASS  $(1): $$(grep -m 1 -E '$(2)' $(CHECKS_BUILD)/cases/$(1).log)"
 endef
 
+# A bad input written as a patch on the current RTL file, so that it
+# follows the RTL; a patch that no longer applies stops the target.
+#   $(call case_patch,FOLDER,RTL_FILE,PATCH)
+define case_patch
+	@rm -rf $(1) && mkdir -p $(1)
+	patch -s --fuzz=0 --no-backup-if-mismatch -o $(1)/$(notdir $(2)) $(2) $(3)
+endef
+
 check-cases: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	$(call expect_fail,gray_bus,^FAIL  spread u_pointer/u_write_sync,\
 	    DSK_CASE=tests/cases/check_gray_bus/far_register.tcl DSK_ODB=$(CHECK_LANE_ODB) \
 	    openroad -exit -no_init scripts/check_gray_bus.tcl)
 	$(call expect_fail,ram_enable,^FAIL  ram_enable edges: .*snapshot RAM enabled with no beat,\
 	    DSK_WORK=$(CHECKS_BUILD)/ram_enable/case scripts/check_ram_enable.sh tests/cases/check_ram_enable)
+	$(call case_patch,$(CHECKS_BUILD)/farrow_gate/case_rtl,rtl/dsk_lane.sv,tests/cases/check_farrow_gate/dsk_lane.patch)
 	$(call expect_fail,farrow_gate,^FAIL  farrow_gate delays: .*Farrow clock gate enabled while the lane does not run,\
-	    DSK_WORK=$(CHECKS_BUILD)/farrow_gate/case scripts/check_farrow_gate.sh tests/cases/check_farrow_gate)
+	    DSK_WORK=$(CHECKS_BUILD)/farrow_gate/case scripts/check_farrow_gate.sh $(CHECKS_BUILD)/farrow_gate/case_rtl)
+	$(call case_patch,$(CHECKS_BUILD)/capture_gate/case_rtl,rtl/dsk_lane_write.sv,tests/cases/check_capture_gate/dsk_lane_write.patch)
 	$(call expect_fail,capture_gate,^FAIL  capture_gate delays: .*capture clock gate not open in reset,\
-	    DSK_WORK=$(CHECKS_BUILD)/capture_gate/case scripts/check_capture_gate.sh tests/cases/check_capture_gate)
+	    DSK_WORK=$(CHECKS_BUILD)/capture_gate/case scripts/check_capture_gate.sh $(CHECKS_BUILD)/capture_gate/case_rtl)
 	@grep -q 'capture clock gate open before the start' $(CHECKS_BUILD)/capture_gate/case/delays.log \
 	    || { echo "FAIL  capture_gate: its bad input broke no rule before the start"; exit 1; }
 	@echo "PASS  capture_gate: $$(grep -m 1 'capture clock gate open before the start' $(CHECKS_BUILD)/capture_gate/case/delays.log)"
