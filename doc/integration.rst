@@ -204,12 +204,12 @@ their difference.
 =============  =======  ==================  ========  ==================  ========  ===========
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
-``core_clk``   26,491   452.9 to 534.3      81.4      265.1 to 321.2      56.1      R16, T15e
-``lane_clk0``  246      76.5 to 126.7      50.2      43.4 to 72.9        29.5      R16, T15e
-``lane_clk1``  246      76.5 to 126.7      50.2      43.4 to 72.9        29.5      R16, T15e
-``lane_clk2``  246      76.5 to 126.7      50.2      43.3 to 72.8        29.5      R16, T15e
-``lane_clk3``  246      76.6 to 126.8      50.2      43.4 to 72.9        29.5      R16, T15e
-``hclk``       445      270.3 to 286.2      15.9      150.7 to 167.2      16.5      T15e
+``core_clk``   26,491   452.5 to 533.9      81.4      264.9 to 321.1      56.2      R16, T16e
+``lane_clk0``  246      76.5 to 126.7       50.2      43.4 to 72.9        29.5      R16, T16e
+``lane_clk1``  246      76.5 to 126.7       50.2      43.4 to 72.9        29.5      R16, T16e
+``lane_clk2``  246      76.5 to 126.7       50.2      43.3 to 72.8        29.5      R16, T16e
+``lane_clk3``  246      76.6 to 126.8       50.2      43.4 to 72.9        29.5      R16, T16e
+``hclk``       445      269.9 to 285.6      15.7      150.4 to 166.9      16.5      T16e
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
@@ -219,7 +219,7 @@ regfile write clocks. The regfile write clocks take the falling edge
 through an inverter, and their insertion counts from that edge: 110.2 to
 115.6 ps at SS and 60.6 to 67.0 ps at FF (``make check-converter``), inside
 the spread of the other sinks (R12 and T11e). The rows of the table are
-from the run of release 1.4; the earliest arrivals are derived from each
+from the run of release 1.5; the earliest arrivals are derived from each
 latest arrival less the skew.
 ``hclk`` has the skew bound alone, and its 445 sinks are the AHB
 slave's, the settings and status crossings' and the slip interrupt's
@@ -232,10 +232,10 @@ with the largest distance of a port register from its mean.
 =====================================  =========  =========  ================  =====
 Clock and registers                    Mean SS    Mean FF    Spread SS         Run
 =====================================  =========  =========  ================  =====
-``core_clk``, top port registers       461.5 ps   287.5 ps   26.2 ps           T10e
-``hclk``, top port registers           253.4 ps   151.3 ps   20.1 ps           T10e
-``core_clk``, lane port registers      302.5 ps   177.6 ps   26.0 ps           R11
-``lane_clk``, lane port registers      117.6 ps   62.8 ps    24.0 ps           R11
+``core_clk``, top port registers       457.7 ps   284.4 ps   19.5 ps           T16e
+``hclk``, top port registers           255.9 ps   153.5 ps   8.0 ps            T16e
+``core_clk``, lane port registers      302.9 ps   178.2 ps   27.2 ps           R16
+``lane_clk``, lane port registers      117.5 ps   62.5 ps    24.0 ps           R16
 =====================================  =========  =========  ================  =====
 
 The lane figures count from the lane's own clock pins. In the top's run,

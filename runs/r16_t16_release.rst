@@ -81,3 +81,52 @@ and sign-off read it at +8.4 ps; flat timing reads these ports about
 * Missed: converter hold cells 1,810 against 690 (the pending row).
 * Scan: lane 4 chains, 5,952 flops; top 20 chains, 27,682 flops, chain 18
   at 439; the cut chain fails as required.
+
+3 Release run
+=============
+
+The table gives every verdict of the release run and the hand-off.
+
+=========================================  ==========================================================
+Run                                        Verdict
+=========================================  ==========================================================
+R16, ``dsk_lane``                          SIGNOFF PASS, 28 passed
+R16, ``dsk_lane --release``                SIGNOFF PASS, 29 passed (own ``--out``, ``-j 3``)
+T16e, ``dsk_top_irq``                      SIGNOFF OPEN, 28 passed; open: ir (3.1127% on VSS at
+                                           lane YQ's terminal, the ``tool:`` row); record written
+T16e, ``dsk_top_irq --release``            SIGNOFF FAIL, 29 passed; failed: ir alone (own ``--out``,
+                                           ``-j 8``)
+``make eco-check-top-ir``                  1.65% VDD, 1.48% VSS (at most 2.5%)
+``make eco-scan-sims``                     Lane 4 chains, 5,952 flops; top 20 chains, 27,682 flops;
+                                           chain 18 439 flops; the cut chain fails as required
+``make eco-checks``                        Every check passes but the converter hold cells (1,810
+                                           against 690, the pending row); flat timing meets every
+                                           class in func and shift
+``make handoff``                           PASS, 20 files, runs R16 and T16e
+=========================================  ==========================================================
+
+The hand-off's checksums follow. Its lane files are R16's, the lane of
+release 1.4's run.
+
+.. code-block:: text
+
+   a71b6539cff9dd8992fc8a90879b5d21bbac965b30fa8e0cc0c703142a52dacc  dsk_lane/dsk_lane.lef
+   f976f7d9b4214dea18983c3dcc7e214d0a090f2d72738cab191778de40357eda  dsk_lane/dsk_lane.v
+   6ed0fbd11d80c3c28264135ae97a2d586cedd31d97ac878ecdb6268666d0e455  dsk_lane/dsk_lane_slow.lib
+   05dc56a4c4cd3a01b236a05a51e93ece8e8b0cc3517feaf96cbc24eb79fd328e  dsk_lane/dsk_lane_slow_clocks.tcl
+   d19201b1a370f1e3fbde16f1751a3fcc98bd1ebf7ebbd0e5c4b6c8b772516f05  dsk_lane/dsk_lane_typical.lib
+   d501cd14c5597163a9ef293917b83d68852d6d1876daf5a990ee48849eb83e36  dsk_lane/dsk_lane_typical_clocks.tcl
+   0a0bf77ceb7789845f1e7e70863bcc5b56d619dc5ccac3047ec00e1ced3f4207  dsk_lane/dsk_lane_fast.lib
+   a4b0d3a2100a1670b1b4e4573c6411b21180bb425e085fc4be78c4798f578bf2  dsk_lane/dsk_lane_fast_clocks.tcl
+   60101a70a16b175a65f57f47770c2600be092582fba446dab533f2b31a8376e0  dsk_lane/dsk_lane_func.sdc
+   da16083822e32445d3b3d2cb601083eec2ed4e1112aded7a46f90224d2d55080  dsk_lane/dsk_lane_shift.sdc
+   f9873c451558d684b479615839a43af880cec961e2199531dc2da38d173a62c2  dsk_lane/dsk_lane_SS.spef
+   f9873c451558d684b479615839a43af880cec961e2199531dc2da38d173a62c2  dsk_lane/dsk_lane_TT.spef
+   f9873c451558d684b479615839a43af880cec961e2199531dc2da38d173a62c2  dsk_lane/dsk_lane_FF.spef
+   33b8558adb675609b5744860f5ac3db783bcc86c8f173452e60e36a730437df6  dsk_top/dsk_top.gds
+   f794c0e7f0a8fdac7dcd71f62e038f6fc27451b440de93dafa311973e0dadd71  dsk_top/dsk_top.v
+   71a7688910ba9a467b715d447a2548458aa5145830c76feb85256b8c9fd2e7e3  dsk_top/dsk_top_func.sdc
+   3da478cc7c86857d128a00ba6166a0b392750cecd0238939034c262aef7612f3  dsk_top/dsk_top_shift.sdc
+   a218871b2e04fbc2165d28b4d92417bd19dafb49150d74efae827ddf26191282  dsk_top/dsk_top_SS.spef
+   a218871b2e04fbc2165d28b4d92417bd19dafb49150d74efae827ddf26191282  dsk_top/dsk_top_TT.spef
+   a218871b2e04fbc2165d28b4d92417bd19dafb49150d74efae827ddf26191282  dsk_top/dsk_top_FF.spef

@@ -165,4 +165,5 @@ dsk_top    T15e (``dsk_top_irq``)          OPEN, 28 passed; open: ir (``--record
 dsk_lane   R16, in release 1.5's run       PASS, 28 passed                                      none
 dsk_lane   R16, ``--release``              PASS, 29 passed                                      none
 dsk_top    T16e (``dsk_top_irq``)          OPEN, 28 passed; open: ir (``--record``)             ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
+dsk_top    T16e, ``--release``             FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
 =========  ==============================  ===================================================  ==========================================================

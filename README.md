@@ -10,7 +10,7 @@ loop filter, and an AHB-Lite slave carries gains, overrides and status. The
 design is ASAP7, built hierarchically: the lane partition `dsk_lane` is placed
 four times by the top `dsk_top`.
 
-![Routed top with its four lanes, run T15e of release 1.4](runs/route_dsk_top.png)
+![Routed top with its four lanes, run T16e of release 1.5](runs/route_dsk_top.png)
 
 ## Status
 
@@ -35,56 +35,63 @@ configurations `dsk_top_eco` and `dsk_lane_eco` are release 1.2's ECO;
 they stay in the tree, outside the build and CI, and run at commit
 46963ee.
 
-Release 1.4 lays release 1.3's RTL out again with two flow mends: a hold
-round on the routed lane (`make lane-hold`) and the top's tree buffers
-moved to their registers. It is built by R16 (the lane), T15 and T15e
-(the top and its repair round): `make signoff SIGNOFF_FLAGS=--record` from
-an empty build folder on a clean clone of 4adc09e; the repair round and
-the steps after it ran at 12dd371, and the top's sign-off ran once more
-on the lane GDS that R16's sign-off judged (`runs/r16_t15_release.rst`).
-The figures below are that run's. Release 1.3 is built from ebbc93b with
-records at c05b15f.
+Release 1.4 laid release 1.3's RTL out again with two flow mends: a
+hold round on the routed lane (`make lane-hold`) and the top's tree
+buffers moved to their registers. It is built from 12dd371 with records
+at 7aed963 (`runs/r16_t15_release.rst`).
 
-The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R16). The top
-`dsk_top_irq` reads SIGNOFF OPEN (T15e): every check passes but `ir`, the
-open `tool:` row (3.11% on VSS, because sign-off's solver joins each
-lane's pins at one terminal; the project's own check spreads each lane's
-current over its supply pins and reads 1.64% and 1.48%). The clock slew
-miss of release 1.3 is closed (45.5 ps). The project's flat timing check
-misses hold at FF by 1.8 ps on the port path `tap_data[43]` into the tap
-link's register, which the top's sign-off meets; hold inside the lanes,
-missed by 0.2 ps in 1.3, is now +7.6 ps. The block as a whole is
-therefore **not signed off**, and the converter hold-cell bar of release
-1.1 stays **missed** (a pending row).
+Release 1.5 keeps release 1.4's RTL and lane and changes the top's
+repair round alone: the tap link's registers behind the input ports are
+mended to 25 ps of hold (15 ps in 1.4), which closes 1.4's flat hold miss
+of -1.8 ps at FF on `tap_data[43]`. Their clock comes through the link's
+gate about 27 ps after the mean arrival that the port budgets count from,
+and flat timing reads these ports about 10 ps below the top's sign-off.
+It is built by R16, T16 and T16e: `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of af2a9a4 whose build folder held release 1.4's run;
+the lane's steps came from their stamps and R16 was signed off again, T16
+repeats T15 byte for byte, and T16e is its repair round
+(`runs/r16_t16_release.rst`). The figures below are that run's.
 
-Release 1.2 is built from commit 459d11d with records at 46963ee
+The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R16, and PASS under
+`--release`). The top `dsk_top_irq` reads SIGNOFF OPEN (T16e): every
+check passes but `ir`, the open `tool:` row (3.11% on VSS, because
+sign-off's solver joins each lane's pins at one terminal; the project's
+own check spreads each lane's current over its supply pins and reads
+1.65% and 1.48%). Under `--release` the top fails on that row alone. Every
+flat timing class is met (hold at FF +7.5 ps at the tap ports, +7.6 ps
+inside the lanes). The block as a whole is therefore **not signed off**,
+and the converter hold-cell bar of release 1.1 stays **missed** (a
+pending row).
+
+Release 1.3 is built from ebbc93b with records at c05b15f
+(`runs/r14_r15_t14_release.rst`), release 1.2 from commit 459d11d with records at 46963ee
 (`runs/r13_t12_release.rst`), release 1.1 from f6944a2 with records at
 aa64ad6, and release 1.0 from 8c4ef94 with records at 902f7d0. Each stays
 buildable from its own commit.
 
-The table gives the targets against the measured figures of R16 and T15e.
+The table gives the targets against the measured figures of R16 and T16e.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput | 64 samples per core cycle | 64.00 (71.99 GS/s) | sign-off, `test=workload` |
 | Latency, read to east output | at most 16 cycles, equal on all tributaries | 12 on all four | `make check-latency` |
-| Setup at SS | slack at least 0 | lane +13.5 ps, top +17.6 ps (func) | sign-off |
-| Hold at SS and FF | slack at least 0 | lane +5.6 ps (FF, at the `adc_valid` port; register to register +10.3 ps), top +8.4 ps (FF) | sign-off |
+| Setup at SS | slack at least 0 | lane +13.5 ps, top +16.3 ps (func) | sign-off |
+| Hold at SS and FF | slack at least 0 | lane +5.6 ps (FF, at the `adc_valid` port; register to register +10.3 ps), top +10.3 ps (FF) | sign-off |
 | Lane clock duty cycle | 45% to 55% timed at both ends | both ends timed in the lane's and the top's constraints; lane sign-off passes | sign-off |
 | `hirq` port budget | 2.0 ns | met within the top's sign-off (setup and hold at SS and FF, both modes) | sign-off |
 | Clock slew | at most 60 ps at TT | lane 42.8 ps, top 45.5 ps | sign-off |
-| Flat timing, both levels | slack at least 0 | hold **-1.8 ps (FF), missed**, on `tap_data[43]` into `u_tap/snapshot_data[43]`; inside the lanes +7.6 ps (FF); shift: every class met | `make check-flat-timing` |
-| Flat hold into typical-only RAMs | at least 10 ps at FF (specification, section 6.3) | +11.1 ps | `make check-flat-timing` |
-| Clock insertion and skew, flat | at most 595 ps and 100 ps (skew alone for `hclk`) | core_clk 534.3 and 81.4 ps, lane clocks 126.8 and 50.2 ps, `hclk` 286.2 and 15.9 ps over its 445 sinks (SS) | `make check-flat-clocks` |
+| Flat timing, both levels | slack at least 0 | every class met in func and shift: setup +13.5 ps (SS, inside lane XQ), hold +7.5 ps (FF, `tap_data[61]` into the tap link), inside the lanes +7.6 ps (FF) | `make check-flat-timing` |
+| Flat hold into typical-only RAMs | at least 10 ps at FF (specification, section 6.3) | +19.3 ps | `make check-flat-timing` |
+| Clock insertion and skew, flat | at most 595 ps and 100 ps (skew alone for `hclk`) | core_clk 533.9 and 81.4 ps, lane clocks 126.8 and 50.2 ps, `hclk` 285.6 and 15.7 ps over its 445 sinks (SS) | `make check-flat-clocks` |
 | Converter hold-delay cells | at most 690, a tenth of 1.0's 6,904 | 1,810, **missed** | `make check-converter` |
-| Converter ports, flat | slack at least 0, hold from the port's edge | setup +149.0 ps (SS), hold +29.0 ps (FF) and +76.3 ps (SS) | `make check-converter` |
+| Converter ports, flat | slack at least 0, hold from the port's edge | setup +149.9 ps (SS), hold +29.1 ps (FF) and +76.5 ps (SS) | `make check-converter` |
 | Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 277.8 ps, 143.1 ps | `make check-gray-bus` |
 | Partition utilization | 54.0% at the floorplan (outline derivation) | 55.9% routed, within the check's own 3-point tolerance | `make check-channels` |
 | Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels` |
 | SLVT share | at most 28% of cells | 1.4% (top 0.4%, lane 1.5%) | `make check-slvt` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.43% (R15, same grid); top 1.64% VDD, 1.48% VSS (own check); sign-off 3.11% VSS (`tool:` row) | sign-off, `make eco-check-top-ir` |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.35% VDD, 0.43% VSS; top 1.65% VDD, 1.48% VSS (own check); sign-off 3.11% VSS (`tool:` row) | sign-off, `make eco-check-top-ir` |
 | Power at TT | below 1.0's 255.8 mW | lane 57.8 mW, block 254.1 mW on `test=workload` | sign-off |
-| Cells and area | below 1.0's | top cell area 3,639.2 um2, lane 7,693.2 um2, dies 15,004 and 79,376 um2 | sign-off |
+| Cells and area | below 1.0's | top cell area 3,645.0 um2, lane 7,693.2 um2, dies 15,004 and 79,376 um2 | sign-off |
 | Scan shift | every chain flushes | lane 4 chains, 5,952 flops; top 20 chains, 27,682 flops, chain 18 439 | `make eco-scan-sims` |
 | Bench coverage | 90% lines and branches | lane 99.0% and 98.2%, top 99.8% and 99.5% | sign-off |
 | Mutants | 85% of all, 70% in control | lane 96.7% and 85.0%, top 93.3% and 90.0% | sign-off |
@@ -93,14 +100,44 @@ The table gives the targets against the measured figures of R16 and T15e.
 
 | Item | State |
 |---|---|
-| Version | 1.4 |
-| Built commit | 12dd371, by R16, T15 and T15e (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at 4adc09e; the repair round and later steps at 12dd371); records in the commit that adds these notes |
-| `dsk_lane` | SIGNOFF PASS, 28 passed (R16); `--release` not run on R16 |
-| `dsk_top` | `dsk_top_irq`: SIGNOFF OPEN (not signed off), 28 passed; open: ir, the `tool:` row (T15e); `--release` not run |
-| Hand-off | not made for 1.4; 1.3's is that of R15 and T14e |
-| Previous | 1.3, built from ebbc93b, records at c05b15f |
+| Version | 1.5 |
+| Built commit | af2a9a4, by R16, T16 and T16e (`make signoff SIGNOFF_FLAGS=--record` on a clean clone whose build folder held release 1.4's run); records in the commit that adds these notes |
+| `dsk_lane` | SIGNOFF PASS, 28 passed (R16); `--release`: SIGNOFF PASS, 29 passed |
+| `dsk_top` | `dsk_top_irq`: SIGNOFF OPEN (not signed off), 28 passed; open: ir, the `tool:` row (T16e); `--release`: SIGNOFF FAIL, failed: ir alone |
+| Hand-off | `make handoff`: PASS, 20 files, runs R16 and T16e (checksums in `runs/r16_t16_release.rst`) |
+| Previous | 1.4, built from 12dd371, records at 7aed963 |
 
-Changes against 1.3:
+Changes against 1.4:
+
+- Flow: the top's repair round mends hold at the tap link's registers to
+  25 ps (`flow/scripts/top_eco.tcl`).
+- Documents: the interface datasheet gives a tracking pass's time by the
+  sign of each D_t and whether |D_t| reaches E (section 4.3, and the
+  specification's section 5.1), and when a lane's own realignment
+  reaches the estimator (section 8).
+- Tests: the bad inputs of `check-capture-gate` and `check-farrow-gate`
+  in `make check-cases` are one-line patches applied to the current RTL;
+  the capture gate's, a copy of release 1.2's file, no longer built.
+
+Open items of release 1.5:
+
+- `dsk_top_irq:ir` stays a `tool:` row: 3.11% on VSS in sign-off, tried
+  again in T16e; `make eco-check-top-ir` stands in (1.65% VDD, 1.48% VSS).
+- The converter hold-cell bar: 1,810 against 690 (pending row).
+- The integration datasheet's lane clock phase table (section 3.1) and
+  its regfile write-clock insertion (section 3.2) are from R12 and T11e;
+  they were not measured again on 1.5's layout.
+- The open items of earlier releases below that these changes do not
+  close: the thin margins, the port buffers, the mutant survivors, the
+  bench's limits and the typical-only memory views.
+
+Release 1.4 (built from 12dd371, records at 7aed963): `dsk_lane` SIGNOFF
+PASS, 28 passed (R16); `dsk_top_irq` SIGNOFF OPEN, 28 passed, open: ir
+(T15e); neither `--release` nor the hand-off was run. Its open items were
+the flat hold miss of -1.8 ps at FF on `tap_data[43]`, closed in 1.5, and
+those of 1.5 above.
+
+Changes of 1.4 against 1.3:
 
 - Flow: the hold round on the routed lane (`make lane-hold`, variant
   `hold`, read by the views, both sign-off runs, the checks, the scan
