@@ -20,12 +20,12 @@ final netlists and extracted parasitics.
 
 Hold-delay cells on the converter paths, by level:
 
-==========================  ========  ==========  ========  ==========
-Path                        Top       Top um2     Lanes     Lanes um2
-==========================  ========  ==========  ========  ==========
-Port to capture register    4,044     294.81      1,548     112.85
-Capture register to regfile 0         0.00        1,252     91.27
-==========================  ========  ==========  ========  ==========
+============================  ========  ==========  ========  ==========
+Path                          Top       Top um2     Lanes     Lanes um2
+============================  ========  ==========  ========  ==========
+Port to capture register      4,044     294.81      1,548     112.85
+Capture register to regfile   0         0.00        1,252     91.27
+============================  ========  ==========  ========  ==========
 
 Every one is a ``BUFx2`` (6,798 RVT, 45 LVT, 1 SLVT): 7.8 a bit at the top,
 3 a bit in each lane before the capture register and 2.4 a bit between the

@@ -101,20 +101,20 @@ counts are sign-off's placed cells, without fill and taps; for 1.0 they
 come from sign-off's ``placement`` group run on the rebuilt R9r and T8r,
 whose cell areas equal R9's and T8e's.
 
-=========================================  ======================  ======================  ================
-Figure                                     1.0 (R9, T8e)           1.1 (R12, T11e)         Change
-=========================================  ======================  ======================  ================
-Cells, lane (each)                         54,836                  54,358                  -478
-Cells, top                                 28,709                  25,580                  -3,129
-Cells, block (top and four lanes)          248,053                 243,012                 -5,041 (-2.0%)
-Cell area, lane (each)                     7,721.9 um2             7,682.2 um2             -39.7 um2
-Cell area, top                             3,840.9 um2             3,638.3 um2             -202.6 um2
-Cell area, block                           34,728.5 um2            34,367.1 um2            -361.4 um2 (-1.0%)
-Power at TT, ``test=workload``, lane       58.0 mW                 57.8 mW                 -0.2 mW
-Power at TT, ``test=workload``, block      255.8 mW                253.9 mW                -1.9 mW (-0.7%)
-Converter hold cells, top                  4,104                   1,311                   -2,793
-Converter hold cells, lanes                2,800                   512                     -2,288
-Converter hold cells, all                  6,904                   1,823 (26.4%)           -5,081
+=========================================  ======================  =========================  ================
+Figure                                     1.0 (R9, T8e)           1.1 (R12, T11e)            Change
+=========================================  ======================  =========================  ================
+Cells, lane (each)                         54,836                  54,358                     -478
+Cells, top                                 28,709                  25,580                     -3,129
+Cells, block (top and four lanes)          248,053                 243,012                    -5,041 (-2.0%)
+Cell area, lane (each)                     7,721.9 um2             7,682.2 um2                -39.7 um2
+Cell area, top                             3,840.9 um2             3,638.3 um2                -202.6 um2
+Cell area, block                           34,728.5 um2            34,367.1 um2               -361.4 um2 (-1.0%)
+Power at TT, ``test=workload``, lane       58.0 mW                 57.8 mW                    -0.2 mW
+Power at TT, ``test=workload``, block      255.8 mW                253.9 mW                   -1.9 mW (-0.7%)
+Converter hold cells, top                  4,104                   1,311                      -2,793
+Converter hold cells, lanes                2,800                   512                        -2,288
+Converter hold cells, all                  6,904                   1,823 (26.4%)              -5,081
 Converter setup, SS, flat                  +32.5 ps                +150.7 ps
 Converter hold, FF, flat, from the edge    +11.2 ps                +28.4 ps
 Converter hold, SS, flat, from the edge    +68.7 ps                +75.1 ps
@@ -132,9 +132,9 @@ Clock slew at TT, lane and top             27.1 ps, 54.4 ps        58.3 ps, 36.5
 Port skew at TT, lane and top              6.7 ps, 37.5 ps         26.0 ps, 26.5 ps
 Wire length, lane and top                  234,210 um, 148,510 um  241,965 um, 145,138 um
 Static drop, lane                          0.38%                   0.38%
-Static drop, top, sign-off                 3.12% ``VSS``           3.11% ``VSS``, open     ``tool:`` row
-Wall time of the invocation                1 h 53 min              1 h 56 min              +3 min
-=========================================  ======================  ======================  ================
+Static drop, top, sign-off                 3.12% ``VSS``           3.11% ``VSS``, open        ``tool:`` row
+Wall time of the invocation                1 h 53 min              1 h 56 min                 +3 min
+=========================================  ======================  =========================  ================
 
 The lane clock figures are the latest rise arrival from the block's port,
 flat (``make check-converter``); the other three lanes lie within 0.2 ps
