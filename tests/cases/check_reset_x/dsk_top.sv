@@ -3,8 +3,9 @@
 // Stand-in top around four faulty lanes
 // ==========================================================================
 
-// Ports as dsk_top's. Every register of this top is reset, so the unknowns
-// come from the lanes alone.
+// Ports as dsk_top's, with the slip interrupt output of the patched copy,
+// which the shared RTL's bench leaves unconnected. Every register of this
+// top is reset, so the unknowns come from the lanes alone.
 
 module dsk_top (
     input  logic         lane_clk0,
@@ -43,6 +44,7 @@ module dsk_top (
     output logic         hreadyout,
     output logic [31:0]  hrdata,
     output logic         hresp,
+    output logic         hirq,
     input  logic         scan_en,
     input  logic         test_mode,
     input  logic [19:0]  scan_in,
@@ -73,6 +75,7 @@ module dsk_top (
     end
 
     assign hreadyout = 1'b1;
+    assign hirq      = 1'b0;
     assign hrdata    = '0;
     assign out_data  = '0;
     assign scan_out  = '0;
