@@ -102,6 +102,12 @@ T16e, ``dsk_top_irq --release``            SIGNOFF FAIL, 29 passed; failed: ir a
 ``make eco-checks``                        Every check passes but the converter hold cells (1,810
                                            against 690, the pending row); flat timing meets every
                                            class in func and shift
+``make eco-check-cases``                   Each of the 16 bad inputs fails on the limit it breaks
+                                           (the capture gate's on both rules), after the capture and
+                                           Farrow gate cases became patches (66aeca8) and the
+                                           four-state reset case's stand-in top gained ``hirq``
+                                           (6fe1c73); at af2a9a4 the capture gate's case did not
+                                           build
 ``make handoff``                           PASS, 20 files, runs R16 and T16e
 =========================================  ==========================================================
 

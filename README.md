@@ -117,7 +117,9 @@ Changes against 1.4:
   reaches the estimator (section 8).
 - Tests: the bad inputs of `check-capture-gate` and `check-farrow-gate`
   in `make check-cases` are one-line patches applied to the current RTL;
-  the capture gate's, a copy of release 1.2's file, no longer built.
+  the capture gate's, a copy of release 1.2's file, no longer built. The
+  four-state reset case's stand-in top has the `hirq` output, so that
+  the case builds inside the patched copy (`make eco-check-cases`).
 
 Open items of release 1.5:
 
