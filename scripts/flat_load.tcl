@@ -56,24 +56,24 @@ proc spef_for {variable corner} {
 # A scene in this OpenSTA takes one parasitics set, and read_spef without
 # -name gives each file its own set, so only the last file read would be
 # timed. The top and the four lanes are read into one named set, which
-# define_scene then hands to the corner.
+# define_scene then hands to the corner. Each corner reads its own set even
+# from the same files, because a set shared by two scenes keeps the pin
+# loads of the first, and the fast corner would be timed on the slow loads.
 set parasitics {}
 foreach corner {slow fast} {
     set files [list [spef_for DSK_TOP_PARASITICS $corner] [spef_for DSK_LANE_PARASITICS $corner]]
-    if {![dict exists $parasitics $files]} {
-        set name flat_$corner
-        lassign $files top_spef lane_spef
-        if {[catch {read_spef -name $name $top_spef} message]} {
-            give_up "$top_spef: $message"
-        }
-        foreach lane $lanes {
-            if {[catch {read_spef -name $name -path $lane $lane_spef} message]} {
-                give_up "$lane_spef on $lane: $message"
-            }
-        }
-        dict set parasitics $files $name
+    set name flat_$corner
+    lassign $files top_spef lane_spef
+    if {[catch {read_spef -name $name $top_spef} message]} {
+        give_up "$top_spef: $message"
     }
-    if {[catch {define_scene $corner -liberty $liberty($corner) -spef [dict get $parasitics $files]} message]} {
+    foreach lane $lanes {
+        if {[catch {read_spef -name $name -path $lane $lane_spef} message]} {
+            give_up "$lane_spef on $lane: $message"
+        }
+    }
+    dict set parasitics [list $corner $files] $name
+    if {[catch {define_scene $corner -liberty $liberty($corner) -spef $name} message]} {
         give_up "corner $corner: $message"
     }
 }
