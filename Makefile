@@ -325,6 +325,7 @@ include mk/stamps.mk
 include mk/eco.mk
 include mk/eco_lane.mk
 include mk/eco_top.mk
+include mk/phase.mk
 
 # ==========================================================================
 # Continuous integration

@@ -155,29 +155,39 @@ capture gates' pulse width, so their rows are computed from the arrivals
 and edge rates at the gates' clock pins and the ``ICGx4`` tables. The
 gates' enables are checked on the rising edge alone.
 
-The table gives each check's slack on the routed lane of run R12, timed
-alone with its constraints' uncertainty and derates and flat in the top of
-run T11e (worst of the four lanes), at 50% and at the end of the range
+The table gives each check's slack on the routed lane of run R16, timed
+alone with its constraints' uncertainty and derates, and flat in the top of
+run T16e (worst of the four lanes), at 50% and at the end of the range
 where the check is tightest (45% for a high phase, 55% for a low phase).
-The last column gives the phase at which the tighter of the two reaches
-zero slack. The slack follows the phase picosecond for picosecond.
+Each corner and phase is timed with a plain waveform in a session of its
+own (``make report-lane-phase``). The last column gives the phase at which
+the tighter of the two reaches zero slack. The slack follows the phase
+picosecond for picosecond.
 
 ========================  =====  ======  =========  =========  =========  =========  =====================
 Check                     Phase  Corner  Lane       Lane       Flat       Flat       Zero slack at
                                          at 50%     at end     at 50%     at end
 ========================  =====  ======  =========  =========  =========  =========  =====================
-Setup into the regfiles   high   SS      91.0 ps    46.6 ps    113.0 ps   68.6 ps    high 353.5 ps (39.8%)
-Setup into the regfiles   high   FF      231.2 ps   186.7 ps   242.8 ps   198.3 ps   high 213.3 ps (24.0%)
-Hold into the regfiles    low    FF      406.5 ps   362.0 ps   410.0 ps   365.6 ps   low 38.0 ps (95.7%)
-Hold into the regfiles    low    SS      430.5 ps   386.1 ps   443.2 ps   398.8 ps   low 14.0 ps (98.4%)
-Register pulse width      high   SS      400.2 ps   355.8 ps   407.1 ps   362.7 ps   high 44.3 ps (5.0%)
-Register pulse width      low    SS      405.7 ps   361.2 ps   399.2 ps   354.8 ps   low 45.3 ps (94.9%)
-Capture gate pulse width  high   SS      283.0 ps   238.6 ps   376.9 ps   332.4 ps   high 161.5 ps (18.2%)
-Capture gate pulse width  low    SS      327.2 ps   282.8 ps   378.4 ps   333.9 ps   low 117.3 ps (86.8%)
+Setup into the regfiles   high   SS      90.9 ps    46.5 ps    113.2 ps   68.7 ps    high 353.6 ps (39.8%)
+Setup into the regfiles   high   FF      228.6 ps   184.1 ps   234.1 ps   189.6 ps   high 215.9 ps (24.3%)
+Hold into the regfiles    low    FF      405.3 ps   360.9 ps   410.8 ps   366.3 ps   low 39.2 ps (95.6%)
+Hold into the regfiles    low    SS      429.7 ps   385.2 ps   442.8 ps   398.3 ps   low 14.8 ps (98.3%)
+Register pulse width      high   SS      400.2 ps   355.7 ps   406.7 ps   362.2 ps   high 44.3 ps (5.0%)
+Register pulse width      low    SS      407.0 ps   362.6 ps   400.9 ps   356.5 ps   low 43.6 ps (95.1%)
+Capture gate pulse width  high   SS      299.6 ps   255.2 ps   387.6 ps   343.2 ps   high 144.9 ps (16.3%)
+Capture gate pulse width  low    SS      343.3 ps   298.9 ps   389.1 ps   344.7 ps   low 101.2 ps (88.6%)
 ========================  =====  ======  =========  =========  =========  =========  =====================
 
+The capture gates' rows take the same reconvergence credit as the timer
+gives the registers (about 16 ps in the lane and 10 ps flat), and the
+gate's requirement is read at the slew of the edge that opens the pulse.
+For the registers the timer takes the smaller of the Liberty's
+conditional requirements, which can be up to about 7 ps below the larger.
+The timer reports no pulse width on a clock that starts a path exception,
+so the lane clock's exceptions to the other clocks are removed before the
+pulse widths are read.
 The pulse widths keep more at FF than at SS. The setup into the regfiles
-at SS bounds the range, and at 45% the lane alone keeps 46.6 ps of it,
+at SS bounds the range, and at 45% the lane alone keeps 46.5 ps of it,
 5.2% of the period.
 
 The functional constraints of release 1.2 time both ends of the range.
@@ -185,12 +195,13 @@ Each lane clock's waveform has a high phase of 45% (400.05 ps), and a late
 source latency of 88.9 ps on its falling edge alone gives the checks that
 read the late fall a low phase of 45%. The timer's reconvergence credit
 then differs slightly from that of a plain waveform at either end, so at
-SS these checks read up to 2.4 ps more slack than the table (0.5 ps flat).
+SS these checks read up to 2.4 ps more slack than a plain waveform (0.5 ps
+flat, runs R12 and T11e).
 The lane's timing views have no arc on the falling edge, so the range is
 verified by the lane's sign-off and by flat timing (``make
 eco-flat-timing``), not by the top's sign-off. The shift constraints keep
 50%, because a 45% phase of the 10 ns shift clock lasts 4.5 ns and the
-write's setup needs 353.5 ps of the high phase in either mode.
+write's setup needs 353.6 ps of the high phase in either mode.
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -204,23 +215,23 @@ their difference.
 =============  =======  ==================  ========  ==================  ========  ===========
 Clock          Sinks    Insertion SS (ps)   Skew SS   Insertion FF (ps)   Skew FF   Run
 =============  =======  ==================  ========  ==================  ========  ===========
-``core_clk``   26,491   452.5 to 533.9      81.4      264.9 to 321.1      56.2      R16, T16e
-``lane_clk0``  246      76.5 to 126.7       50.2      43.4 to 72.9        29.5      R16, T16e
-``lane_clk1``  246      76.5 to 126.7       50.2      43.4 to 72.9        29.5      R16, T16e
-``lane_clk2``  246      76.5 to 126.7       50.2      43.3 to 72.8        29.5      R16, T16e
-``lane_clk3``  246      76.6 to 126.8       50.2      43.4 to 72.9        29.5      R16, T16e
-``hclk``       445      269.9 to 285.6      15.7      150.4 to 166.9      16.5      T16e
+``core_clk``   26,491   452.5 to 533.9      81.4      270.0 to 330.3      60.3      R16, T16e
+``lane_clk0``  246      76.6 to 126.7       50.2      46.1 to 77.7        31.6      R16, T16e
+``lane_clk1``  246      76.5 to 126.7       50.2      46.1 to 77.7        31.7      R16, T16e
+``lane_clk2``  246      76.6 to 126.7       50.2      46.1 to 77.7        31.7      R16, T16e
+``lane_clk3``  246      76.6 to 126.8       50.2      46.1 to 77.7        31.6      R16, T16e
+``hclk``       445      269.9 to 285.6      15.7      159.2 to 173.9      14.7      T16e
 =============  =======  ==================  ========  ==================  ========  ===========
 
 The ``core_clk`` sinks include the eight regfile and two RAM clock pins.
 Each lane clock's 246 sinks are its 129 capture registers, clocked first
 through the capture gates, the 115 other write-side registers and the two
 regfile write clocks. The regfile write clocks take the falling edge
-through an inverter, and their insertion counts from that edge: 110.2 to
-115.6 ps at SS and 60.6 to 67.0 ps at FF (``make check-converter``), inside
-the spread of the other sinks (R12 and T11e). The rows of the table are
-from the run of release 1.5; the earliest arrivals are derived from each
-latest arrival less the skew.
+through an inverter, and their insertion counts from that edge: 109.6 to
+115.7 ps at SS and 64.5 to 71.1 ps at FF (``make check-converter``, less
+the 88.9 ps source latency of the fall), inside the spread of the other
+sinks. The rows of the table are from T16e of release 1.5 as rebuilt at
+the commit that adds them, each corner timed on parasitics of its own.
 ``hclk`` has the skew bound alone, and its 445 sinks are the AHB
 slave's, the settings and status crossings' and the slip interrupt's
 registers, all at the top.

@@ -417,8 +417,8 @@ modes, so that each phase lasts at least 400 ps at 0.889 ns. A lane takes
 the converter word on the rising edge and writes it into its buffer on the
 falling edge, so the high phase carries the write's setup and the low
 phase its hold. The tightest of these checks is the write's setup at SS.
-At a duty cycle of 45% it keeps 46.6 ps on the routed lane of run R12
-timed alone (68.6 ps flat in the top of run T11e), and it reaches zero at
+At a duty cycle of 45% it keeps 46.5 ps on the routed lane of run R16
+timed alone (68.7 ps flat in the top of run T16e), and it reaches zero at
 39.8%. Every other check that depends on the duty cycle keeps more than
 180 ps at either end of the range (DSK Skew Aligner Integration
 Datasheet, section 3.1).

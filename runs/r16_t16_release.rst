@@ -136,3 +136,108 @@ release 1.4's run.
    a218871b2e04fbc2165d28b4d92417bd19dafb49150d74efae827ddf26191282  dsk_top/dsk_top_SS.spef
    a218871b2e04fbc2165d28b4d92417bd19dafb49150d74efae827ddf26191282  dsk_top/dsk_top_TT.spef
    a218871b2e04fbc2165d28b4d92417bd19dafb49150d74efae827ddf26191282  dsk_top/dsk_top_FF.spef
+
+4 Rebuild on a new machine
+==========================
+
+Release 1.5 was rebuilt from committed files on a new machine of the same
+size (15 cores, 47 GB), as one ``make signoff`` and one ``make handoff``
+from an empty build folder on commit c3c9f5c, whose RTL, constraint and
+flow files equal af2a9a4's (it changes documents, records and the bad
+inputs of ``make check-cases``). It started at 19:35:19 and ran
+beside a CI run for its first 25 minutes. The lane's hold database has
+the SHA-256 of R16's (4a1e369f...), the top's routed netlist after the
+repair round that of T16e (f794c0e7...), and both sign-off runs pass
+``record`` with every recorded figure. This machine took about twice
+release 1.4's step times.
+
+.. code-block:: text
+
+   make signoff: c3c9f5c, flow threads 12, sign-off jobs 3 (lane) and 10 (top)
+   lane-flow       1:18  pass
+   lane-hold       0:41  pass
+   lane-views      0:02  pass
+   lane-signoff    1:01  SIGNOFF PASS dsk_lane: 29 passed
+   top-flow        1:23  pass
+   top-eco         0:42  pass (one attempt, no DRT-1231)
+   top-signoff     0:46  SIGNOFF OPEN dsk_top_irq (not signed off): 29 passed; open: ir
+   top-ir          0:03  pass
+   checks          0:49  FAIL (status 2): converter, capture gate and settings crossing could not run
+   scan-sims       0:07  pass
+   total           4:58
+
+The three checks that failed could not run because the patched copy of
+the sources was laid anew beneath them. The top's IR step, which started
+while they ran, copies the sources again when a file under ``doc/`` has
+changed, and the datasheets were being edited. They were run again in the
+patched copy with the same settings (``make check-converter
+check-capture-gate check-settings-cdc``) once nothing else used it.
+
+The table gives the verdicts of the rebuild.
+
+=========================================  ==========================================================
+Run                                        Verdict
+=========================================  ==========================================================
+R16, ``dsk_lane``                          SIGNOFF PASS, 29 passed (``record`` among them)
+T16e, ``dsk_top_irq``                      SIGNOFF OPEN, 29 passed; open: ir, tried again, 3.1127%
+                                           on VSS at ``u_lane_yq`` (119.418, 32.929), the ``tool:``
+                                           row
+``make eco-check-top-ir``                  pass
+``make eco-scan-sims``                     pass
+Flat timing, clocks, Gray buses, latency,  pass, with the figures of section 2
+SLVT, channels, RAM hold, RAM enable,
+Farrow gate
+Converter, capture gate, settings          capture gate and settings crossing pass; converter ports
+crossing (run again)                       pass, hold cells 1,810 against 690 (the pending row)
+``make handoff``                           PASS, 20 files, runs R16 and T16e
+=========================================  ==========================================================
+
+Of the hand-off's 20 files, 14 have the checksums of section 3. The SPEF
+files (three a level, each level's one file) and the top's GDS have other
+checksums. Each SPEF carries the time of its writing in its ``*DATE``
+line and the GDS its dates, and the earlier files were not at hand to
+compare the rest.
+
+5 Flat checks on a parasitic set for each corner
+================================================
+
+The flat checks load both levels through ``scripts/flat_load.tcl``. When
+one SPEF served both corners, it was read once into a parasitic set that
+both scenes shared, and the fast scene then took the slow scene's pin
+loads. On the lane alone, setup at FF into the regfiles read 236.45 ps
+that way against 228.59 ps in a session of its own. The loader now reads
+a set for each corner. The flat checks were run again on the rebuilt
+T16e in a copy of the patched sources with the new loader (``make
+check-flat-timing``, ``check-flat-clocks`` and ``check-converter``); the
+SS figures did not change.
+
+The table compares the FF figures.
+
+=========================================  ==================  ==================
+Figure at FF                               Shared set          Set for each corner
+=========================================  ==================  ==================
+Hold, port to top (``tap_data[61]``)       +7.5 ps             +5.5 ps
+Hold, lane to lane                         +7.6 ps             +11.0 ps
+Hold, lane to top                          +10.0 ps            +7.5 ps
+Hold, top to top                           +9.3 ps             +10.3 ps
+Hold into the RAMs                         +19.3 ps            +25.7 ps
+Converter port hold                        +29.1 ps            +27.8 ps
+``core_clk`` insertion and skew            321.1 and 56.2 ps   330.3 and 60.3 ps
+Lane clock insertion and skew              72.9 and 29.5 ps    77.7 and 31.7 ps
+``hclk`` insertion and skew                166.9 and 16.5 ps   173.9 and 14.7 ps
+=========================================  ==================  ==================
+
+Every check passes as before, and the converter hold cells stay at 1,810
+against 690. The five bad inputs of the checks that use the loader were
+run with it, with the commands of ``make check-cases``, and each fails on
+its limit:
+
+.. code-block:: text
+
+   FAIL  port to lane core_clk to core_clk         -37.0  scan_in[13] -> u_lane_yq/u_horner_1/...
+   FAIL  converter hold at fast: -66.4 ps
+   FAIL  skew core_clk slow 172.2 ps over 100 ps, u_lane_xi/u_ram_a/u_regfile/rclk to u_lane_yq/...
+   FAIL  skew lane_clk3 slow 134.0 ps over 100 ps, ... to u_lane_yq/u_ram_a/u_regfile/wclk
+   FAIL  skew hclk slow 161.3 ps over 100 ps, ...
+
+The other bad inputs of ``make eco-check-cases`` were not run again.

@@ -56,7 +56,9 @@ run, one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 af2a9a4 whose build folder held release 1.4's: the lane's steps were
 taken from their stamps and R16 signed off again, T16 repeats T15 byte for
 byte, and T16e is T16 after the repair round that mends the tap link's
-registers to 25 ps. Their commits are those of the
+registers to 25 ps. One ``make signoff`` from an empty build folder on
+a new machine at c3c9f5c rebuilt R16 and T16e with the same databases
+and figures. Their commits are those of the
 files each step read.
 Timing is setup at SS
 (0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is the worst
@@ -166,4 +168,6 @@ dsk_lane   R16, in release 1.5's run       PASS, 28 passed                      
 dsk_lane   R16, ``--release``              PASS, 29 passed                                      none
 dsk_top    T16e (``dsk_top_irq``)          OPEN, 28 passed; open: ir (``--record``)             ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
 dsk_top    T16e, ``--release``             FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
+dsk_lane   R16, rebuilt at c3c9f5c         PASS, 29 passed                                      none
+dsk_top    T16e, rebuilt at c3c9f5c        OPEN, 29 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
 =========  ==============================  ===================================================  ==========================================================

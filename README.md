@@ -45,12 +45,17 @@ repair round alone: the tap link's registers behind the input ports are
 mended to 25 ps of hold (15 ps in 1.4), which closes 1.4's flat hold miss
 of -1.8 ps at FF on `tap_data[43]`. Their clock comes through the link's
 gate about 27 ps after the mean arrival that the port budgets count from,
-and flat timing reads these ports about 10 ps below the top's sign-off.
+and flat timing reads these ports 10 ps or more below the top's sign-off.
 It is built by R16, T16 and T16e: `make signoff SIGNOFF_FLAGS=--record`
 on a clean clone of af2a9a4 whose build folder held release 1.4's run;
 the lane's steps came from their stamps and R16 was signed off again, T16
 repeats T15 byte for byte, and T16e is its repair round
-(`runs/r16_t16_release.rst`). The figures below are that run's.
+(`runs/r16_t16_release.rst`). One `make signoff` from an empty build
+folder on a new machine at c3c9f5c rebuilt the same lane database and top
+netlist, and both sign-off runs passed `record` (section 4 of that
+record). The figures below are that run's, except the flat checks' FF
+figures and the lane clock phase table, which are the rebuild's, read
+with each corner on parasitics of its own (see the release notes).
 
 The lane `dsk_lane` is **signed off** (SIGNOFF PASS, R16, and PASS under
 `--release`). The top `dsk_top_irq` reads SIGNOFF OPEN (T16e): every
@@ -58,7 +63,7 @@ check passes but `ir`, the open `tool:` row (3.11% on VSS, because
 sign-off's solver joins each lane's pins at one terminal; the project's
 own check spreads each lane's current over its supply pins and reads
 1.65% and 1.48%). Under `--release` the top fails on that row alone. Every
-flat timing class is met (hold at FF +7.5 ps at the tap ports, +7.6 ps
+flat timing class is met (hold at FF +5.5 ps at the tap ports, +11.0 ps
 inside the lanes). The block as a whole is therefore **not signed off**,
 and the converter hold-cell bar of release 1.1 stays **missed** (a
 pending row).
@@ -80,11 +85,11 @@ The table gives the targets against the measured figures of R16 and T16e.
 | Lane clock duty cycle | 45% to 55% timed at both ends | both ends timed in the lane's and the top's constraints; lane sign-off passes | sign-off |
 | `hirq` port budget | 2.0 ns | met within the top's sign-off (setup and hold at SS and FF, both modes) | sign-off |
 | Clock slew | at most 60 ps at TT | lane 42.8 ps, top 45.5 ps | sign-off |
-| Flat timing, both levels | slack at least 0 | every class met in func and shift: setup +13.5 ps (SS, inside lane XQ), hold +7.5 ps (FF, `tap_data[61]` into the tap link), inside the lanes +7.6 ps (FF) | `make check-flat-timing` |
-| Flat hold into typical-only RAMs | at least 10 ps at FF (specification, section 6.3) | +19.3 ps | `make check-flat-timing` |
+| Flat timing, both levels | slack at least 0 | every class met in func and shift: setup +13.5 ps (SS, inside lane XQ), hold +5.5 ps (FF, `tap_data[61]` into the tap link), inside the lanes +11.0 ps (FF) | `make check-flat-timing` |
+| Flat hold into typical-only RAMs | at least 10 ps at FF (specification, section 6.3) | +25.7 ps | `make check-flat-timing` |
 | Clock insertion and skew, flat | at most 595 ps and 100 ps (skew alone for `hclk`) | core_clk 533.9 and 81.4 ps, lane clocks 126.8 and 50.2 ps, `hclk` 285.6 and 15.7 ps over its 445 sinks (SS) | `make check-flat-clocks` |
 | Converter hold-delay cells | at most 690, a tenth of 1.0's 6,904 | 1,810, **missed** | `make check-converter` |
-| Converter ports, flat | slack at least 0, hold from the port's edge | setup +149.9 ps (SS), hold +29.1 ps (FF) and +76.5 ps (SS) | `make check-converter` |
+| Converter ports, flat | slack at least 0, hold from the port's edge | setup +149.9 ps (SS), hold +27.8 ps (FF) and +76.5 ps (SS) | `make check-converter` |
 | Gray pointer buses | delay at most 800 ps, spread at most 250 ps | 277.8 ps, 143.1 ps | `make check-gray-bus` |
 | Partition utilization | 54.0% at the floorplan (outline derivation) | 55.9% routed, within the check's own 3-point tolerance | `make check-channels` |
 | Channels between partitions | at most 12 um | 8.08 to 8.15 um | `make check-channels` |
@@ -121,14 +126,33 @@ Changes against 1.4:
   four-state reset case's stand-in top has the `hirq` output, so that
   the case builds inside the patched copy (`make eco-check-cases`).
 
+Changes since 1.5 was built, on its rebuilt layout:
+
+- Checks: the flat checks read a parasitic set for each corner
+  (`scripts/flat_load.tcl`). Before, a SPEF that served both corners was
+  read into one set that both shared, and the fast corner was timed on
+  the slow corner's pin loads. Every check still passes. Hold at FF
+  moves from +7.5 to +5.5 ps at the tap ports and from +7.6 to +11.0 ps
+  inside the lanes (`runs/r16_t16_release.rst`, section 5). The records
+  of earlier releases keep the shared set.
+- Reports: `make report-lane-phase` times the lane clock's duty-cycle
+  checks, lane alone and flat, for the integration datasheet's section
+  3.1, which now gives R16 and T16e. Section 3.2 gives T16e's FF clock
+  figures and regfile write-clock insertion on the new loader.
+
 Open items of release 1.5:
 
 - `dsk_top_irq:ir` stays a `tool:` row: 3.11% on VSS in sign-off, tried
   again in T16e; `make eco-check-top-ir` stands in (1.65% VDD, 1.48% VSS).
 - The converter hold-cell bar: 1,810 against 690 (pending row).
-- The integration datasheet's lane clock phase table (section 3.1) and
-  its regfile write-clock insertion (section 3.2) are from R12 and T11e;
-  they were not measured again on 1.5's layout.
+- `make eco-check-cases` as a whole was not run again after the loader
+  change. The five bad inputs of the checks that use the loader (flat
+  timing, converter and three of flat clocks) were run with it on the
+  rebuilt T16e, and each fails on its limit.
+- The lane clock phase table's capture gate rows are computed outside the
+  timer and take the timer's reconvergence credit, and its register rows
+  use the smaller of each register's conditional pulse-width
+  requirements, up to about 7 ps below the larger.
 - The open items of earlier releases below that these changes do not
   close: the thin margins, the port buffers, the mutant survivors, the
   bench's limits and the typical-only memory views.
