@@ -291,7 +291,8 @@ read the snapshot, its result reaches C_t after 527 + 526s - 2s^2
 25,727 at s = 63). In a tracking pass with E above 0 it reaches C_t after
 1,182 + 2n cycles, n being the number of tributaries whose D_t is
 negative, less 36 for each whose \|D_t\| is at least E (its eps_t
-limited). The delay targets take it two cycles later, and
+limited), and after 1,059 cycles where E is 0, since it then skips the
+divisions. The delay targets take it two cycles later, and
 ``CORRECTION_t`` and ``LAG_t`` within the 9 ``hclk`` cycles of section
 6.2.
 
@@ -656,17 +657,22 @@ or the end of a pass                             estimator before the 2nd ``core
                                                  realignment reaches it at the 3rd edge after the one
                                                  at which ``tap_ready`` rises at a start after a core
                                                  reset, so that a beat waiting then begins a snapshot
-                                                 that does not count. At a start by ``CONTROL.enable``,
-                                                 where ``tap_ready`` stays high, it comes when the
-                                                 lanes' crossings allow (28 edges after the core took
-                                                 the transfer in the bench's ``start`` run), and either
-                                                 outcome may occur. A re-enable by ``lane_enable``
-                                                 reaches it 2 edges after the core takes the transfer,
-                                                 14 edges before lane t's first valid word, and an exit
-                                                 from the fine range 11 edges before the edge that
-                                                 brings the first of the three invalid ``out_valid[t]``
-                                                 words that it causes. Within the take window of a
-                                                 committed step either outcome may occur
+                                                 that does not count, except where the transfer after
+                                                 the core reset loads every enabled lane: its load can
+                                                 then come within 7 cycles before that realignment
+                                                 (specification, section 5.2), and either outcome may
+                                                 occur. At a start by ``CONTROL.enable``, where
+                                                 ``tap_ready`` stays high, it comes when the lanes'
+                                                 crossings allow, after the core takes the transfer and
+                                                 at least 14 edges before each lane's first valid word,
+                                                 and either outcome may occur. A re-enable by
+                                                 ``lane_enable`` reaches it 2 edges after the core
+                                                 takes the transfer, 14 edges before lane t's first
+                                                 valid word, and an exit from the fine range 11 edges
+                                                 before the edge that brings the first of the three
+                                                 invalid ``out_valid[t]`` words that it causes. Within
+                                                 the take window of a committed step either outcome may
+                                                 occur
 Snapshot completed while ``CONTROL.enable`` is   Counted, and passed by the estimator as at any other    none
 low                                              time
 ``LOOP_GAIN`` change during a tracking pass      The pass uses the gains in force when it loads them at  ``collide``

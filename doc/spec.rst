@@ -441,8 +441,8 @@ corrections after 527 + 526s - 2s^2 cycles in an acquisition pass of span
 s (21,167 cycles, 18.8 us, at s = 48), and the delay targets two cycles
 later. A tracking pass with E above 0 takes 1,182 cycles to the
 corrections, two more for each tributary whose D_t is negative and 36
-fewer for each whose \|D_t\| is at least E (interface datasheet, section
-4.3). Products are 16 x 16 bits in a pipelined
+fewer for each whose \|D_t\| is at least E, and 1,059 cycles where E is 0
+(interface datasheet, section 4.3). Products are 16 x 16 bits in a pipelined
 multiplier for each of XQ, YI and YQ, and sums are 40 bits. The division of
 the tracking error is a serial divider of 13 steps.
 
