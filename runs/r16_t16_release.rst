@@ -241,3 +241,43 @@ its limit:
    FAIL  skew hclk slow 161.3 ps over 100 ps, ...
 
 The other bad inputs of ``make eco-check-cases`` were not run again.
+
+6 Bad inputs and the IR row on the new loader
+=============================================
+
+``make eco-check-cases`` was run in full on the rebuilt R16 and T16e at
+commit 1266b39, in a clean clone whose build folder held the rebuild
+(02:32 to 03:50, 78 minutes). Every one of the 16 bad inputs fails on its
+limit, the five that use the new loader with the figures of section 5:
+
+.. code-block:: text
+
+   PASS  gray_bus: FAIL  spread u_pointer/u_write_sync  266.2 ps, at most 250
+   PASS  ram_enable: FAIL  ram_enable edges: ... snapshot RAM enabled with no beat to write and the link open
+   PASS  farrow_gate: FAIL  farrow_gate delays: ... u_lane_xi: Farrow clock gate enabled while the lane does not run
+   PASS  capture_gate: FAIL  capture_gate delays: ... (and open before the start)
+   PASS  settings_cdc: FAIL  settings_cdc: trial 6 (toggle 0.05 ns, flag 0.79 ns, ...)
+   PASS  latency: FAIL  latency XI  17 cycles over 8 words, at most 16, one value for every delay
+   PASS  top_ir: FAIL  ir VDD 30.09% (at most 2.5%), ...
+   PASS  slvt: FAIL  SLVT share dsk_lane  44.4%, at most 28%
+   PASS  channels_lane: FAIL  utilization  66.9%, outline 54% at the floorplan, own tolerance +- 3 points
+   PASS  channels_top: FAIL  channel u_lane_xq u_lane_yi  20.00 um, at most 12
+   PASS  reset_x: FAIL  u_lane_xi.out_valid unknown from 0.000 ns after the release (4 events), now 1
+   PASS  flat_timing: FAIL  port to lane core_clk to core_clk  -37.0  scan_in[13] -> u_lane_yq/...
+   PASS  converter: FAIL  converter hold at fast: -66.4 ps
+   PASS  flat_clocks: FAIL  skew core_clk slow 172.2 ps over 100 ps, ...
+   PASS  flat_clocks_inverted: FAIL  skew lane_clk3 slow 134.0 ps over 100 ps, ...
+   PASS  flat_clocks_hclk: FAIL  skew hclk slow 161.3 ps over 100 ps, ...
+
+The ``ir`` row was tried again alone on T16e with sign-off 1.6d
+(``signoff run signoff/dsk_top_irq.toml --only ir``, 12 minutes at 4
+cores). It reads what the full run read:
+
+.. code-block:: text
+
+   fail drop/VSS: 3.1127 % (at most 2.5), 21.8 mV at u_lane_yq (119.418, 32.929) [open: tool: ...]
+   note: static, with ideal supplies: VDD at the 359 points of power.sources; VSS at the 311 points of power.sources
+   SIGNOFF PARTIAL dsk_top_irq (not signed off): 0 passed; open: ir; ...
+
+The row stays open as a ``tool:`` row, with ``make eco-check-top-ir``
+standing in (1.65% VDD, 1.48% VSS).

@@ -170,4 +170,5 @@ dsk_top    T16e (``dsk_top_irq``)          OPEN, 28 passed; open: ir (``--record
 dsk_top    T16e, ``--release``             FAIL, 29 passed; failed: ir                          ir, the open ``tool:`` row, which ``--release`` fails
 dsk_lane   R16, rebuilt at c3c9f5c         PASS, 29 passed                                      none
 dsk_top    T16e, rebuilt at c3c9f5c        OPEN, 29 passed; open: ir                            ir: 3.11% on VSS at lane YQ's terminal, the ``tool:`` row
+dsk_top    T16e, ``--only ir`` again       PARTIAL, 0 passed; open: ir                          ir: 3.1127% on VSS at lane YQ's terminal, the ``tool:`` row
 =========  ==============================  ===================================================  ==========================================================

@@ -139,16 +139,25 @@ Changes since 1.5 was built, on its rebuilt layout:
   checks, lane alone and flat, for the integration datasheet's section
   3.1, which now gives R16 and T16e. Section 3.2 gives T16e's FF clock
   figures and regfile write-clock insertion on the new loader.
+- Documents: the interface datasheet gives the tracking pass time where
+  E is 0 (1,059 cycles, section 4.3, and the specification's section
+  5.1). Its section 8 now says that the first snapshot after a core
+  reset may count where the transfer after the reset loads every lane,
+  and bounds a lane's start realignment at a `CONTROL.enable` start by
+  the transfer and the lanes' first valid words.
+- Records: `make eco-check-cases` was run in full on the rebuilt R16 and
+  T16e with the new loader, and each of its 16 bad inputs fails on its
+  limit. The `ir` row was tried again alone and reads 3.1127% on VSS
+  (`runs/r16_t16_release.rst`, section 6).
 
 Open items of release 1.5:
 
 - `dsk_top_irq:ir` stays a `tool:` row: 3.11% on VSS in sign-off, tried
-  again in T16e; `make eco-check-top-ir` stands in (1.65% VDD, 1.48% VSS).
+  again in T16e and alone after it; `make eco-check-top-ir` stands in
+  (1.65% VDD, 1.48% VSS).
 - The converter hold-cell bar: 1,810 against 690 (pending row).
-- `make eco-check-cases` as a whole was not run again after the loader
-  change. The five bad inputs of the checks that use the loader (flat
-  timing, converter and three of flat clocks) were run with it on the
-  rebuilt T16e, and each fails on its limit.
+- CI does not run the bad inputs of `make check-cases`; they are run by
+  hand after `make signoff`, since most of them read its layouts.
 - The lane clock phase table's capture gate rows are computed outside the
   timer and take the timer's reconvergence credit, and its register rows
   use the smaller of each register's conditional pulse-width
