@@ -172,7 +172,7 @@ Setup into the regfiles   high   SS      90.9 ps    46.5 ps    113.2 ps   68.7 p
 Setup into the regfiles   high   FF      228.6 ps   184.1 ps   234.1 ps   189.6 ps   high 215.9 ps (24.3%)
 Hold into the regfiles    low    FF      405.3 ps   360.9 ps   410.8 ps   366.3 ps   low 39.2 ps (95.6%)
 Hold into the regfiles    low    SS      429.7 ps   385.2 ps   442.8 ps   398.3 ps   low 14.8 ps (98.3%)
-Register pulse width      high   SS      400.2 ps   355.7 ps   406.7 ps   362.2 ps   high 44.3 ps (5.0%)
+Register pulse width      high   SS      393.4 ps   348.9 ps   400.7 ps   356.2 ps   high 51.1 ps (5.8%)
 Register pulse width      low    SS      407.0 ps   362.6 ps   400.9 ps   356.5 ps   low 43.6 ps (95.1%)
 Capture gate pulse width  high   SS      299.6 ps   255.2 ps   387.6 ps   343.2 ps   high 144.9 ps (16.3%)
 Capture gate pulse width  low    SS      343.3 ps   298.9 ps   389.1 ps   344.7 ps   low 101.2 ps (88.6%)
@@ -182,7 +182,8 @@ The capture gates' rows take the same reconvergence credit as the timer
 gives the registers (about 16 ps in the lane and 10 ps flat), and the
 gate's requirement is read at the slew of the edge that opens the pulse.
 For the registers the timer takes the smaller of the Liberty's
-conditional requirements, which can be up to about 7 ps below the larger.
+conditional requirements, up to 8.4 ps below the larger, so the register
+rows apply the larger, read as for the gates.
 The timer reports no pulse width on a clock that starts a path exception,
 so the lane clock's exceptions to the other clocks are removed before the
 pulse widths are read.

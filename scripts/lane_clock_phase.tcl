@@ -422,106 +422,7 @@ proc widths {times high_phase} {
     return [list $high $low $credit]
 }
 
-# ---- Registers -------------------------------------------------------------
-
-# Clock pins of each lane's registers on its lane clock, without the
-# regfiles, whose view has no pulse width
-set registers {}
-foreach pin [sta::all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    if {[get_property [$pin instance] ref_name] eq "fakeregfile_64x64"} {
-        continue
-    }
-    dict for {lane clock} $clock_of {
-        if {[in_lane $lane $name]} {
-            set times [latencies $pin $clock $corner]
-            if {[llength $times]} {
-                dict set registers $lane $name $times
-            }
-            break
-        }
-    }
-}
-
-# OpenSTA leaves out every pulse width check of a clock that starts a
-# path exception, and the lane's SDC bounds its clock crossings with such
-# exceptions. They are removed here, after setup and hold, because they
-# concern paths between clocks alone.
-set clocks [lmap clock [all_clocks] {get_name $clock}]
-dict for {lane clock} $clock_of {
-    foreach other $clocks {
-        if {$other ne $clock} {
-            unset_path_exceptions -from [get_clocks $clock] -to [get_clocks $other]
-            unset_path_exceptions -from [get_clocks $other] -to [get_clocks $clock]
-        }
-    }
-}
-
-sta::redirect_string_begin
-report_check_types -min_pulse_width -max_count 10000000 -scenes $scenes
-set report [sta::redirect_string_end]
-set timer {}
-foreach line [split $report \n] {
-    if {[regexp {^(\S+) \((high|low)\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line \
-             -> name phase required actual slack]} {
-        dict set timer $name $phase [list $required $actual $slack]
-    }
-}
-
-# The timer's slack, and a check of the width computation above against
-# the timer's widths
-set width_tolerance 0.1
-set largest_miss 0.0
-set largest_miss_at none
-dict for {lane clock} $clock_of {
-    if {![dict exists $registers $lane]} {
-        give_up "no register of [lane_label $lane] on $clock"
-    }
-    set count 0
-    foreach phase {high low} {
-        set least($phase) {}
-    }
-    dict for {name times} [dict get $registers $lane] {
-        lassign [widths $times $high_phase] computed(high) computed(low)
-        foreach phase {high low} {
-            if {![dict exists $timer $name $phase]} {
-                give_up "the timer has no $phase pulse width check at $name"
-            }
-            lassign [dict get $timer $name $phase] required actual slack
-            set miss [expr {abs($actual - $computed($phase))}]
-            if {$miss > $largest_miss} {
-                set largest_miss $miss
-                set largest_miss_at "$name $phase"
-            }
-            if {$least($phase) eq "" || $slack < [lindex $least($phase) 0]} {
-                set least($phase) [list $slack $name]
-            }
-        }
-        incr count
-    }
-    foreach phase {high low} {
-        lassign $least($phase) slack name
-        puts [format "INFO  %-9s register %-4s %8.2f ps  %s (%d registers on %s)" [lane_label $lane] \
-            $phase $slack $name $count $clock]
-        set key register_$phase
-        if {![dict exists $results $key slow] || $slack < [lindex [dict get $results $key slow] 0]} {
-            dict set results $key slow $least($phase)
-        }
-    }
-}
-puts [format "INFO  computed widths off the timer's by %.3f ps at most (%s)" $largest_miss $largest_miss_at]
-if {$largest_miss > $width_tolerance} {
-    give_up [format "computed widths off the timer's by %.3f ps at %s" $largest_miss $largest_miss_at]
-}
-
-# ---- Capture gates ---------------------------------------------------------
-
-# The timer checks no pulse width at an ICG's clock pin, so each capture
-# gate's widths are computed from its clock pin's latencies as for the
-# registers, where the computation matches the timer. The required width
-# is the ICG Liberty's min_pulse_width table at SS, read at the late slew
-# of the edge that opens the pulse (rise for high, fall for low). The
-# largest of its conditional groups is taken, which is the enabled gate's.
+# ---- Liberty pulse widths ---------------------------------------------------
 
 proc group_end {text open} {
     set depth 0
@@ -603,7 +504,158 @@ proc late_slew {pin edge scenes} {
     return $text
 }
 
+# Largest min_pulse_width requirement of a cell's CLK pin at SS, over its
+# conditional groups, for the edge that opens the pulse at the given slew
+proc required_width {cell edge slew} {
+    set ref [get_property $cell ref_name]
+    if {![dict exists $::pulse_tables $ref]} {
+        set file {}
+        foreach lib_cell [get_lib_cells */$ref] {
+            set path [get_property [get_property $lib_cell library] filename]
+            if {[string match *_SS_* [file tail $path]]} {
+                set file $path
+                break
+            }
+        }
+        if {$file eq ""} {
+            give_up "no SS Liberty of $ref"
+        }
+        dict set ::pulse_tables $ref [pulse_tables $file $ref]
+    }
+    set required {}
+    foreach {table_edge table} [dict get $::pulse_tables $ref] {
+        if {$table_edge eq $edge} {
+            set value [table_value $table $slew]
+            if {$required eq "" || $value > $required} {
+                set required $value
+            }
+        }
+    }
+    if {$required eq ""} {
+        give_up "$ref has no $edge min_pulse_width table on CLK"
+    }
+    return $required
+}
+
 set pulse_tables {}
+
+# ---- Registers -------------------------------------------------------------
+
+# Clock pins of each lane's registers on its lane clock, without the
+# regfiles, whose view has no pulse width
+set registers {}
+foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[get_property [$pin instance] ref_name] eq "fakeregfile_64x64"} {
+        continue
+    }
+    dict for {lane clock} $clock_of {
+        if {[in_lane $lane $name]} {
+            set times [latencies $pin $clock $corner]
+            if {[llength $times]} {
+                dict set registers $lane $name $times
+            }
+            break
+        }
+    }
+}
+
+# OpenSTA leaves out every pulse width check of a clock that starts a
+# path exception, and the lane's SDC bounds its clock crossings with such
+# exceptions. They are removed here, after setup and hold, because they
+# concern paths between clocks alone.
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+dict for {lane clock} $clock_of {
+    foreach other $clocks {
+        if {$other ne $clock} {
+            unset_path_exceptions -from [get_clocks $clock] -to [get_clocks $other]
+            unset_path_exceptions -from [get_clocks $other] -to [get_clocks $clock]
+        }
+    }
+}
+
+sta::redirect_string_begin
+report_check_types -min_pulse_width -max_count 10000000 -scenes $scenes
+set report [sta::redirect_string_end]
+set timer {}
+foreach line [split $report \n] {
+    if {[regexp {^(\S+) \((high|low)\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line \
+             -> name phase required actual slack]} {
+        dict set timer $name $phase [list $required $actual $slack]
+    }
+}
+
+# Each register's slack against its larger requirement, and a check of
+# the width computation above against the timer's widths
+set width_tolerance 0.1
+set largest_miss 0.0
+set largest_miss_at none
+set largest_raise 0.0
+set largest_raise_at none
+dict for {lane clock} $clock_of {
+    if {![dict exists $registers $lane]} {
+        give_up "no register of [lane_label $lane] on $clock"
+    }
+    set count 0
+    foreach phase {high low} {
+        set least($phase) {}
+    }
+    dict for {name times} [dict get $registers $lane] {
+        lassign [widths $times $high_phase] computed(high) computed(low)
+        foreach phase {high low} {
+            if {![dict exists $timer $name $phase]} {
+                give_up "the timer has no $phase pulse width check at $name"
+            }
+            lassign [dict get $timer $name $phase] required actual slack
+            set miss [expr {abs($actual - $computed($phase))}]
+            if {$miss > $largest_miss} {
+                set largest_miss $miss
+                set largest_miss_at "$name $phase"
+            }
+
+            # The timer takes the smaller of a register's conditional
+            # requirements, up to 7 ps below the larger, so the larger is
+            # applied here.
+            set pin [lindex [get_pins $name] 0]
+            set edge [dict get {high rise low fall} $phase]
+            set largest [required_width [$pin instance] $edge [late_slew $pin $edge $scenes]]
+            if {$largest - $required > $largest_raise} {
+                set largest_raise [expr {$largest - $required}]
+                set largest_raise_at "$name $phase"
+            }
+            set slack [expr {$actual - max($required, $largest)}]
+            if {$least($phase) eq "" || $slack < [lindex $least($phase) 0]} {
+                set least($phase) [list $slack $name]
+            }
+        }
+        incr count
+    }
+    foreach phase {high low} {
+        lassign $least($phase) slack name
+        puts [format "INFO  %-9s register %-4s %8.2f ps  %s (%d registers on %s)" [lane_label $lane] \
+            $phase $slack $name $count $clock]
+        set key register_$phase
+        if {![dict exists $results $key slow] || $slack < [lindex [dict get $results $key slow] 0]} {
+            dict set results $key slow $least($phase)
+        }
+    }
+}
+puts [format "INFO  computed widths off the timer's by %.3f ps at most (%s)" $largest_miss $largest_miss_at]
+if {$largest_miss > $width_tolerance} {
+    give_up [format "computed widths off the timer's by %.3f ps at %s" $largest_miss $largest_miss_at]
+}
+puts [format "INFO  register requirements raised over the timer's by %.2f ps at most (%s)" \
+          $largest_raise $largest_raise_at]
+
+# ---- Capture gates ---------------------------------------------------------
+
+# The timer checks no pulse width at an ICG's clock pin, so each capture
+# gate's widths are computed from its clock pin's latencies as for the
+# registers, where the computation matches the timer. The required width
+# is the ICG Liberty's min_pulse_width table at SS, read at the late slew
+# of the edge that opens the pulse (rise for high, fall for low). The
+# largest of its conditional groups is taken, which is the enabled gate's.
+
 dict for {lane clock} $clock_of {
     set gates 0
     foreach phase {high low} {
@@ -620,35 +672,10 @@ dict for {lane clock} $clock_of {
             continue
         }
         set ref [get_property $cell ref_name]
-        set file {}
-        foreach lib_cell [get_lib_cells */$ref] {
-            set path [get_property [get_property $lib_cell library] filename]
-            if {[string match *_SS_* [file tail $path]]} {
-                set file $path
-                break
-            }
-        }
-        if {$file eq ""} {
-            give_up "no SS Liberty of $ref"
-        }
-        if {![dict exists $pulse_tables $ref]} {
-            dict set pulse_tables $ref [pulse_tables $file $ref]
-        }
         lassign [widths $times $high_phase] width(high) width(low) credit
         foreach {phase edge} {high rise low fall} {
             set slew [late_slew $pin $edge $scenes]
-            set required {}
-            foreach {table_edge table} [dict get $pulse_tables $ref] {
-                if {$table_edge eq $edge} {
-                    set value [table_value $table $slew]
-                    if {$required eq "" || $value > $required} {
-                        set required $value
-                    }
-                }
-            }
-            if {$required eq ""} {
-                give_up "$ref has no $edge min_pulse_width table on CLK"
-            }
+            set required [required_width $cell $edge $slew]
             set slack [expr {$width($phase) - $required}]
             puts [format "INFO  %-9s gate %-4s %8.2f ps  %s %s: width %.2f with %.2f of credit, %s slew %.2f, required %.2f" \
                 [lane_label $lane] $phase $slack $name $ref $width($phase) $credit $edge $slew $required]

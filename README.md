@@ -145,6 +145,12 @@ Changes since 1.5 was built, on its rebuilt layout:
   reset may count where the transfer after the reset loads every lane,
   and bounds a lane's start realignment at a `CONTROL.enable` start by
   the transfer and the lanes' first valid words.
+- Reports: the register rows of `make report-lane-phase` apply the
+  larger of each register's conditional pulse-width requirements, where
+  the timer takes the smaller, up to 8.4 ps below. The high-phase row
+  reads 348.9 ps at 45% for the lane alone (was 355.7) and reaches zero
+  slack at 5.8% (was 5.0%); the integration datasheet's section 3.1 has
+  the new table.
 - Records: `make eco-check-cases` was run in full on the rebuilt R16 and
   T16e with the new loader, and each of its 16 bad inputs fails on its
   limit. The `ir` row was tried again alone and reads 3.1127% on VSS
@@ -159,9 +165,7 @@ Open items of release 1.5:
 - CI does not run the bad inputs of `make check-cases`; they are run by
   hand after `make signoff`, since most of them read its layouts.
 - The lane clock phase table's capture gate rows are computed outside the
-  timer and take the timer's reconvergence credit, and its register rows
-  use the smaller of each register's conditional pulse-width
-  requirements, up to about 7 ps below the larger.
+  timer and take the timer's reconvergence credit.
 - The open items of earlier releases below that these changes do not
   close: the thin margins, the port buffers, the mutant survivors, the
   bench's limits and the typical-only memory views.
