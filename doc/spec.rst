@@ -152,7 +152,7 @@ this structure carries. Run T9p confirmed the top's share: with a
 converter bit. The 33.4 ps are the capture gate's: a capture branch without
 a gate would need about 34 ps less hold delay, little or none beyond the
 port buffers, but the capture registers would then be clocked in every
-cycle and need an enable, which is an RTL change that release 1.1 does not
+cycle and need an enable, an RTL change that this design does not
 make.
 
 The capture registers drive the regfiles' write data. Their clock to output
@@ -932,7 +932,7 @@ a failing test; each is work for a later release.
   rules. The checker watches the gate's enable net, not the gate's
   output, and judges only cycles with ``scan_en`` low.
 * ``delay_load`` where the clamped target does not move. The interface
-  datasheet (section 3.3) now states when the top asserts ``delay_load``,
+  datasheet (section 3.3) states when the top asserts ``delay_load``,
   including the realignment of a lane whose clamped target does not move
   (a change of T_0 at a range end, an override release). The bench still
   accepts a slew or a realignment for an override release, for a change of
